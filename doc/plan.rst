@@ -1,0 +1,467 @@
+Kickapoo-RTI plan
+=================
+
+Kickapoo-RTI is the coherent-ray triangle intersector of a ray-tracing GPU.
+It tests groups of camera or point-light shadow rays that share an origin
+against decoded geometry clusters. Eight edge-evaluator tiles (``rti_tile``,
+instances ``u_tile_0`` to ``u_tile_7``) each hold one triangle and test it
+against one broadcast ray every cycle, so the block makes eight ray-triangle
+tests per cycle at 1.06 GHz (943 ps) at the SS corner of ASAP7 (0.63 V,
+100 C). The top level (``kickapoo_rti``) reads rays and clusters, projects
+vertices into the group's frame, sets up triangles, feeds rays, reduces the
+eight candidates to one per cycle, keeps each ray's closest hit and writes
+hits out. The ports, formats and registers are given in the interface
+document. This plan gives the design behind them.
+
+Operation
+---------
+
+A ray group arrives on the ray port as a header and its rays. The header
+enters a four-entry frame queue, and the rays are written into one of two
+ray-state SRAM banks. Clusters arrive on the cluster port. Each cluster pairs
+with the oldest group still waiting for clusters. Cluster intake checks the
+tag, subtracts the group's origin from each vertex, permutes the axes into the
+group's frame and writes the projected vertices and the index list into one of
+two bank pairs (vertex SRAM and index SRAM). Because the frame queue is
+separate from the ray-state banks, a cluster can be projected while its
+group's rays still wait for a bank.
+
+Setup reads the cluster's triangles in order. For each one it forms the three
+homogeneous edge functions and the inverse-depth plane, normalizes them to
+16-bit coefficients and loads them over the load bus into the shadow
+coefficient bank of tile t mod 8. Eight triangles form a batch. Unused tiles
+of a short last batch receive an invalid triangle.
+
+The ray feeder processes a pair (group, cluster) batch by batch. During a
+batch it reads the group's rays from the ray-state SRAM, one per cycle, and
+broadcasts them to all tiles. The first ray of each batch carries the swap
+flag, which makes the tiles switch to the coefficients that setup has just
+loaded. A batch takes max(n, 3) cycles for n rays, so a 32-ray group against a
+64-triangle cluster takes 8 x 32 = 256 cycles. Each tile returns a candidate
+(hit and depth code) for each ray. The reduction picks the best of the eight,
+and the merge keeps it if it beats the ray's running best. When a group's last
+batch has left the pipeline, the hit writer sends one record per ray from the
+group's bank of running bests, while the next group runs in the other bank.
+
+There are no bubbles at batch, cluster or group boundaries when the sources
+keep up. The sustained rate holds for every legal ``RAYS_PER_GROUP`` (16 to
+48) under these conditions:
+
+- a cluster's body, max(V, T) beats, is no longer than its pair, which is
+  8 x n cycles for 64 triangles (128 cycles at n = 16, 384 at n = 48);
+- triangles are in strip order, so that the projected-vertex cache holds two
+  of each triangle's three vertices and setup reads at most two vertices per
+  triangle;
+- the hit port takes a group's records within the time of the next group.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Unit (modules)
+     - Level
+     - Function
+   * - Cluster intake and projection (``rti_cluster_intake``,
+       ``rti_frame_queue``)
+     - top
+     - Takes cluster beats, checks the tag, projects vertices into the
+       group's frame (17 bits), writes the vertex and index banks
+   * - Ray intake (``rti_ray_intake``)
+     - top
+     - Takes group headers into the frame queue and rays into a ray-state
+       bank
+   * - Triangle setup (``rti_setup`` and its lanes)
+     - top
+     - Edges, inverse-depth plane, reciprocal, depth bias, normalization,
+       tile loads
+   * - Ray feeder (``rti_feeder``)
+     - top
+     - Issues rays batch by batch, carries each ray's record fields
+   * - Reduction and merge (``rti_reduce``, ``rti_merge``)
+     - top, center
+     - Eight candidates to one, compare with the ray's bound and running
+       best, two banks of running bests in flops
+   * - Hit writer (``rti_hit_writer``)
+     - top
+     - Drains a finished group's running bests, one record per cycle
+   * - Register ring (``rti_ring_node``, ``rti_ring_bridge``, ``rti_regs``)
+     - top
+     - Ring node on ``ring_clk``, request and reply crossings, registers
+   * - Edge-evaluator tile (``rti_tile``)
+     - hardened
+     - Two coefficient banks, three exact edge sums and the depth plane per
+       cycle, inside test, depth code
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``rti_sram_256x64``, ``rti_sram_256x32``, ``rti_clock_gate`` and
+``rti_sync``.
+
+Ray pipeline
+------------
+
+Ray-state SRAM read to merged hit must take at most 16 cycles, because the
+group swap overlaps one group's tail with the next group's head for no longer
+than that. The pipeline has 14 stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Stage
+     - Work
+     - Place
+   * - 1
+     - Ray-state SRAM read (the macro's output register)
+     - center, beside the ray-state SRAMs
+   * - 2
+     - Feeder register: ray, swap flag, slot, bank, cluster id, batch
+       number, bound, group end
+     - center
+   * - 3
+     - Broadcast repeater, one per tile row
+     - spine
+   * - 4
+     - Tile input register
+     - tile
+   * - 5, 6
+     - Products A*u and B*v; all coefficients read in stage 5
+     - tile
+   * - 7
+     - Exact sums
+     - tile
+   * - 8
+     - Inside tests, leading one of the depth sum
+     - tile
+   * - 9
+     - Depth code, tile output register
+     - tile
+   * - 10
+     - Candidate repeater
+     - spine
+   * - 11
+     - First reduction level
+     - center
+   * - 12
+     - Second and third reduction levels; running best read by the one-hot
+       slot
+     - center
+   * - 13
+     - Compare with the running best and the ray's bound
+     - center
+   * - 14
+     - Write the running best
+     - center
+
+The pipeline never stalls. Everything the merge writes (slot, bank, cluster
+id, triangle index, bound) travels with the ray from stage 2, so a batch or
+cluster boundary never mixes one ray's fields with the next batch's. The
+running best is read in stage 12 and written at the end of stage 14, so the
+same ray slot must not be issued twice within three cycles. The feeder keeps
+every batch at least three cycles long, which only slows groups of one or two
+rays.
+
+The feeder starts a group only when the group's ray-state bank is loaded and
+its bank of running bests has been drained. It starts a batch only when setup
+reports the batch's eight triangles loaded. A group-end token travels down the
+pipeline behind the group's last ray, and when it leaves stage 14 the bank of
+running bests passes to the hit writer. The hit writer clears each entry as
+its record is taken, so a bank is all misses when the next group starts.
+
+Unit connections
+----------------
+
+The units meet at a few handshakes, all in the core clock domain.
+
+Cluster banks. Intake fills bank pairs 0 and 1 alternately, from 0 after
+reset. A bank pair is owned by intake until the cluster is complete, then by
+setup until setup releases it. The owner drives the two SRAMs' ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cluster_full[1:0]``
+     - intake
+     - The bank pair holds a complete cluster
+   * - ``cluster_id``, ``cluster_vertices``, ``cluster_triangles``,
+       ``cluster_last``, ``cluster_shadow`` (one set per bank pair)
+     - intake
+     - The cluster's header fields and its group's shadow bit, stable while
+       full
+   * - ``cluster_release[1:0]``
+     - setup
+     - One-cycle pulse: setup has finished reading the bank pair
+
+A vertex entry holds the projected vertex (a, b, c) as 17-bit two's
+complement fields at bits 16:0, 33:17 and 50:34. An index entry holds index 0,
+1 and 2 at bits 7:0, 15:8 and 23:16 and the shared flag at bit 24. Unused bits
+are 0.
+
+Ray-state banks. Ray intake fills banks 0 and 1 alternately, from 0. A bank is
+owned by the feeder from ``rays_loaded`` until ``rays_release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``rays_loaded[1:0]``
+     - ray intake
+     - The bank holds a complete group
+   * - ``group_tag``, ``group_count`` (one per bank)
+     - ray intake
+     - Tag and ray count (after clamping), stable while loaded
+   * - ``rays_release[1:0]``
+     - feeder
+     - One-cycle pulse: the group's last ray has been read
+
+A ray-state entry holds u at bits 15:0, v at 31:16 and the bound at 55:32.
+
+Batches. Setup offers each batch to the feeder once its eight loads have left
+setup's output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``batch_valid``
+     - setup
+     - A batch is loaded into the tiles' shadow banks
+   * - ``batch_cluster_id``, ``batch_number[4:0]``
+     - setup
+     - Record fields of the batch; triangle index is 8 x batch + tile
+   * - ``batch_group_end``
+     - setup
+     - The batch is the last of its group
+   * - ``batch_empty``
+     - setup
+     - No triangles: the last cluster of a group had none, so the entry only
+       ends the group
+   * - ``batch_start``
+     - feeder
+     - One-cycle pulse that takes the batch, no earlier than the cycle in
+       which its first ray is read from the SRAM (stage 1)
+
+Setup may present the next batch's first load in its output register from the
+cycle after ``batch_start``. The load bus has one repeater stage, as the
+broadcast has, so that load reaches the tile no earlier than the swap ray and
+goes to the bank that the swap frees.
+
+Load bus. ``load_data`` (201 bits) is shared by all tiles and each tile has
+its own ``load_valid``. A triangle moves in one beat, so eight loads take
+eight cycles and fit the smallest batch window (16 cycles at n = 16). The
+word's layout is given in the tile section below.
+
+Registers. ``rti_regs`` gives setup the BIAS fields, counts a
+``discard_event`` pulse from intake and a ``group_event`` pulse from the hit
+writer, and serves requests from the ring bridge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Memory
+     - Macro
+     - Use
+   * - Vertices
+     - 2 x ``fakeram_256x64``
+     - Bank per cluster, ping-pong; one projected vertex per entry
+   * - Triangle index lists
+     - 2 x ``fakeram7_256x32``
+     - Bank per cluster, ping-pong; three 8-bit indices and the shared flag
+   * - Ray state
+     - 2 x ``fakeram_256x64``
+     - Bank per group, ping-pong; u, v and bound per ray
+   * - Running best
+     - flops, 2 x ``RAYS_PER_GROUP`` entries
+     - Bank per group; hit, depth code, cluster id, triangle index
+
+All six macros are single-port. A bank is written by one unit and read by
+another, never both at once. The macros have only a typical timing view, so
+sign-off derates them by 10%, and their inputs need about 50 ps of hold. Read
+data appear in the cycle after the address, from the macro's output register.
+
+Formats and arithmetic
+----------------------
+
+Coordinates are 16-bit two's complement integers. Ray directions are (u, v,
+1) in the group's frame, with u and v 16-bit two's complement with 12
+fraction bits. The reference model in ``model/rti_model.py`` defines every
+bit. The steps are as follows.
+
+Projection. V = P - origin in 17 bits, permuted so that the depth axis comes
+last and negated along it when the group's ``negate`` bit is set. Vertices are
+never divided, so vertices at or behind the origin plane need no clipping.
+
+Edges. For a triangle (V0, V1, V2) the edges are e0 = V1 x V2, e1 = V2 x V0
+and e2 = V0 x V1, each a 35-bit vector (A, B, C). When the shared flag is set,
+e2 is taken as the exact negation of the previous triangle's e0. A ray
+d = (u, v, 1) lies inside edge e when E = e . d has the sign of the
+determinant det = V0 . e0, and the hit lies in front of the origin exactly
+when all three signs agree with it. A vertex index at or above V fetches
+(0, 0, 0) and makes the triangle invalid. A triangle with det = 0 is
+degenerate and invalid. Invalid triangles never hit.
+
+Orientation. Setup multiplies all three edges by the sign of det, so that the
+tile tests E > 0 without knowing the orientation.
+
+Edge normalization. Each edge is scaled by a shift shared by its three
+coefficients, the smallest that brings the largest magnitude to 15 bits, and
+each coefficient is truncated toward zero. Truncation toward zero treats a
+coefficient and its negation alike, so an edge computed from the same two
+vertices in either order is exactly negated, and two triangles that share the
+edge test the same line. The shift is the edge's 5-bit exponent. The tile only
+needs the sign of E, so the exponent is not sent.
+
+Zero rule. When E = 0 the ray counts as inside if the first nonzero of (A, B,
+C) is positive. Two triangles that share an edge with the same orientation see
+that edge negated, so exactly one of them takes a ray that lies on it. An edge
+with all three coefficients zero is outside.
+
+Gaps at vertices. Each edge is truncated on its own, so the three edges that
+meet at a shared vertex need not pass through one point after rounding. A ray
+within about one part in 2^15 of the edge's scale from a shared vertex can
+fall in a gap or hit two triangles. Shared edges themselves are watertight.
+
+Inverse-depth plane. W = 1/z = (N . d) / det, with N = e0 + e1 + e2. Setup
+takes |det|, keeps its 20 leading bits m (so 2^19 <= m < 2^20, with kd the
+position of the leading one of |det|), and forms the 18-bit reciprocal
+r = round(2^36 / m), to nearest, ties to even. The plane is P = sign(det) x N
+x r, normalized to 16 bits like an edge with shift sw, and the depth exponent
+is sw - kd - 11, an 8-bit two's complement number.
+
+Depth bias. For a shadow group setup lowers the plane's constant coefficient
+by the BIAS constant plus ((|A| + |B|) x slope gain) / 16, truncated, where A
+and B are the plane's normalized coefficients, and saturates it at -32767.
+Camera groups use the plane as it is, so their closest hit and depth are not
+changed by the bias.
+
+Tile sums. The tile forms E = A u + B v + C 4096 for each edge and
+S = A u + B v + C 4096 for the plane. The sums are exact (34 bits) and carried
+in 40-bit adders.
+
+Depth code. If S <= 0 the code is 0. Otherwise p is the position of S's
+leading one, the exponent is p plus the depth exponent, and the fraction is
+the 19 bits below the leading one. An exponent of 32 or more gives 0xFFFFFF,
+and one of 0 or less gives 0. Otherwise the code is the exponent in bits 23:19
+and the fraction in bits 18:0. A tile reports a hit when its triangle is
+valid, all three edges are inside and the code is not 0.
+
+Reduction and merge. The reduction takes the greatest code among the tiles
+that hit, ties to the lower tile. The merge keeps the candidate when its code
+exceeds the ray's bound and the running best, or when the running best is a
+miss. Equal codes keep the running best, which came from an earlier batch or
+cluster, so ties go to the lower triangle index in cluster order.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from a top flop beside the tile
+   * - ``clk_en``
+     - in
+     - 1
+     - Enable of the tile's root clock gate, from a top flop beside the tile
+   * - ``bcast_valid``, ``bcast_swap``
+     - in
+     - 1, 1
+     - Ray presented; first ray of a batch
+   * - ``bcast_u``, ``bcast_v``
+     - in
+     - 16, 16
+     - Ray direction
+   * - ``load_valid``
+     - in
+     - 1
+     - Write ``load_data`` into the shadow bank
+   * - ``load_data``
+     - in
+     - 201
+     - Triangle: edges e0, e1, e2 as (A, B, C) at bits 143:0, plane (A, B, C)
+       at 191:144, depth exponent at 199:192, valid at 200
+   * - ``cand_valid``, ``cand_hit``
+     - out
+     - 1, 1
+     - Candidate of the ray presented six cycles earlier
+   * - ``cand_depth``
+     - out
+     - 24
+     - Depth code when ``cand_hit``, else 0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Four scan chains
+
+A ray presented in cycle c gives its candidate in cycle c + 6. When a ray with
+the swap flag is captured, the active bank changes at that edge. A load in
+cycle c writes the bank that is the shadow bank after cycle c, so a load in the
+same cycle as a swap goes to the bank that the swap frees. The top keeps
+``clk_en`` high during reset and from the cycle before a load or ray reaches
+the tile until its candidate has left.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives everything except the ring node, which runs on ``ring_clk``.
+Every register has one copy, in the core domain. A ring request crosses to the
+core by a four-phase request and acknowledge handshake through two-flop
+synchronizers, with the request's fields held stable while the request is
+high. The reply fields are held stable while the acknowledge is high and
+cross back the same way.
+
+Each reset is synchronized in its own domain by two flops and then
+distributed as a synchronous reset through registered stages, because ASAP7
+scan flops have no asynchronous reset. Each tile gets its reset and its
+``clk_en`` from flops beside it. The core's reset state crosses to the ring
+domain through a synchronizer, so the ring node answers with status 1 while
+the core is in reset and abandons an open request when the core resets. After
+either reset, each side of the handshake waits until it has sampled the other
+side idle before it starts a request or serves one. The minimum reset width of
+eight ``ring_clk`` cycles lets the ring node see every core reset.
+
+Clock gating and idle power
+---------------------------
+
+Idle standard-cell power must be at most 15% of full load. Each tile has one
+ICG at the root of its tree, enabled by ``clk_en``. The top has a root ICG for
+each of intake and projection, setup, feeder with reduction and merge, and the
+hit writer, each enabled while its unit has work and during reset. Synthesis
+adds fine-grain gates on enabled registers. An idle block runs only the trunk
+up to these gates, the port registers, control and the ring node.
+
+Scan
+----
+
+Every flop is a mux-scan flop (SDFH), swapped and stitched by the project's
+own OpenROAD script. SDFH has only QN, so chains invert. Each tile has four
+chains. The top chains its own flops and the tiles' chains to ``scan_in`` and
+``scan_out``, and the ring-domain flops form chain 8. ICG test enables are
+tied to ``scan_en``. No chain ends on a synchronizer's first stage.
