@@ -188,7 +188,11 @@ negated when ``negate`` is set:
    * - 2, 3
      - (x, y, z)
 
-The ray slot of a ray is its position in the group, from 0.
+The ray slot of a ray is its position in the group, from 0. A header that
+arrives before all of a group's ray beats starts a new group. The interrupted
+group is then processed with unspecified data in the rays that were not sent.
+Ray intake writes one ray per cycle, so it takes a ray beat every second
+cycle.
 
 Clusters
 --------
