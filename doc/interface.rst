@@ -365,18 +365,24 @@ The node treats flits as follows:
      - Unchanged, next cycle
    * - Request with hop = 0, core in reset
      - A reply with status 1, next cycle
-   * - Request with hop = 0, another request of this node still open
+   * - Request with hop = 0, the previous request still in the core
      - A reply with status 3, next cycle
+   * - Request with hop = 0, the previous reply waiting for a free cycle
+     - The waiting reply, next cycle; the new request is passed to the core
    * - Request with hop = 0, node idle
      - Nothing in that cycle; the request is passed to the core, and its
        reply leaves later in the first cycle without an incoming flit
 
 A reply keeps the request's address and has hop 0. A read reply carries the
-register's value; a write reply carries the written data. Bad addresses give
-status 2 with data 0, and a write to them changes nothing. A reply waiting for
-a free cycle is sent before any later reply of this node. The node holds at
-most one open request, so a requester that waits for each reply before its
-next request never sees status 3.
+register's value, and a write reply carries the written data. Replies with
+status 1 or 3 carry the request's data unchanged. Bad addresses give status 2
+with data 0, and a write to them changes nothing. A write to a read-only
+register is answered with status 0 and changes nothing. The node holds at
+most one request in the core, so a requester that waits for each reply before
+its next request never sees status 3. In the first two ``ring_clk`` cycles
+after a ring reset the node has not yet sampled the core's reset state, so a
+request taken then while the core is in reset is passed on and answered with
+status 1 in a later free cycle.
 
 Registers
 ---------
