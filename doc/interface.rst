@@ -472,7 +472,7 @@ Ordering
      - The pipeline does not stall. A finished group waits in its bank of
        running bests; the block stops issuing rays only when both banks hold
        groups that are not yet drained, and stops accepting rays when both
-       ray-state banks are full
+       ray-state banks are full or four group headers wait for clusters
    * - Cluster port ahead of the ray port
      - ``clu_ready`` stays low until the group that the next cluster belongs
        to has its header accepted
