@@ -379,10 +379,10 @@ status 1 or 3 carry the request's data unchanged. Bad addresses give status 2
 with data 0, and a write to them changes nothing. A write to a read-only
 register is answered with status 0 and changes nothing. The node holds at
 most one request in the core, so a requester that waits for each reply before
-its next request never sees status 3. In the first two ``ring_clk`` cycles
-after a ring reset the node has not yet sampled the core's reset state, so a
-request taken then while the core is in reset is passed on and answered with
-status 1 in a later free cycle.
+its next request never sees status 3 outside a ring reset. Flits keep moving
+while the node is in reset: during a ring reset and for three ``ring_clk``
+cycles after ``ring_rst_n`` rises, the node forwards flits as usual and answers
+every request for itself with status 3, so a requester retries it.
 
 Registers
 ---------
@@ -450,7 +450,8 @@ A ring request that was open at the reset gets a reply with status 1.
 
 A ring reset alone clears the ring node. The core keeps running with its
 registers. A request that was open at the ring reset gets no reply and may or
-may not have taken effect.
+may not have taken effect. Requests for this node that arrive during the ring
+reset or in the three ``ring_clk`` cycles after it get status 3.
 
 Ordering
 --------

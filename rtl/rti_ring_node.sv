@@ -54,9 +54,11 @@ module rti_ring_node (
     .q     (acknowledge_seen)
   );
 
+  // Sample the core's reset state through a ring reset too, so that it is
+  // valid as soon as the node leaves reset.
   rti_sync u_core_reset_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (core_in_reset),
     .q     (core_reset_seen)
   );
@@ -71,22 +73,20 @@ module rti_ring_node (
   // Choose the outgoing flit. A request for this node frees its slot, so a
   // waiting reply leaves in it and the new request is taken in the same
   // cycle. This keeps a waiting reply ahead of any later reply of the node.
-  assign send_reply = reply_ready & ~forward;
-  assign reply_in_place = for_node & ~send_reply & (core_reset_seen | open);
+  assign send_reply = reply_ready & ~forward & ring_rst_n;
+  assign reply_in_place = for_node & ~send_reply & (core_reset_seen | open | ~ring_rst_n);
   assign take_request = for_node & ~reply_in_place;
-  assign in_place_status = core_reset_seen ? STATUS_RESET : STATUS_BUSY;
+  assign in_place_status = (core_reset_seen & ring_rst_n) ? STATUS_RESET : STATUS_BUSY;
 
   // Close the open request from the core side
   assign reply_arrives = (link == LINK_REQUEST) & acknowledge_seen;
   assign reply_abandoned = open & ~reply_ready & core_reset_seen & ~reply_arrives;
 
-  // Register the outgoing flit
+  // Register the outgoing flit. Flits keep moving while the node is in
+  // reset, so that the ring loses none; requests for this node are then
+  // answered busy.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= forward | send_reply | reply_in_place;
-    end
+    ring_out_valid <= forward | send_reply | reply_in_place;
   end
 
   always_ff @(posedge ring_clk) begin

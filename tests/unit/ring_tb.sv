@@ -83,6 +83,7 @@ module ring_tb #(
   int busy_replies = 0;
   int replies_in_request_slot = 0;
   int ring_reset_drops = 0;
+  int busy_in_reset = 0;
   int first_after_core_reset = 0;
   int first_after_ring_reset = 0;
 
@@ -388,8 +389,18 @@ module ring_tb #(
     end
 
     if (!sampled_node_rst_n) begin
-      if (ring_out_valid !== 1'b0) begin
-        fail("flit sent while the node was in reset");
+      // A node in reset forwards flits and answers its own requests busy
+      if (sampled_valid && !for_node) begin
+        expected = forwarded(sampled_flit);
+      end else if (for_node) begin
+        expected = in_place_reply(sampled_flit, 2'd3);
+      end
+      if (!sampled_valid && ring_out_valid !== 1'b0) begin
+        fail("flit sent from an empty slot while the node was in reset");
+      end else if (sampled_valid && (ring_out_valid !== 1'b1 || ring_out_data !== expected)) begin
+        fail($sformatf("flit %h in reset gave %b/%h, expected %h", sampled_flit, ring_out_valid, ring_out_data, expected));
+      end else if (for_node) begin
+        busy_in_reset++;
       end
       if (open) begin
         ring_reset_drops++;
@@ -916,6 +927,7 @@ module ring_tb #(
     check_coverage("busy replies", busy_replies);
     check_coverage("replies in a request slot", replies_in_request_slot);
     check_coverage("ring reset drops", ring_reset_drops);
+    check_coverage("busy replies in reset", busy_in_reset);
     check_coverage("first after a core reset", first_after_core_reset);
     check_coverage("first after a ring reset", first_after_ring_reset);
 
