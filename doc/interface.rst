@@ -379,10 +379,15 @@ status 1 or 3 carry the request's data unchanged. Bad addresses give status 2
 with data 0, and a write to them changes nothing. A write to a read-only
 register is answered with status 0 and changes nothing. The node holds at
 most one request in the core, so a requester that waits for each reply before
-its next request never sees status 3 outside a ring reset. Flits keep moving
-while the node is in reset: during a ring reset and for three ``ring_clk``
-cycles after ``ring_rst_n`` rises, the node forwards flits as usual and answers
-every request for itself with status 3, so a requester retries it.
+its next request never sees status 3 outside a ring reset.
+
+The node samples ``ring_rst_n`` through a three-stage synchronizer, so a ring
+reset takes effect three ``ring_clk`` cycles after the pin falls and ends
+three cycles after it rises. Flits keep moving while the node is in reset:
+the node forwards flits as usual and answers every request for itself with
+status 3, so a requester retries it. In the three cycles after the pin falls
+the node still works normally. A reply may leave then, and a request taken
+then gets no reply.
 
 Registers
 ---------
@@ -450,8 +455,9 @@ A ring request that was open at the reset gets a reply with status 1.
 
 A ring reset alone clears the ring node. The core keeps running with its
 registers. A request that was open at the ring reset gets no reply and may or
-may not have taken effect. Requests for this node that arrive during the ring
-reset or in the three ``ring_clk`` cycles after it get status 3.
+may not have taken effect. The node's reset lasts from the third
+``ring_clk`` cycle after ``ring_rst_n`` falls to the third cycle after it
+rises, and requests for this node in that time get status 3.
 
 Ordering
 --------
