@@ -8,6 +8,7 @@ module kickapoo_rti_tb;
   localparam int ERROR_LIMIT = 30;
   localparam int MAX_SEGMENTS = 4;
   localparam int RESET_GRACE = 8;
+  localparam int RING_SYNC_STAGES = 3;
   localparam int RING_TIMEOUT = 200;
   localparam int SETTLE_TRIES = 40;
 
@@ -497,20 +498,38 @@ module kickapoo_rti_tb;
 
   // ring node output against the flit that went in a cycle earlier
   longint ring_cycle = 0;
+  bit ring_checking = 1'b0;
+  int ring_low_cycles = 0;
+  int ring_fall_age = 0;
+  int ring_release_age = 0;
   bit ring_prev_valid = 1'b0;
+  bit ring_prev_entering = 1'b0;
+  bit ring_prev_reset = 1'b0;
   logic [47:0] ring_prev_flit = '0;
   bit ring_open = 1'b0;
+  bit ring_open_lost = 1'b0;
   logic [47:0] ring_open_flit = '0;
   int ring_replies = 0;
   logic [47:0] ring_reply = '0;
   longint ring_reply_cycle = 0;
   int ring_busy_replies = 0;
+  int ring_reset_busy_replies = 0;
+  int ring_swapped_replies = 0;
+  int ring_lost_requests = 0;
   bit ring_lost_guard = 1'b0;
   logic [5:0] ring_lost_address = '0;
 
   function automatic logic [47:0] flit(logic [1:0] kind, logic [5:0] hop, logic [1:0] status,
                                        logic [5:0] address, logic [31:0] data);
     return {kind, hop, status, address, data};
+  endfunction
+
+  function automatic logic [47:0] busy_reply(logic [47:0] request);
+    return flit(REPLY, 6'd0, 2'd3, request[37:32], request[31:0]);
+  endfunction
+
+  function automatic string shown_output();
+    return ring_out_valid ? $sformatf("%012h", ring_out_data) : "nothing";
   endfunction
 
   function automatic void expect_flit(logic [47:0] want, string what);
@@ -522,54 +541,125 @@ module kickapoo_rti_tb;
 
   function automatic void accept_reply(bit immediate);
     logic [47:0] out = ring_out_data;
-    if (out[47:46] != REPLY || out[45:40] != 0 || out[37:32] != ring_open_flit[37:32])
+    if (ring_open_lost)
+      fail($sformatf("reply %012h to request %012h, which was taken as the ring reset began",
+                     out, ring_open_flit));
+    else if (out[47:46] != REPLY || out[45:40] != 0 || out[37:32] != ring_open_flit[37:32])
       fail($sformatf("reply %012h does not answer request %012h", out, ring_open_flit));
     else if (immediate && out[39:38] != 2'd1)
       fail($sformatf("reply %012h to request %012h left in the next cycle with status %0d",
                      out, ring_open_flit, out[39:38]));
+    else if (out[39:38] == 2'd1 && out[31:0] !== ring_open_flit[31:0])
+      fail($sformatf("status 1 reply %012h does not carry the data of request %012h", out,
+                     ring_open_flit));
     ring_open = 1'b0;
+    ring_open_lost = 1'b0;
     ring_reply = out;
     ring_reply_cycle = ring_cycle;
     ring_replies++;
   endfunction
 
+  // a request met while the node is in reset is answered at once and closes nothing
+  function automatic void accept_reset_busy(logic [47:0] request);
+    if (!ring_out_valid || ring_out_data !== busy_reply(request)) begin
+      fail($sformatf("request %012h while the ring node is in reset: expected %012h, got %s",
+                     request, busy_reply(request), shown_output()));
+      return;
+    end
+    ring_reply = ring_out_data;
+    ring_reply_cycle = ring_cycle;
+    ring_replies++;
+    ring_reset_busy_replies++;
+  endfunction
+
+  // take a request into the node, where one taken as the ring reset begins is lost
+  function automatic void take_request(logic [47:0] request, bit entering);
+    ring_open = 1'b1;
+    ring_open_flit = request;
+    ring_open_lost = entering;
+    if (entering) begin
+      ring_lost_requests++;
+      $display("[%0.1f ns] request %012h taken as the ring reset begins, so it is lost",
+               $realtime, request);
+    end
+  endfunction
+
+  // behind an open request, either a busy reply or the waiting reply, which frees the node
+  function automatic void accept_behind_open(logic [47:0] request, bit entering);
+    if (ring_out_valid && ring_out_data === busy_reply(request))
+      ring_busy_replies++;
+    else if (ring_out_valid && ring_out_data[47:46] == REPLY && ring_out_data[39:38] != 2'd3) begin
+      accept_reply(1'b0);
+      take_request(request, entering);
+      ring_swapped_replies++;
+    end else
+      fail($sformatf("request %012h behind open %012h: expected %012h or the waiting reply, got %s",
+                     request, ring_open_flit, busy_reply(request), shown_output()));
+  endfunction
+
   always @(posedge ring_clk) begin
+    bit node_entering;
+    bit node_reset;
     ring_cycle++;
-    if (!ring_rst_n) begin
-      if (ring_lost_guard && ring_out_valid && ring_out_data[47:46] == REPLY
-          && ring_out_data[37:32] == ring_lost_address)
-        fail($sformatf("reply %012h to the request open at the ring reset", ring_out_data));
-      ring_open = 1'b0;
-      ring_prev_valid = 1'b0;
-    end else begin
+
+    // skip the output until the power-up reset has reached it
+    if (!ring_checking) begin
+      if (ring_rst_n)
+        fail($sformatf("ring_rst_n rose after %0d ring cycles of power-up reset", ring_low_cycles));
+      ring_low_cycles++;
+      ring_checking = ring_rst_n || ring_low_cycles > RESET_GRACE;
+    end
+
+    if (ring_checking) begin
+      // drop the open request once the node's reset has begun
+      if (ring_prev_reset) begin
+        if (ring_lost_guard && ring_out_valid && ring_out_data[47:46] == REPLY
+            && ring_out_data[37:32] == ring_lost_address)
+          fail($sformatf("reply %012h to the request open at the ring reset", ring_out_data));
+        ring_open = 1'b0;
+        ring_open_lost = 1'b0;
+      end
+
       if (ring_prev_valid) begin
         if (ring_prev_flit[47:46] == REPLY || ring_prev_flit[47:46] == OTHER)
           expect_flit(ring_prev_flit, "passing flit");
         else if (ring_prev_flit[45:40] != 0)
           expect_flit({ring_prev_flit[47:46], ring_prev_flit[45:40] - 6'd1,
                        ring_prev_flit[39:0]}, "forwarded request");
-        else if (ring_open) begin
-          if (!ring_out_valid || ring_out_data[47:46] != REPLY || ring_out_data[45:40] != 0
-              || ring_out_data[39:38] != 2'd3 || ring_out_data[37:32] != ring_prev_flit[37:32])
-            fail($sformatf("request %012h behind an open one: expected a busy reply, got %s",
-                           ring_prev_flit, ring_out_valid ?
-                           $sformatf("%012h", ring_out_data) : "nothing"));
-          ring_busy_replies++;
-        end else begin
-          ring_open = 1'b1;
-          ring_open_flit = ring_prev_flit;
-          if (ring_out_valid)
-            accept_reply(1'b1);
-        end
+        else if (ring_prev_reset)
+          accept_reset_busy(ring_prev_flit);
+        else if (ring_open)
+          accept_behind_open(ring_prev_flit, ring_prev_entering);
+        else if (ring_out_valid) begin
+          take_request(ring_prev_flit, 1'b0);
+          accept_reply(1'b1);
+        end else
+          take_request(ring_prev_flit, ring_prev_entering);
       end else if (ring_out_valid) begin
         if (ring_open)
           accept_reply(1'b0);
         else
           fail($sformatf("unexpected flit %012h from the ring node", ring_out_data));
       end
-      ring_prev_valid = ring_in_valid;
-      ring_prev_flit = ring_in_data;
     end
+
+    // follow the node's reset through its synchronizer on both edges of ring_rst_n
+    if (!ring_rst_n) begin
+      if (ring_fall_age <= RING_SYNC_STAGES)
+        ring_fall_age++;
+      ring_release_age = 0;
+    end else begin
+      ring_fall_age = 0;
+      if (ring_release_age <= RING_SYNC_STAGES)
+        ring_release_age++;
+    end
+    node_entering = !ring_rst_n && ring_fall_age <= RING_SYNC_STAGES;
+    node_reset = !ring_rst_n ? !node_entering : ring_release_age <= RING_SYNC_STAGES;
+
+    ring_prev_valid = ring_in_valid;
+    ring_prev_flit = ring_in_data;
+    ring_prev_entering = node_entering;
+    ring_prev_reset = node_reset;
   end
 
   // ring master
@@ -586,7 +676,7 @@ module kickapoo_rti_tb;
   endtask
 
   task automatic ring_wait_reply(int earlier, string what, output bit answered);
-    answered = 1'b0;
+    answered = ring_replies != earlier;
     for (int i = 0; i < RING_TIMEOUT && !answered; i++) begin
       @(negedge ring_clk);
       answered = ring_replies != earlier;
@@ -617,21 +707,33 @@ module kickapoo_rti_tb;
     value = ring_reply[31:0];
   endtask
 
-  // an access that may see status 1 while the core leaves reset
+  // an access that may see status 3 while the ring node leaves reset, or 1 while the core does
+  bit ring_settling = 1'b0;
+
   task automatic register_access(logic [1:0] kind, logic [5:0] address, logic [31:0] data,
                                  output logic [1:0] status, output logic [31:0] value);
-    for (int i = 0; i < SETTLE_TRIES; i++) begin
+    int tries = 0;
+    do begin
+      if (tries > 0)
+        repeat (2) @(negedge ring_clk);
       ring_access(kind, address, data, status, value);
-      if (!ring_answered || status != 2'd1 || !core_settling)
-        break;
-      repeat (2) @(negedge ring_clk);
-    end
+      tries++;
+    end while (ring_answered && tries < SETTLE_TRIES
+               && ((status == 2'd3 && ring_settling) || (status == 2'd1 && core_settling)));
     if (!ring_answered)
       return;
-    if (status == 2'd1)
+    if (tries > 1)
+      $display("[%0.1f ns] %s of register %0d answered with status %0d on try %0d", $realtime,
+               access_name(kind), address, status, tries);
+    if (status == 2'd3)
+      fail($sformatf("register %0d: status 3 (busy) from a lone request %s", address,
+                     ring_settling ? $sformatf("after %0d tries", tries) : "with no ring reset"));
+    else if (status == 2'd1)
       fail($sformatf("register %0d: status 1 (core in reset) with the core running", address));
-    else if (status == 2'd0)
+    else if (status == 2'd0) begin
       core_settling = 1'b0;
+      ring_settling = 1'b0;
+    end
   endtask
 
   task automatic check_read(logic [5:0] address, logic [31:0] want, string name);
@@ -730,6 +832,16 @@ module kickapoo_rti_tb;
       $display("[%0.1f ns] %s answered with status 1", $realtime, what);
   endtask
 
+  task automatic expect_busy_reply(string what, int earlier, logic [47:0] request);
+    bit answered;
+    ring_wait_reply(earlier, what, answered);
+    if (answered && ring_reply !== busy_reply(request))
+      fail($sformatf("%s: expected busy reply %012h, got %012h", what, busy_reply(request),
+                     ring_reply));
+    else if (answered)
+      $display("[%0.1f ns] %s answered with status 3 and its data", $realtime, what);
+  endtask
+
   // runs
   task automatic run_stream();
     start_segment(0);
@@ -811,7 +923,7 @@ module kickapoo_rti_tb;
     core_reset_start();
     #1.0;
     earlier = ring_replies;
-    ring_send(flit(READ, 6'd0, 2'd0, SCRATCH, '0));
+    ring_send(flit(READ, 6'd0, 2'd0, SCRATCH, 32'h0C05_0004));
     ring_quiet();
     expect_reset_reply("read of SCRATCH open across the core reset", earlier);
     #20.0;
@@ -837,7 +949,7 @@ module kickapoo_rti_tb;
     core_reset_start();
     #20.0;
     earlier = ring_replies;
-    ring_send(flit(READ, 6'd0, 2'd0, ID, '0));
+    ring_send(flit(READ, 6'd0, 2'd0, ID, 32'hFFFF_0000));
     ring_quiet();
     expect_reset_reply("read of ID during the core reset", earlier);
     #20.0;
@@ -851,12 +963,15 @@ module kickapoo_rti_tb;
   endtask
 
   task automatic run_reset_ring();
-    bit answered;
     int earlier;
+    int busy;
+    int behind;
+    int lost_requests;
     logic [1:0] status;
     logic [31:0] value;
     logic [31:0] scratch = 32'h5C4A_7C11;
     logic [31:0] lost = 32'h0105_7105;
+    logic [47:0] first = flit(READ, 6'd0, 2'd0, BIAS, 32'h5EED_0003);
     check_write(SCRATCH, scratch, "SCRATCH");
     start_segment(0);
     while (records_taken < cut_records)
@@ -873,22 +988,49 @@ module kickapoo_rti_tb;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b1;
     ring_in_data = flit(OTHER, 6'd1, 2'd0, 6'd63, 32'hF111_F111);
-    repeat (5)
-      ring_send(flit(OTHER, 6'd1, 2'd0, 6'd63, 32'hF111_F111));
+
+    // send a request and pass another while the synchronizer still lets the node work
+    busy = ring_reset_busy_replies;
+    behind = ring_busy_replies;
+    lost_requests = ring_lost_requests;
+    ring_send(flit(READ, 6'd0, 2'd0, BIAS, 32'hB1A5_0001));
+    ring_send(flit(READ, 6'd5, 2'd0, 6'd63, next_random(ring_state)));
+
+    // pass flits for other nodes once the node is in reset, and answer own requests as busy
+    ring_send(flit(WRITE, 6'd0, 2'd0, BIAS, 32'h0000_0ABC));
+    ring_send(flit(REPLY, 6'd0, 2'd2, 6'd62, next_random(ring_state)));
+    ring_send(flit(WRITE, 6'd63, 2'd0, SCRATCH, next_random(ring_state)));
+    ring_send(flit(READ, 6'd0, 2'd0, ID, 32'hFFFF_FFFF));
     ring_quiet();
     repeat (5) @(negedge ring_clk);
+    if (ring_lost_requests - lost_requests + ring_busy_replies - behind != 1)
+      fail($sformatf("read of BIAS in the second cycle of the ring reset: %0d lost, %0d busy",
+                     ring_lost_requests - lost_requests, ring_busy_replies - behind));
+    else
+      $display("[%0.1f ns] read of BIAS in the second cycle of the ring reset %s", $realtime,
+               ring_lost_requests != lost_requests ? "was taken and lost" : "got status 3");
+    if (ring_reset_busy_replies != busy + 2)
+      fail($sformatf("%0d busy replies during the ring reset, expected 2",
+                     ring_reset_busy_replies - busy));
 
-    // a request in the first ring cycle after the reset
+    // send a request in the first ring cycle after the reset, with flits for other nodes behind it
     earlier = ring_replies;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_settling = 1'b1;
     ring_in_valid = 1'b1;
-    ring_in_data = flit(READ, 6'd0, 2'd0, BIAS, '0);
-    ring_quiet();
-    ring_wait_reply(earlier, "read of BIAS right after the ring reset", answered);
-    if (answered && (ring_reply[39:38] != 2'd0 || ring_reply[31:0] !== (bias_value & 32'hFFF)))
-      fail($sformatf("read of BIAS right after the ring reset: expected %08h, got reply %012h",
-                     bias_value & 32'hFFF, ring_reply));
+    ring_in_data = first;
+    ring_send(flit(OTHER, 6'd0, 2'd3, 6'd63, next_random(ring_state)));
+    ring_send(flit(WRITE, 6'd2, 2'd0, BIAS, next_random(ring_state)));
+    expect_busy_reply("read of BIAS in the first ring cycle after the ring reset", earlier, first);
+
+    // retry at once, which lands in the first cycle out of reset
+    register_access(READ, BIAS, first[31:0], status, value);
+    if (ring_answered && (status != 2'd0 || value !== (bias_value & 32'hFFF)))
+      fail($sformatf("retried read of BIAS: expected status 0 and %08h, got status %0d and %08h",
+                     bias_value & 32'hFFF, status, value));
+    else if (ring_answered)
+      $display("[%0.1f ns] retried read of BIAS reads %08h", $realtime, value);
     repeat (8) @(negedge ring_clk);
     ring_lost_guard = 1'b0;
     register_access(READ, SCRATCH, '0, status, value);
@@ -902,6 +1044,7 @@ module kickapoo_rti_tb;
   task automatic run_ring();
     int earlier;
     int busy;
+    int swapped;
     bit answered;
     longint gap_cycle;
     logic [47:0] passing;
@@ -984,6 +1127,28 @@ module kickapoo_rti_tb;
                      ring_reply_cycle - gap_cycle - 1));
     if (answered && ring_reply[31:0] !== ID_VALUE)
       fail($sformatf("read of ID behind passing flits: reply %012h", ring_reply));
+
+    // a waiting reply leaves in the slot of the next request, which the node then takes
+    swapped = ring_swapped_replies;
+    earlier = ring_replies;
+    ring_send(flit(READ, 6'd0, 2'd0, ID, '0));
+    for (int i = 0; i < 30; i++)
+      ring_send(flit(REPLY, 6'd0, 2'(i), 6'(i), next_random(ring_state)));
+    ring_send(flit(READ, 6'd0, 2'd0, SCRATCH, 32'h7777_0004));
+    ring_quiet();
+    ring_wait_reply(earlier, "read of ID ahead of a second request", answered);
+    if (answered && (ring_reply[39:38] != 2'd0 || ring_reply[31:0] !== ID_VALUE))
+      fail($sformatf("read of ID ahead of a second request: reply %012h", ring_reply));
+    if (ring_swapped_replies != swapped + 1)
+      fail($sformatf("%0d replies left in the slot of a request, expected 1",
+                     ring_swapped_replies - swapped));
+    else
+      $display("[%0.1f ns] read of ID answered in the slot of the next request", $realtime);
+    earlier = ring_replies;
+    ring_wait_reply(earlier, "read of SCRATCH taken in the slot of a waiting reply", answered);
+    if (answered && (ring_reply[39:38] != 2'd0 || ring_reply[31:0] !== 32'h0000_1111))
+      fail($sformatf("read of SCRATCH taken in the slot of a waiting reply: reply %012h",
+                     ring_reply));
     check_counters(0, 0);
   endtask
 
@@ -997,6 +1162,8 @@ module kickapoo_rti_tb;
 
   // main sequence
   int earlier_errors = 0;
+  int earlier_replies = 0;
+  logic [47:0] power_up_request = flit(READ, 6'd0, 2'd0, PARAMS, 32'hC0DE_0005);
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1031,16 +1198,22 @@ module kickapoo_rti_tb;
              clu_beats.size(), ray_beats.size(), expected.size(), rays_per_group);
     settings_loaded = 1'b1;
 
-    // both resets at power-up, released apart
+    // release both resets apart, with a request in the ring node's first cycle
     #50.0;
+    earlier_replies = ring_replies;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    #7.0;
+    ring_settling = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = power_up_request;
+    ring_quiet();
+    #3.0;
     core_reset_release();
     core_hold = 1'b0;
+    expect_busy_reply("read of PARAMS in the first ring cycle after power-up", earlier_replies,
+                      power_up_request);
 
-    // the reset runs cover requests right after a reset
-    repeat (32) @(negedge ring_clk);
+    // retry until the node and the core are out of reset
     earlier_errors = errors;
     check_read(PARAMS, rays_per_group, "PARAMS");
     if (errors > earlier_errors) begin
