@@ -351,8 +351,9 @@ Camera groups use the plane as it is, so their closest hit and depth are not
 changed by the bias.
 
 Tile sums. The tile forms E = A u + B v + C 4096 for each edge and
-S = A u + B v + C 4096 for the plane. The sums are exact (34 bits) and carried
-in 40-bit adders.
+S = A u + B v + C 4096 for the plane. The sums are exact. With 16-bit
+coefficients and directions they need 33 bits, well within the 40 bits that
+the requirements allow, so the tile's adders are 33 bits wide.
 
 Depth code. If S <= 0 the code is 0. Otherwise p is the position of S's
 leading one, the exponent is p plus the depth exponent, and the fraction is
