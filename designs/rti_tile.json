@@ -40,11 +40,11 @@
       "rtl/rti_ring_bridge.sv",
       "rtl/rti_ring_node.sv",
       "rtl/rti_setup.sv",
-      "rtl/rti_setup_booth.sv",
       "rtl/rti_setup_compressor.sv",
       "rtl/rti_setup_fetch.sv",
       "rtl/rti_setup_lane.sv",
       "rtl/rti_setup_leading_one.sv",
+      "rtl/rti_setup_multiplier.sv",
       "rtl/rti_setup_negate.sv",
       "rtl/rti_setup_output.sv",
       "rtl/rti_sram_256x32.sv",
