@@ -466,3 +466,64 @@ own OpenROAD script. SDFH has only QN, so chains invert. Each tile has four
 chains. The top chains its own flops and the tiles' chains to ``scan_in`` and
 ``scan_out``, and the ring-domain flops form chain 8. ICG test enables are
 tied to ``scan_en``. No chain ends on a synchronizer's first stage.
+
+Sizes
+-----
+
+The first synthesis (Yosys with the ASAP7 LVT and RVT libraries, no adder
+map, flops mapped to DFFHQN and clock gates inferred) gives these counts. The
+tile and the top are synthesized apart, the top with ``rti_tile`` as a black
+box, at ``RAYS_PER_GROUP`` = 32. The run is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+   * - ``rti_tile`` (each of eight)
+     - 21,096
+     - 2,517
+     - 1,575
+   * - Triangle setup
+     - 53,951
+     - 6,506
+     - 5,363
+   * - Reduction and merge with running bests
+     - 15,168
+     - 2,182
+     - 3,924
+   * - Intake, projection and frame queue
+     - 2,754
+     - 409
+     - 786
+   * - Register ring
+     - 1,321
+     - 174
+     - 292
+   * - Feeder and hit writer
+     - 856
+     - 123
+     - 248
+   * - Top-level repeaters, reset, enable and clock-gate cells
+     - 1,518
+     - 213
+     - 486
+   * - ``kickapoo_rti`` without the tiles
+     - 75,568
+     - 9,607
+     - 11,099
+
+``RAYS_PER_GROUP`` sizes the running bests and the setup lanes. Setup needs
+two lanes below 32 rays, which adds about 45,000 cells, and each step of 16
+rays adds about 6,700 cells of running bests. The total is therefore smallest
+at 32 rays: 8 x 21,096 + 75,568 = 244,336 cells, 4% above the planned
+234,000. At 48 rays it would be about 251,000 and at 16 about 283,000, so
+``RAYS_PER_GROUP`` stays at 32. The tile is below its planned 27,000 cells,
+and the top is far above its planned 18,000. Setup holds most of the top: a
+lane computes every product of a triangle (six 17 x 18 cross products, the
+17 x 35 determinant and the 37 x 18 plane) within its four cycles, and this
+flow maps each Booth partial-product bit to about eleven cells. The top
+therefore exceeds 1.5 times the planned top size, which is listed as open.

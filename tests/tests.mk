@@ -1,0 +1,72 @@
+# Tests and CI checks
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
+TEST_BUILD := $(BUILD)/tests
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SETUP_RTL = $(sort $(wildcard rtl/rti_setup*.sv)) rtl/rti_reciprocal.sv rtl/rti_normalize.sv
+RING_RTL := rtl/rti_sync.sv rtl/rti_reset_sync.sv rtl/rti_regs.sv rtl/rti_ring_bridge.sv \
+  rtl/rti_ring_node.sv rtl/rti_register_ring.sv
+
+.PHONY: test test-unit test-tile test-setup test-ring test-signoff \
+  test-signoff-top test-signoff-tile test-flow test-early test-floorplan
+
+test: test-unit test-signoff test-flow test-early test-floorplan
+	@echo "make test: every check passed"
+
+test-unit: test-tile test-setup test-ring
+
+# Tile against the reference model's vectors
+test-tile:
+	@echo "== tile unit test"
+	@mkdir -p $(TEST_BUILD)
+	python3 tests/cases/gen_tile_vectors.py --check
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Mdir $(TEST_BUILD)/tile \
+	  --top-module tile_tb -o tile_tb tests/unit/tile_tb.sv $(TILE_RTL) -v $(KIT_SEQ_MODEL) \
+	  > $(TEST_BUILD)/tile.build.log 2>&1 || { tail -n 30 $(TEST_BUILD)/tile.build.log; exit 1; }
+	$(TEST_BUILD)/tile/tile_tb +cycles=tests/cases/tile/tile_cycles.txt > $(TEST_BUILD)/tile.log 2>&1 \
+	  || { tail -n 20 $(TEST_BUILD)/tile.log; exit 1; }
+	@grep "^TILE PASS" $(TEST_BUILD)/tile.log
+
+# Setup against the reference model's load words, at both ends of the legal range
+test-setup: test-setup-16 test-setup-48
+test-setup-%:
+	@echo "== setup unit test at $* rays per group"
+	@mkdir -p $(TEST_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Irtl -Mdir $(TEST_BUILD)/setup$* \
+	  --top-module setup_tb -GRAYS_PER_GROUP=$* -o setup_tb tests/unit/setup_tb.sv \
+	  > $(TEST_BUILD)/setup$*.build.log 2>&1 || { tail -n 30 $(TEST_BUILD)/setup$*.build.log; exit 1; }
+	$(TEST_BUILD)/setup$*/setup_tb > $(TEST_BUILD)/setup$*.log 2>&1 || { tail -n 20 $(TEST_BUILD)/setup$*.log; exit 1; }
+	@grep "cycles per batch" $(TEST_BUILD)/setup$*.log
+	@grep "passed, 0 failed" $(TEST_BUILD)/setup$*.log
+
+# Ring node, crossings and registers on two unrelated clocks
+test-ring:
+	@echo "== ring unit test"
+	@mkdir -p $(TEST_BUILD)
+	verilator --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -j 4 -Mdir $(TEST_BUILD)/ring \
+	  --top-module ring_tb $(RING_RTL) tests/unit/ring_tb.sv > $(TEST_BUILD)/ring.build.log 2>&1 \
+	  || { tail -n 30 $(TEST_BUILD)/ring.build.log; exit 1; }
+	$(TEST_BUILD)/ring/Vring_tb > $(TEST_BUILD)/ring.log 2>&1 || { tail -n 20 $(TEST_BUILD)/ring.log; exit 1; }
+	@grep "RING PASS" $(TEST_BUILD)/ring.log
+
+# Sign-off's function checks: the bench and its mutants at the top, the tile where it stands
+test-signoff: test-signoff-top test-signoff-tile
+test-signoff-top:
+	$(SIGNOFF) run signoff/kickapoo_rti.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+test-signoff-tile:
+	$(SIGNOFF) run signoff/rti_tile.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_tile
+
+# The tile through placement, and the top through synthesis
+test-flow: place-tile synth-top
+
+# Constraints and taps in every mode and corner
+test-early: test-flow
+	$(SIGNOFF) run signoff/rti_tile.toml --early $(TILE_BUILD)/3_place.odb -j 4 --out $(BUILD)/signoff/early_tile
+	$(SIGNOFF) run signoff/kickapoo_rti.toml --early $(TOP_BUILD)/1_synth.v -j 4 --out $(BUILD)/signoff/early_top
+
+# The placed tile against the floorplan and scan targets
+test-floorplan: test-flow
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) BUILD_ROOT=$(BUILD) $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(TILE_BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)" $(TILE_BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)|floorplan check" $(TILE_BUILD)/logs/check_floorplan.log
