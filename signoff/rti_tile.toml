@@ -35,6 +35,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The tile is tested where it stands, in the top's bench, whose SRAMs take the kit's models
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rti_tile.sdc"]
