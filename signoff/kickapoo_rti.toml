@@ -14,6 +14,14 @@ sdc = ["constraints/kickapoo_rti.sdc"]
 name = "shift"
 sdc = ["constraints/kickapoo_rti.sdc"]
 
+# Scan ports in functional mode: scan_en is held at 0 there, so they carry no
+# functional data; they keep the cluster port's budget, as the SDC writes it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 [[macro]]
 name = "fakeram_256x64"
 
