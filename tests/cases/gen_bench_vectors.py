@@ -416,6 +416,267 @@ def on_edge_rays(load, count, limit):
     return found[::step][:count]
 
 
+def square_ring(half, step):
+    """Screen points around a square, counterclockwise from (half, 0)."""
+    return ([(half, y) for y in range(0, half, step)]
+            + [(x, half) for x in range(half, -half, -step)]
+            + [(-half, y) for y in range(half, -half, -step)]
+            + [(x, -half) for x in range(-half, half, step)]
+            + [(half, y) for y in range(-half, 0, step)])
+
+
+def zero_rule_hit(load, u, v, forced=None):
+    """Depth code of a hit, or 0. forced = (edge, inside) overrides the zero
+    rule of one edge."""
+    if not load.valid:
+        return 0
+    for number, edge in enumerate(load.edges):
+        value = edge[0] * u + edge[1] * v + edge[2] * model.RAY_ONE
+        if value == 0 and forced is not None and forced[0] == number:
+            inside = forced[1]
+        else:
+            inside = model.edge_inside(edge, u, v)
+        if not inside:
+            return 0
+    return model.depth_code(load.plane, load.depth_exponent, u, v)
+
+
+def closest(loads, ray, position=None, forced=None):
+    best = None
+    for number, load in enumerate(loads):
+        code = zero_rule_hit(load, ray.u, ray.v, forced if number % 8 == position else None)
+        if code and (best is None or code > best[0]):
+            best = (code, number)
+    return best
+
+
+def zero_rule_fan(frame, tag, cluster_id, start, turn, fractions):
+    """A 16-triangle fan around a raised apex, with screen-aligned edges, and
+    rays exactly on its radial and outer edges. Turn 0 sets the shared flag,
+    and turns 1 and 2 rotate each triangle's vertices so that the outer edge
+    becomes e0 or e2."""
+    ring = square_ring(4096, 2048)
+    count = len(ring)
+    points = [(0, 0, 2048)] + [(u, v, 4096) for u, v in ring]
+    triangles = []
+    for k in range(count):
+        corners = (1 + (start + k) % count, 0, 1 + (start + k + 1) % count)
+        triangles.append(corners[turn:] + corners[:turn] + (turn == 0 and k > 0,))
+    cluster = cluster_from_points(frame, tag, cluster_id, True, points, triangles)
+
+    # ring points lie at depth 4096, so a point's screen position is its (a, b)
+    radial, outer = [], []
+    for k in range(count):
+        first = ring[(start + k) % count]
+        second = ring[(start + k + 1) % count]
+        t = Fraction(fractions[k % len(fractions)])
+        radial.append(model.Ray(int(first[0] * t), int(first[1] * t)))
+        outer.append(model.Ray(int(first[0] + (second[0] - first[0]) * t),
+                               int(first[1] + (second[1] - first[1]) * t)))
+    return cluster, radial[::2] + outer[1::2] + radial[1::2] + outer[::2]
+
+
+def zero_rule_groups(run, groups, clusters):
+    """Rays exactly on edges (E = 0). Every edge of every tile position must
+    decide a record both when it takes such a ray and when it refuses one."""
+    r = run.rays_per_group
+    rng = run.rng
+    observed = set()
+    decided = set()
+    settings = [(0, 0, ("1/2", "3/8")), (5, 1, ("5/8", "1/4")),
+                (11, 0, ("3/4", "1/2")), (2, 2, ("1/4", "5/8"))]
+    for index, (start, turn, fractions) in enumerate(settings):
+        frame = Frame((rng.randint(-4000, 4000), rng.randint(-4000, 4000),
+                       rng.randint(-4000, 4000)), index % 3, index % 2 == 1)
+
+        # split the fan's 32 rays over as many groups as it takes
+        for first in range(0, 32, r):
+            tag = run.next_tag()
+            cluster, fan_rays = zero_rule_fan(frame, tag, 0x0E60 + index, start, turn,
+                                              fractions)
+            rays = (fan_rays[first:] * 3)[:r]
+            group = frame.group(tag, rays)
+            loads = model.cluster_loads(cluster, group)
+            assert all(load.valid for load in loads)
+            for ray in rays:
+                takers = [number for number, load in enumerate(loads)
+                          if model.tile_evaluate(load, ray.u, ray.v)[0]]
+                assert len(takers) <= 1, "a shared edge is not watertight"
+
+                # note which coefficient decided each on-edge test
+                for load in loads:
+                    for edge in load.edges:
+                        if edge[0] * ray.u + edge[1] * ray.v + edge[2] * model.RAY_ONE == 0:
+                            leading = "A" if edge[0] else "B"
+                            decided.add((leading, model.edge_inside(edge, ray.u, ray.v)))
+
+                # flip one edge's zero rule in one tile position at a time
+                plain = closest(loads, ray)
+                for position in range(8):
+                    for edge in range(3):
+                        for inside in (False, True):
+                            if closest(loads, ray, position, (edge, inside)) != plain:
+                                observed.add((position, edge, inside))
+            groups.append(group)
+            clusters.append(cluster)
+    assert decided == {("A", False), ("A", True), ("B", False), ("B", True)}, decided
+    missing = {(p, e, i) for p in range(8) for e in range(3) for i in (False, True)} - observed
+    assert not missing, f"zero rule not observed (tile, edge, inside): {sorted(missing)}"
+    run.notes.append("zero rule of every edge observed in all eight tiles, either way")
+
+
+# world axis of each frame coordinate (a, b, c), by the group's depth axis
+WORLD_AXES = {0: (1, 2, 0), 1: (2, 0, 1), 2: (0, 1, 2)}
+
+
+def frame_box(frame):
+    """Lowest and highest frame coordinates (a, b, c) that stay in 16 bits."""
+    box = [(COORD_MIN - frame.origin[w], COORD_MAX - frame.origin[w])
+           for w in WORLD_AXES[frame.axis]]
+    if frame.negate:
+        box[2] = (-box[2][1], -box[2][0])
+    return box
+
+
+def extended_gcd(a, b):
+    if b == 0:
+        return (a, 1, 0) if a >= 0 else (-a, -1, 0)
+    g, x, y = extended_gcd(b, a % b)
+    return g, y, x - (a // b) * y
+
+
+def normal_of(points):
+    v0, v1, v2 = points
+    return [sum(c) for c in zip(model.cross(v1, v2), model.cross(v2, v0), model.cross(v0, v1))]
+
+
+def large_normal_triangle(rng, frame, target, slope):
+    """Three frame points on the plane c = alpha a + beta b + gamma whose
+    normal has a depth component of exactly target. alpha and beta are -1, 0
+    or 1, and at most one of them is not 0."""
+    alpha, beta, gamma = slope
+    box = frame_box(frame)
+    (a_low, a_high), (b_low, b_high), (c_low, c_high) = box
+
+    # narrow a or b so that c stays in range
+    if alpha:
+        ends = sorted(((c_low - gamma) * alpha, (c_high - gamma) * alpha))
+        a_low, a_high = max(ends[0], box[0][0]), min(ends[1], box[0][1])
+    if beta:
+        ends = sorted(((c_low - gamma) * beta, (c_high - gamma) * beta))
+        b_low, b_high = max(ends[0], box[1][0]), min(ends[1], box[1][1])
+    corners = [(a_low, b_low), (a_high, b_low), (a_high, b_high), (a_low, b_high)]
+    inward = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+
+    while True:
+        # two vertices near neighbouring corners
+        first = rng.randrange(4)
+        second = (first + rng.choice((1, 3))) % 4
+        p0, p1 = [(corners[q][0] + inward[q][0] * rng.randint(0, 2500),
+                   corners[q][1] + inward[q][1] * rng.randint(0, 2500)) for q in (first, second)]
+        dx1, dy1 = p1[0] - p0[0], p1[1] - p0[1]
+        g, x, y = extended_gcd(dx1, dy1)
+        if target % g:
+            continue
+
+        # solve dx1 dy2 - dy1 dx2 = target along the line parallel to p0 p1
+        dx2, dy2 = -y * (target // g), x * (target // g)
+        step = (dx1 // g, dy1 // g)
+        low, high = -10 ** 18, 10 ** 18
+        for base, s, lowest, highest in ((p0[0] + dx2, step[0], a_low, a_high),
+                                         (p0[1] + dy2, step[1], b_low, b_high)):
+            if s == 0:
+                if not lowest <= base <= highest:
+                    low, high = 1, 0
+                continue
+            ends = sorted((Fraction(lowest - base, s), Fraction(highest - base, s)))
+            low, high = max(low, math.ceil(ends[0])), min(high, math.floor(ends[1]))
+        if low > high:
+            continue
+        t = rng.randint(low, high)
+        p2 = (p0[0] + dx2 + t * step[0], p0[1] + dy2 + t * step[1])
+        points = [(a, b, alpha * a + beta * b + gamma) for a, b in (p0, p1, p2)]
+        try:
+            for point in points:
+                frame.world(point)
+        except OutOfRange:
+            continue
+        assert normal_of(points)[2] == target
+        return points
+
+
+def plane_for_normal(normal, determinant):
+    """The tile's plane and depth exponent for a given normal, as setup forms them."""
+    sign = -1 if determinant < 0 else 1
+    inverse, exponent = model.reciprocal(determinant)
+    plane, shift = model.normalize([sign * n * inverse for n in normal])
+    return plane, shift - exponent - 11
+
+
+def visible_point(rng, corners):
+    while True:
+        a, b, c = inside_point(rng, corners)
+        if c > 0 and abs(a) < 7.9 * c and abs(b) < 7.9 * c:
+            return a, b, c
+
+
+def large_normal_groups(run, groups, clusters):
+    """Triangles of near full range whose normal has a depth component of
+    k 2^28 or k 2^28 - 2^32, so that its low 32 bits are set only at bits 28
+    and 29. A plane of constant depth gives det the sign of that component, and
+    a plane at 45 degrees with the origin behind it gives the opposite sign."""
+    r = run.rays_per_group
+    rng = run.rng
+    cases = [(target, level) for k in (1, 2, 3)
+             for target in (k << 28, (k << 28) - (1 << 32)) for level in (True, False)]
+    for index, (target, level) in enumerate(cases):
+        # put the origin at a corner of the world, so frame coordinates reach +-65535
+        negate = rng.random() < 0.5
+        corner = [rng.choice((COORD_MIN, COORD_MAX)), rng.choice((COORD_MIN, COORD_MAX)),
+                  COORD_MAX if negate else COORD_MIN]
+        origin = [0, 0, 0]
+        for world, value in zip(WORLD_AXES[index % 3], corner):
+            origin[world] = value
+        frame = Frame(origin, index % 3, negate)
+
+        if level:
+            slope = (0, 0, rng.randint(30000, 60000))
+        else:
+            along = rng.randrange(2)
+            gain = 1 if corner[along] == COORD_MIN else -1
+            slope = (gain * (along == 0), gain * (along == 1), -rng.randint(1000, 3000))
+        points = large_normal_triangle(rng, frame, target, slope)
+        determinant = sum(p * e for p, e in zip(points[0], model.cross(points[1], points[2])))
+        assert (determinant > 0) == ((target > 0) == level)
+
+        # place each triangle in its own tile behind degenerate ones
+        tag = run.next_tag()
+        triangles = [(0, 0, 1, False)] * (index % 8) + [(0, 1, 2, False)]
+        cluster = cluster_from_points(frame, tag, 0x0E70 + index, True, points, triangles)
+        group = frame.group(tag, [])
+        load = model.cluster_loads(cluster, group)[-1]
+        for _ in range(20 * r):
+            ray = model.Ray(*direction(visible_point(rng, points)))
+            if model.tile_evaluate(load, ray.u, ray.v)[0]:
+                group.rays.append(ray)
+            if len(group.rays) == r:
+                break
+        assert len(group.rays) == r, (target, level)
+
+        # check that every hit's depth depends on bit 32 of the normal
+        normal = normal_of(points)
+        assert plane_for_normal(normal, determinant) == (load.plane, load.depth_exponent)
+        for change in (1 << 32, -(1 << 32)):
+            plane, exponent = plane_for_normal(normal[:2] + [normal[2] + change], determinant)
+            altered = model.TriangleLoad(True, load.edges, plane, exponent)
+            same = sum(model.tile_evaluate(load, ray.u, ray.v)
+                       == model.tile_evaluate(altered, ray.u, ray.v) for ray in group.rays)
+            assert same == 0, (target, level, change, same)
+        groups.append(group)
+        clusters.append(cluster)
+    run.notes.append(f"{len(cases)} triangles with a normal of k 2^28 or k 2^28 - 2^32 in depth")
+
+
 def edges(r):
     run = Run("edges", r)
     rng = run.rng
@@ -558,6 +819,9 @@ def edges(r):
     run.notes.append(f"{saturated} saturated depth codes")
     clusters.append(cluster)
     groups.append(group)
+
+    zero_rule_groups(run, groups, clusters)
+    large_normal_groups(run, groups, clusters)
 
     run.add_segment(groups, clusters)
     run.setting("gaps", 100, 100, 4)
