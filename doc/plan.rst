@@ -161,7 +161,8 @@ cluster boundary never mixes one ray's fields with the next batch's. The
 running best is read in stage 12 and written at the end of stage 14, so the
 same ray slot must not be issued twice within three cycles. The feeder keeps
 every batch at least three cycles long, which only slows groups of one or two
-rays.
+rays. In practice the next batch is later still, because setup loads only one
+batch ahead and its eight loads take eight cycles.
 
 The feeder starts a group only when the group's ray-state bank is loaded and
 its bank of running bests has been drained. It starts a batch only when setup
@@ -527,3 +528,37 @@ lane computes every product of a triangle (six 17 x 18 cross products, the
 17 x 35 determinant and the 37 x 18 plane) within its four cycles, and this
 flow maps each Booth partial-product bit to about eleven cells. The top
 therefore exceeds 1.5 times the planned top size, which is listed as open.
+
+Clock plan
+----------
+
+``clk`` enters at the south edge on the spine's axis. A trunk runs north to
+the center, with branches to the four unit gates of the top and to the eight
+tile clock pins. Insertion delay from the pin to any flop, tiles included,
+must be at most 595 ps, and skew across the hierarchy at most 100 ps. The
+budget is split at the tile pin: at most 220 ps from the block pin to any tile
+clock pin, and at most 330 ps inside the tile (root gate, tree and fine
+gates) with at most 35 ps of skew there. The far tile rows lie about 270 um
+from the pin, and wire delay does not scale between corners, so the near
+branches are balanced with wire as well as with cells. Clock nets are
+estimated with the resistance and capacitance of the layers they use (M5 to
+M7), and clock buffers are LVT. The SRAMs' clock pins are taken off the
+macro tree and hung on the register tree, so that the SRAMs are clocked with
+the flops around them. ``ring_clk`` has its own small tree in the ring node's
+corner, on the west side of the spine.
+
+The clock tree is not built yet, so the figures above are budgets, not
+results.
+
+Power plan
+----------
+
+The tile has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and its
+supply pins on M6. The top repeats the rails and the M5 and M6 straps in the
+spine, adds M7 straps over everything to reach the tiles' M6 pins and the
+SRAMs' M4 pins, and M8 and M9 straps with its supply pins on M9. The static
+IR-drop limit of 3% per rail is shared between the levels, because their
+drops add: 1.0% in the tile and 2.0% in the top. For IR analysis each
+``fakeram_256x64`` draws 3.5 mW and each ``fakeram7_256x32`` 2.5 mW. The via
+arrays between M6 and M7 and between M8 and M9 use explicit cut pitches,
+because the default arrays break the technology's via spacing.
