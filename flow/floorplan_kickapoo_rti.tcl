@@ -28,28 +28,11 @@ foreach role {vertex index ray} {
   }
 }
 
-# Derive the outline from the column of four tiles and the 1.6:1 aspect.
-# place_macro moves blocks onto the routing tracks by up to half a pitch, so
-# the columns keep one row of allowance at each core edge.
+# Derive the outline from the tiles
+set outline [top_outline $tile_width $tile_height]
+dict with outline {}
 set margin $plan(top_margin)
 set halo $plan(halo)
-set allowance 0.27
-set column [expr {4 * $tile_height + 2 * $plan(channel) + $plan(ring_channel) + 2 * $allowance}]
-set band 0.0
-foreach attempt {spine band} {
-  set core_height [expr {$column + $band}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  set die_width [round_up [expr {$die_height / $plan(aspect)}] 0.432]
-  set core_width [expr {$die_width - 2 * $margin}]
-  set spine [expr {$core_width - 2 * $tile_width}]
-  lassign [spine_stack $spine] rows stack
-  if {$attempt eq "band" || $stack + 4 * $plan(band_minimum) <= $core_height} break
-
-  # The stack of six SRAMs sets the height: move the vertex and index SRAMs
-  # to a north band above the tile columns
-  lassign [macro_size fakeram_256x64] width height
-  set band [expr {$height + 2 * $halo + $plan(band_minimum)}]
-}
 set layout [expr {$band > 0 ? "north band" : "spine"}]
 note [format "tile %.3f x %.3f um, column %.2f um, channels %.2f um and %.2f um (ring)" \
   $tile_width $tile_height $column $plan(channel) $plan(ring_channel)]
@@ -62,7 +45,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the tiles: west column R0, east column mirrored, pins toward the spine
-set spine [expr {$spine - 2 * $allowance}]
 set west [expr {$margin + $allowance}]
 set east [expr {$west + $tile_width + $spine}]
 set column_top [expr {$margin + $core_height - $band - $allowance}]
@@ -78,7 +60,10 @@ set ring_high [expr {$ring_low + $plan(ring_channel)}]
 
 # Stack the spine from north to south: port registers, vertex and index
 # SRAMs, setup, a ray-state SRAM, the center, the other ray-state SRAM and
-# the hit writer. SRAM pins face west, toward the wider logic strip.
+# the hit writer. A single SRAM sits on the spine's axis, and a pair against
+# the spine's edges, a halo clear of the tiles' own, with the logic strip
+# between them. Every SRAM turns its pins toward the axis (fakeram pins are
+# on the west edge, and MY puts them east).
 set spine_left [expr {$west + $tile_width}]
 proc place_row {names top} {
   global spine_left spine halo
@@ -89,12 +74,19 @@ proc place_row {names top} {
     lappend widths [microns [$master getWidth]]
     set height [expr {max($height, [microns [$master getHeight]])}]
   }
-  set total [expr {[tcl::mathop::+ {*}$widths] + 2 * $halo * ([llength $names] - 1)}]
-  set x [expr {$spine_left + ($spine - $total) / 2}]
+  set axis [expr {$spine_left + $spine / 2}]
+  set count [llength $names]
+  if {$count == 1} {
+    set xs [list [expr {$axis - [lindex $widths 0] / 2}]]
+  } else {
+    set first [expr {$spine_left + 2 * $halo}]
+    set last [expr {$spine_left + $spine - 2 * $halo - [lindex $widths end]}]
+    set xs [lmap index [lsearch -all $names *] {expr {$first + $index * ($last - $first) / ($count - 1)}}]
+  }
   set y [expr {$top - $halo - $height}]
-  foreach name $names width $widths {
-    place_block $name $x $y R0
-    set x [expr {$x + $width + 2 * $halo}]
+  foreach name $names width $widths x $xs {
+    set orient [expr {$x + $width < $axis ? "MY" : "R0"}]
+    place_block $name $x $y $orient
   }
   return [expr {$y - $halo}]
 }

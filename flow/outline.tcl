@@ -67,56 +67,75 @@ proc spine_stack {spine} {
   return [list $rows $height]
 }
 
-# Free row area of a 1.6:1 die of the given width, with the tiles filling
-# both columns. Rows stop a halo short of each tile on the spine side and in
-# the channels, so a plain channel of two halos holds no rows.
-proc top_for_width {die_width tile_die macros} {
+# Outline of the top around tiles of the given size: the column of four tiles
+# sets the height and the 1.6:1 aspect the width. place_macro moves blocks
+# onto the routing tracks by up to half a pitch, so the columns keep one row
+# of allowance at each core edge. Rows stop a halo short of every block, so a
+# plain channel of two halos holds none.
+proc top_outline {tile_width tile_height} {
   global plan
   set margin $plan(top_margin)
-  set core_width [expr {$die_width - 2 * $margin}]
-  set core_height [expr {$plan(aspect) * $die_width - 2 * $margin}]
-  set tile_height [expr {($core_height - 2 * $plan(channel) - $plan(ring_channel)) / 4}]
-  set tile_width [expr {$tile_die / $tile_height}]
-  set ring_rows [expr {$tile_width * ($plan(ring_channel) - 2 * $plan(halo))}]
-  set free [expr {($core_width - 2 * ($tile_width + $plan(halo))) * $core_height + $ring_rows - $macros}]
-  return [list $free $tile_width $tile_height $core_width $core_height]
-}
+  set halo $plan(halo)
+  set allowance 0.27
+  set column [expr {4 * $tile_height + 2 * $plan(channel) + $plan(ring_channel) + 2 * $allowance}]
+  lassign [macro_size fakeram_256x64] wide_width wide_height
+  lassign [macro_size fakeram7_256x32] narrow_width narrow_height
+  set band 0.0
+  foreach attempt {spine band} {
+    set core_height [expr {$column + $band}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set die_width [round_up [expr {$die_height / $plan(aspect)}] 0.432]
+    set core_width [expr {$die_width - 2 * $margin}]
+    set spine [expr {$core_width - 2 * ($tile_width + $allowance)}]
+    lassign [spine_stack $spine] rows stack
+    if {$attempt eq "band" || $stack + 4 * $plan(band_minimum) <= $core_height} break
 
-# Tile outline that fills the columns of a top with the planned free area
-proc plan_tile {} {
-  global plan
-  set tile_core [expr {[scan_ready_area rti_tile] / $plan(tile_utilization)}]
-  set tile_die [expr {pow(sqrt($tile_core) + 2 * $plan(tile_margin), 2)}]
-  set top_free [expr {[scan_ready_area kickapoo_rti] / $plan(top_utilization)}]
-  set macros 0.0
-  foreach {name count} {fakeram_256x64 4 fakeram7_256x32 2} {
-    lassign [macro_size $name] width height
-    set macros [expr {$macros + $count * ($width + 2 * $plan(halo)) * ($height + 2 * $plan(halo))}]
+    # The stack of six SRAMs sets the height: move the vertex and index SRAMs
+    # to a north band above the tile columns
+    set band [expr {$wide_height + 2 * $halo + $plan(band_minimum)}]
   }
 
-  # Find the die width whose free rows match the need
-  set low 50.0
-  set high 5000.0
+  # Count the free rows
+  set macros [expr {4 * ($wide_width + 2 * $halo) * ($wide_height + 2 * $halo) + \
+    2 * ($narrow_width + 2 * $halo) * ($narrow_height + 2 * $halo)}]
+  set ring_rows [expr {$tile_width * ($plan(ring_channel) - 2 * $halo)}]
+  set free [expr {($spine - 2 * $halo) * $column + $ring_rows + $core_width * $band - $macros}]
+  return [dict create die_width $die_width die_height $die_height core_width $core_width \
+    core_height $core_height spine $spine band $band column $column allowance $allowance \
+    rows $rows stack $stack free $free]
+}
+
+# Tile outline that fills the columns of a top with the planned free area.
+# The tile height is found first, then set on the row grid on whichever side
+# brings the top nearer its utilization.
+proc plan_tile {} {
+  global plan
+  set margin $plan(tile_margin)
+  set tile_core [expr {[scan_ready_area rti_tile] / $plan(tile_utilization)}]
+  set top_cells [scan_ready_area kickapoo_rti]
+  set top_free [expr {$top_cells / $plan(top_utilization)}]
+
+  set low [expr {sqrt($tile_core) / 4}]
+  set high [expr {sqrt($tile_core) * 4}]
   while {$high - $low > 0.01} {
     set middle [expr {($low + $high) / 2}]
-    if {[lindex [top_for_width $middle $tile_die $macros] 0] < $top_free} {
+    set width [expr {$tile_core / ($middle - 2 * $margin) + 2 * $margin}]
+    if {[dict get [top_outline $width $middle] free] < $top_free} {
       set low $middle
     } else {
       set high $middle
     }
   }
-  lassign [top_for_width $high $tile_die $macros] free tile_width tile_height core_width core_height
-  set spine [expr {$core_width - 2 * $tile_width}]
 
-  # Move the vertex and index SRAMs to a north band when the stack and the
-  # four logic bands do not fit the spine's height
-  lassign [spine_stack $spine] rows stack
-  if {$stack + 4 * $plan(band_minimum) > $core_height} {
-    lassign [macro_size fakeram_256x64] width height
-    set band [expr {$height + 2 * $plan(halo) + $plan(band_minimum)}]
-    set tile_height [expr {$tile_height - $band / 4}]
+  set best {}
+  foreach height [list [expr {floor($high / 0.27) * 0.27}] [expr {ceil($high / 0.27) * 0.27}]] {
+    set width [round_up [expr {$tile_core / ($height - 2 * $margin) + 2 * $margin}] 0.432]
+    set utilization [expr {$top_cells / [dict get [top_outline $width $height] free]}]
+    set error [expr {abs($utilization - $plan(top_utilization))}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $width $height $utilization]
+    }
   }
-  set tile_height [round_up $tile_height 0.54]
-  set tile_width [round_up [expr {$tile_die / $tile_height}] 0.432]
-  return [list $tile_width $tile_height $top_free]
+  lassign $best error width height utilization
+  return [list $width $height $top_free $utilization]
 }
