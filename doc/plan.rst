@@ -529,6 +529,74 @@ lane computes every product of a triangle (six 17 x 18 cross products, the
 flow maps each Booth partial-product bit to about eleven cells. The top
 therefore exceeds 1.5 times the planned top size, which is listed as open.
 
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1 with its long side north-south. The tiles
+sit in two columns of four, the west column ``u_tile_0`` to ``u_tile_3`` in
+R0 and the east column ``u_tile_4`` to ``u_tile_7`` mirrored (MY), so that
+every tile's pins, all on its east edge, face the central spine. The spine
+holds the six SRAMs and all top logic. From north to south it holds the
+cluster and ray port registers, the vertex SRAMs and the index SRAMs side by
+side against the spine's edges with their pins facing inward, setup, a
+ray-state SRAM on the spine's axis, the center (feeder, reduction, merge,
+running bests), the other ray-state SRAM and the hit writer. The port bands
+at the north and south edges are 10.8 um deep.
+
+The sizes follow from the first synthesis, and ``flow/outline.tcl`` derives
+them the same way at every run:
+
+1. The tile's core is its synthesized cell area, with every flop at its scan
+   flop's size, divided by 0.58. The tile keeps a 1.08 um margin.
+2. The tile's height is chosen so that a column of four tiles, two plain
+   channels of 4.32 um and one 8.64 um channel for the ring's pins, sets the
+   height of a 1.6:1 die whose spine leaves the top's cells, again with scan
+   flops counted, at 46% of the free rows. The free rows are the spine and the
+   ring channel, less the SRAMs with a 2.16 um halo on every side. The halo
+   leaves room on the SRAMs' pin edges for the hold buffers that their inputs
+   need.
+3. The tile's height is set on the 0.54 um row grid on the side that brings
+   the top nearer 46%, and the width on the 0.432 um grid.
+4. If the stack of six SRAMs and four logic bands did not fit the spine's
+   height, the vertex and index SRAMs would move to a north band above the
+   tile columns. They fit, so there is no band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - ``rti_tile``
+     - ``kickapoo_rti``
+   * - Die
+     - 60.912 x 79.650 um
+     - 212.976 x 340.740 um
+   * - Core
+     - 58.752 x 77.490 um
+     - 208.656 x 336.420 um
+   * - Starting utilization (scan flops counted)
+     - 57.8%
+     - 45.2% of the free rows
+   * - Spine width
+     - 
+     - 86.3 um
+   * - Channels between tiles
+     - 
+     - 4.32 um, and 8.64 um between ``u_tile_1`` and ``u_tile_2``
+   * - SRAM halo
+     - 
+     - 2.16 um
+
+These sizes are from the placement run at commit 4cb4767. They follow the
+synthesized areas until RTL freeze, when the outline is fixed.
+
+Pins: ``clu_`` and ``ray_`` sit on the north edge at the spine, ``hit_``,
+``rst_n`` and ``scan_`` on the south edge at the spine with ``clk`` on the
+spine's axis, and ``ring_`` with ``ring_clk`` and ``ring_rst_n`` on the west
+edge at the ring channel. Tiles route on M1 to M6 with their supply pins on
+M6. The top routes signals on M1 to M7, M7 also over the tiles, and uses M8
+and M9 for power.
+
 Clock plan
 ----------
 

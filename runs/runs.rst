@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V,
+100 C) with 5% derates, 30 ps of setup uncertainty, scan flops and clock
+gates in, and ideal clocks before the clock tree. Slack and area come from
+the stage's own report in ``build/<level>/reports``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 9 9 8 9 7 12
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `bench-ring-reset`_
+     - ebdf4a5
+     - top
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `synthesis-first`_
+     - 59b0e50
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,517 and 9,607
+   * - `tile-place`_
+     - 4cb4767
+     - ``rti_tile``
+     - placement
+     - +134.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 2,658
+   * - `top-place`_
+     - 4cb4767
+     - ``kickapoo_rti``
+     - placement
+     - -1.8
+     - -2.2
+     - not run
+     - not run
+     - not run
+     - 53,265 with the tiles
+
+Hold, global-route overflow and DRC are not measured before the clock tree
+and routing, which these runs did not reach.
+
+.. _synthesis-first: synthesis-first.rst
+.. _bench-ring-reset: bench-ring-reset.rst
+.. _tile-place: tile-place.rst
+.. _top-place: top-place.rst
