@@ -34,6 +34,11 @@ lef = "build/rti_tile/rti_tile.lef"
 gds = "build/rti_tile/6_final.gds"
 lib = { slow = "build/rti_tile/rti_tile_ss.lib", typical = "build/rti_tile/rti_tile_tt.lib", fast = "build/rti_tile/rti_tile_ff.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["clu_data[0]", "clu_data[1]", "clu_data[2]", "clu_data[3]", "clu_data[4]", "clu_data[5]", "clu_data[6]", "clu_data[7]", "clu_data[8]", "clu_data[9]", "clu_data[10]", "clu_data[11]", "clu_data[12]", "clu_data[13]", "clu_data[14]", "clu_data[15]", "clu_data[16]", "clu_data[17]", "clu_data[18]", "clu_data[19]", "clu_data[20]", "clu_data[21]", "clu_data[22]", "clu_data[23]", "clu_data[24]", "clu_data[25]", "clu_data[26]", "clu_data[27]", "clu_data[28]", "clu_data[29]", "clu_data[30]", "clu_data[31]", "clu_data[32]", "clu_data[33]", "clu_data[34]", "clu_data[35]", "clu_data[36]", "clu_data[37]", "clu_data[38]", "clu_data[39]", "clu_data[40]", "clu_data[41]", "clu_data[42]", "clu_data[43]", "clu_data[44]", "clu_data[45]", "clu_data[46]", "clu_data[47]", "clu_data[48]", "clu_data[49]", "clu_data[50]", "clu_data[51]", "clu_data[77]", "ray_data[56]", "ray_data[57]", "ray_data[58]", "ray_data[59]", "ray_data[60]"]
+reason = "bits 51:0 and 77 of a cluster beat and bits 60:56 of a ray beat are reserved in every beat type, so the design reads none of them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
