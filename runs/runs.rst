@@ -64,6 +64,15 @@ the stage's own report in ``build/<level>/reports``.
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing, which these runs did not reach.
 
+The pictures ``rti_tile_place.png`` and ``kickapoo_rti_place.png`` are
+generated from each level's ``3_place.odb`` at commit 4cb4767 by
+``flow/picture.tcl`` (instance boxes) and ``flow/picture.py`` (one colour per
+unit, grey for cells whose names carry no unit, dark grey for macros, red for
+pins)::
+
+   DATABASE=build/LEVEL/3_place.odb BOXES=boxes.txt openroad -no_init -exit flow/picture.tcl
+   python3 flow/picture.py boxes.txt runs/LEVEL_place.png 500
+
 .. _synthesis-first: synthesis-first.rst
 .. _bench-ring-reset: bench-ring-reset.rst
 .. _tile-place: tile-place.rst
