@@ -3,10 +3,10 @@ source [file dirname [info script]]/platform.tcl
 
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_db $build/3_place.odb
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+read_spef $build/6_final.spef
 read_constraints $::env(SDC_FILE)
-set_wire_models
-estimate_parasitics -placement
 
 # Write the timing model. Each corner gets a session of its own, because
 # with several corners loaded every view gets the slow clock-to-output.

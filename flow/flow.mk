@@ -70,8 +70,9 @@ $(TILE_BUILD)/floorplan.sha: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/outline.txt F
 	  $(FLOORPLAN_SCRIPTS) flow/floorplan_$(TILE).tcl -- $(CORNERS)
 $(TILE_BUILD)/place.sha: $(TILE_BUILD)/2_floorplan.odb FORCE
 	@flow/stamp.sh $@ $(TILE_BUILD)/2_floorplan.odb $(TILE_SDC) $(PLACE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
-$(TILE_BUILD)/abstract.sha: $(TILE_BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(OPENROAD_SCRIPTS) flow/abstract.tcl
+$(TILE_BUILD)/abstract.sha: $(TILE_BUILD)/6_final.odb FORCE
+	@flow/stamp.sh $@ $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) $(OPENROAD_SCRIPTS) \
+	  flow/abstract.tcl
 $(TOP_BUILD)/synth.sha: FORCE
 	@flow/stamp.sh $@ $(TOP_RTL) $(SYNTH_SCRIPTS) -- $(SYNTH_VT)
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/1_synth.v $(TILE_VIEWS) FORCE
@@ -119,3 +120,5 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/3_place.log $(OPENROAD_RUN) flow/place.tcl
 	@tail -n 2 $(TOP_BUILD)/reports/3_place_timing.txt
+
+include flow/route.mk

@@ -53,7 +53,7 @@ test-ring:
 # Sign-off's function checks: the bench and its mutants at the top, the tile where it stands
 test-signoff: test-signoff-top test-signoff-tile
 test-signoff-top:
-	$(SIGNOFF) run signoff/kickapoo_rti.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/kickapoo_rti.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 test-signoff-tile:
 	$(SIGNOFF) run signoff/rti_tile.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_tile
 

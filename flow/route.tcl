@@ -1,0 +1,80 @@
+# Global and detailed routing
+source [file dirname [info script]]/platform.tcl
+
+read_libraries $::env(CORNERS)
+read_db $build/4_cts.odb
+set_wire_models
+
+# Read the constraints against the built tree
+# The router takes its clock nets from them, and the port budgets count from
+# the flops' mean clock arrival, which needs parasitics first.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
+
+set summary [open $build/reports/5_route.txt w]
+proc note {text} {
+  global summary
+  puts $text
+  puts $summary $text
+}
+
+# Route signals from M2 and clocks from M4, up to M6 in the tile and M7 at the top
+# M1 holds the cells' pins and rails and is left to pin access.
+set top_layer [dict get {rti_tile M6 kickapoo_rti M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route globally
+# Congestion is allowed here so that the overflow can be read and reported
+# before the run stops.
+pin_access
+utl::teeStringBegin
+global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
+  utl::error FLW 40 "no overflow total in the global route log"
+}
+note "5_route: global route overflow $overflow"
+
+# Repair on the global routes
+# Hold at the fast corner loses a few ps from placement estimates to routed
+# wires, so it is repaired again here with the same margin as after the tree.
+estimate_parasitics -global_routing
+set_cell_limits
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental -verbose -allow_congestion
+global_connect
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_slow_timing 5_global_route
+note [format "5_route: WNS %.1f ps at ss on global routes" [sta::worst_slack -corner ss -max]]
+foreach corner $::env(CORNERS) {
+  note [format "5_route: worst hold %.1f ps at %s on global routes" [sta::worst_slack -corner $corner -min] $corner]
+}
+
+# Check antennas on the global routes
+# The kit's LEF gives no antenna rules, so the count is zero on ASAP7.
+set antennas [check_antennas -report_file $build/reports/5_route_antennas.txt]
+note "5_route: $antennas antenna violations on global routes"
+
+# Stop before detailed routing on any overflow
+if {$overflow > 0} {
+  close $summary
+  utl::error FLW 41 "global routing left $overflow overflow, see $build/reports/5_route_congestion.rpt"
+}
+
+# Route in detail
+detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+note "5_route: $violations DRC violations after detailed routing"
+set antennas [check_antennas -report_file $build/reports/5_route_antennas.txt]
+note "5_route: $antennas antenna violations on detailed routes"
+
+close $summary
+write_db $build/5_route.odb
