@@ -50,6 +50,12 @@ if {$level eq "rti_tile"} {
   stitch_scan_chains {8} $ring_flops 1
 }
 
+# Buffer every data port
+# The clock ports get their trees later; the scan outputs are buffered only
+# now, after stitching has tied them to their last flops.
+buffer_ports -inputs -outputs
+global_connect
+
 # Place pins again, under the floorplan's edge constraints
 place_level_pins
 

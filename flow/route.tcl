@@ -38,12 +38,14 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)
 note "5_route: global route overflow $overflow"
 
 # Repair on the global routes
-# Hold at the fast corner loses a few ps from placement estimates to routed
-# wires, so it is repaired again here with the same margin as after the tree.
+# Extracted wires read slower than global routes, so slew and capacitance
+# keep a tenth of their limits in hand. Hold at the fast corner loses a few
+# ps from placement estimates to routed wires, so it is repaired again here
+# with the same margin as after the tree.
 estimate_parasitics -global_routing
 set_cell_limits
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 6
 detailed_placement

@@ -12,10 +12,19 @@ gds = "build/rti_tile/6_final.gds"
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# The root gate's enable is timed from the clock pin, beside which the gate
+# stands, in both modes
 [[timing.port]]
 name = "clk_en"
 modes = ["func"]
 input_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+against = "pin"
+
+[[timing.port]]
+name = "clk_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 against = "pin"
 
