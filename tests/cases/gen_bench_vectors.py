@@ -677,6 +677,188 @@ def large_normal_groups(run, groups, clusters):
     run.notes.append(f"{len(cases)} triangles with a normal of k 2^28 or k 2^28 - 2^32 in depth")
 
 
+# Booth multiplicands with long runs of ones and of zeros, and with alternating bits
+BOOTH_MAGNITUDES = (0x7FFF, 0x4000, 0x5555, 0x6AAA, 0x4001, 0x7FFE, 0x4924, 0x6DB6)
+
+
+def booth_triples(value):
+    """(digit, triple) of every radix-4 Booth digit of a 16-bit multiplier."""
+    recoded = (value & model.MASK16) << 1
+    return {(digit, (recoded >> (2 * digit)) & 7) for digit in range(8)}
+
+
+def booth_line_rays(rng, slope, count):
+    """Rays on the screen line v = slope u. Between them, u and v take every
+    Booth triple in every digit."""
+    def covered(v):
+        return ({("u",) + item for item in booth_triples(slope * v)}
+                | {("v",) + item for item in booth_triples(v)})
+
+    # the lowest digit's triple ends in the appended 0
+    missing = {(name, digit, triple) for name in "uv" for digit in range(8)
+               for triple in range(8) if digit > 0 or triple % 2 == 0}
+    rays = []
+    while len(rays) < count:
+        # take the draw that covers the most of what is still missing
+        pool = [rng.randint(-32767, 32767) for _ in range(64)]
+        v = max(pool, key=lambda value: len(covered(value) & missing))
+        missing -= covered(v)
+        rays.append(model.Ray(slope * v, v))
+    assert not missing, f"Booth triples not reached: {sorted(missing)}"
+    return rays
+
+
+def booth_line_triangle(rng, slope, inside, magnitude, nearest, farthest):
+    """Frame points of a triangle whose edge from the first point to the second
+    lies on the screen line v = slope u and reaches past both screen edges.
+    That edge normalizes to A = -slope B = +-magnitude with C = 0, its zero
+    rule takes the line when inside is set, and its depth stays between
+    nearest and farthest."""
+    # The raw edge is (slope, -1, 0) times reach * far_depth + other * near_depth,
+    # of which normalization keeps the top 15 bits. Both reaches are near 9.55
+    # depths, so the product is near 19.1 depth^2.
+    for shift in range(24):
+        low, high = magnitude << shift, (magnitude + 1) << shift
+        depth = math.sqrt(low / 19.1)
+        if not nearest * 1.02 <= depth <= farthest / 1.02:
+            continue
+        while True:
+            near_depth = round(depth * rng.uniform(0.99, 1.01))
+            far_depth = round(depth * rng.uniform(0.99, 1.01))
+            if math.gcd(near_depth, far_depth) == 1:
+                break
+
+        # both ends lie 8.6 to 10.5 depths off the depth axis, beyond the screen's edge
+        for reach in range(math.ceil(8.6 * near_depth), math.floor(10.5 * near_depth)):
+            other = -((reach * far_depth - low) // near_depth)
+            scale = reach * far_depth + other * near_depth
+            if scale < high and 8.6 * far_depth <= other <= 10.5 * far_depth:
+                side = slope if inside else -slope
+                spread = 4 * round(depth)
+                points = [(reach, slope * reach, near_depth),
+                          (-other, -slope * other, far_depth),
+                          (side * slope * spread, -side * spread, round(depth))]
+                assert model.cross(points[0], points[1]) == (slope * scale, -scale, 0)
+                return points
+    raise AssertionError(f"no edge of magnitude {magnitude} between depths {nearest} and {farthest}")
+
+
+def booth_line_groups(run, groups, clusters):
+    """Rays exactly on one screen diagonal, which is an edge of all eight
+    triangles of the cluster, so that the zero rule decides every test.
+    Seven triangles refuse the rays and lie in front of the eighth, which takes
+    them, and the lane of the edge changes from tile to tile. A product that
+    is wrong in either direction in any lane then changes a record."""
+    r = run.rays_per_group
+    rng = run.rng
+    count = 0
+    for number, slope in enumerate((1, -1)):
+        for index in range(16):
+            frame = Frame((rng.randint(-1500, 1500), rng.randint(-1500, 1500),
+                           rng.randint(-1500, 1500)), index % 3, rng.random() < 0.5)
+            tag = run.next_tag()
+            taker = index % 8
+            points, triangles, lanes = [], [], []
+            for tile in range(8):
+                lane = (tile + index + number) % 3
+                if index % 2 == 0:
+                    magnitude = BOOTH_MAGNITUDES[(tile + index // 2) % 8]
+                else:
+                    magnitude = rng.randrange(1 << 14, 1 << 15)
+                if tile == taker:
+                    corners = booth_line_triangle(rng, slope, True, magnitude, 1900, 2800)
+                else:
+                    corners = booth_line_triangle(rng, slope, False, magnitude, 500, 1500)
+
+                # put the edge on the diagonal in the wanted lane
+                first = 3 * tile
+                order = [(first + 2, first, first + 1), (first + 1, first + 2, first),
+                         (first, first + 1, first + 2)][lane]
+                points += corners
+                triangles.append(order + (False,))
+                lanes.append(lane)
+            cluster = cluster_from_points(frame, tag, 0x0E80 + 16 * number + index, True,
+                                          points, triangles)
+            group = frame.group(tag, booth_line_rays(rng, slope, r))
+            loads = model.cluster_loads(cluster, group)
+            for tile, load in enumerate(loads):
+                a, b, c = load.edges[lanes[tile]]
+                assert c == 0 and b == -slope * a and (a > 0) == (tile == taker)
+            for ray in group.rays:
+                plain = closest(loads, ray)
+                assert plain is not None and plain[1] == taker
+                for tile in range(8):
+                    assert closest(loads, ray, tile, (lanes[tile], tile != taker)) != plain
+            groups.append(group)
+            clusters.append(cluster)
+            count += 1
+    run.notes.append(f"{count} clusters with an edge of every tile on a screen diagonal")
+
+
+def small_sum_triangle(rng):
+    """A triangle in a plane a + n b = 1, which passes beside the depth axis,
+    and the rays that hit it. Along the plane's screen trace the plane sum
+    falls below 2^8, where the leading one is found in the sum's low byte."""
+    while True:
+        n = rng.randint(60, 15000)
+        most = max(1, min(12, 30000 // n))
+        lows = [rng.randint(1, most), -rng.randint(1, most), rng.randint(-1, 1)]
+        depths = [rng.randint(100, 900), rng.randint(100, 900), rng.randint(6000, 30000)]
+        points = [(1 - n * b, b, c) for b, c in zip(lows, depths)]
+        if max(abs(p[0]) for p in points) > 30000:
+            continue
+        load, _ = model.setup_triangle(points, (0, 1, 2), False, None)
+        if not load.valid:
+            continue
+
+        # u + n v stays small on the trace, where the hits are
+        window = [(trace - n * v, v) for v in range(-30, 31) for trace in range(-20, 80)
+                  if abs(trace - n * v) <= 32767]
+        positions = set()
+        for u, v in window:
+            total = load.plane[0] * u + load.plane[1] * v + load.plane[2] * model.RAY_ONE
+            if 0 < total < 1 << 8:
+                hit, code = model.tile_evaluate(load, u, v)
+                if hit and code != model.DEPTH_MAX:
+                    positions.add(total.bit_length() - 1)
+        if len(positions) < 4:
+            continue
+
+        # the low sums first, then the other hits in random order
+        rays = []
+        for u, v in window:
+            hit, code = model.tile_evaluate(load, u, v)
+            if hit:
+                total = load.plane[0] * u + load.plane[1] * v + load.plane[2] * model.RAY_ONE
+                low = total < 1 << 8 and code != model.DEPTH_MAX
+                rays.append((not low, rng.random(), model.Ray(u, v)))
+        return points, [ray for _, _, ray in sorted(rays, key=lambda item: item[:2])], positions
+
+
+def small_sum_groups(run, groups, clusters):
+    """Hits whose plane sum is below 2^8 and whose depth code is neither 0 nor
+    saturated, so that the leading one's position in the low byte shows in
+    the record."""
+    r = run.rays_per_group
+    rng = run.rng
+    positions = set()
+    for index in range(3):
+        frame = random_frame(rng, 2000)
+        tag = run.next_tag()
+        points, rays, found = small_sum_triangle(rng)
+        positions |= found
+
+        # place each triangle in its own tile behind degenerate ones
+        tile = rng.randrange(8) if index else 0
+        triangles = [(0, 0, 1, False)] * tile + [(0, 1, 2, False)]
+        cluster = cluster_from_points(frame, tag, 0x0EA0 + index, True, points, triangles)
+        group = frame.group(tag, (rays * r)[:r])
+        groups.append(group)
+        clusters.append(cluster)
+    assert len(positions) >= 5, positions
+    run.notes.append(f"hits with plane sums below 2^8, leading one at bits {sorted(positions)}")
+
+
 def edges(r):
     run = Run("edges", r)
     rng = run.rng
@@ -822,6 +1004,8 @@ def edges(r):
 
     zero_rule_groups(run, groups, clusters)
     large_normal_groups(run, groups, clusters)
+    booth_line_groups(run, groups, clusters)
+    small_sum_groups(run, groups, clusters)
 
     run.add_segment(groups, clusters)
     run.setting("gaps", 100, 100, 4)
