@@ -2,7 +2,7 @@
 #
 # Writes one line per instance: group, x0, y0, x1, y1 in um. The group is
 # the first level of the instance's name (its unit), or "macro", "tap" and
-# "pin".
+# "pin". Fill cells are left out.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,7 +19,9 @@ puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  if {[$master isBlock]} {
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  } elseif {[$master isBlock]} {
     set group macro
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} {
     set group tap
