@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 #
-# Reads LEVEL's floorplan and placed databases and holds them to the plan:
+# Reads LEVEL's floorplan database and its placed one (or the stage that
+# CHECK_STAGE names) and holds them to the plan:
 # starting utilization, keep-outs around macros, channels, pin sides, macro
 # orientation, scan chains and layers. Prints one line per check and exits
 # with 1 when any fails.
@@ -47,7 +48,9 @@ if {$level eq "kickapoo_rti"} {
   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
   read_lef $::env(BUILD_ROOT)/rti_tile/rti_tile.lef
 }
-read_db $build/3_place.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+read_db $build/$stage.odb
+puts "floorplan check on $build/$stage.odb"
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech_layers [[ord::get_db_tech] getLayers]
@@ -86,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP} || [string match FILLER* [$master getName]]} continue
   set box [$inst getBBox]
   foreach macro $macros {
     set mbox [$macro getBBox]

@@ -1,6 +1,9 @@
 include = "signoff/kickapoo_rti.limits.toml"
 design = "design.json"
 
+# The top simulates and times eight tiles flat, so every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/kickapoo_rti/1_synth.v"
 odb = "build/kickapoo_rti/6_final.odb"

@@ -8,10 +8,10 @@ SETUP_RTL = $(sort $(wildcard rtl/rti_setup*.sv)) rtl/rti_reciprocal.sv rtl/rti_
 RING_RTL := rtl/rti_sync.sv rtl/rti_reset_sync.sv rtl/rti_regs.sv rtl/rti_ring_bridge.sv \
   rtl/rti_ring_node.sv rtl/rti_register_ring.sv
 
-.PHONY: test test-unit test-tile test-setup test-ring test-signoff \
+.PHONY: test-checks test test-unit test-tile test-setup test-ring test-signoff \
   test-signoff-top test-signoff-tile test-flow test-early test-floorplan
 
-test: test-unit test-signoff test-flow test-early test-floorplan
+test: test-unit test-signoff test-flow test-early test-floorplan test-checks
 	@echo "make test: every check passed"
 
 test-unit: test-tile test-setup test-ring
@@ -70,3 +70,6 @@ test-floorplan: test-flow
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) BUILD_ROOT=$(BUILD) $(OPENROAD_RUN) flow/check_floorplan.tcl \
 	  > $(TILE_BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)" $(TILE_BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL)|floorplan check" $(TILE_BUILD)/logs/check_floorplan.log
+
+# The own timing checks against their small two-level case, on which each must fail once
+test-checks: flat-sta-selftest clock-tree-selftest vt-share-selftest
