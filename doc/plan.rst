@@ -615,8 +615,26 @@ macro tree and hung on the register tree, so that the SRAMs are clocked with
 the flops around them. ``ring_clk`` has its own small tree in the ring node's
 corner, on the west side of the spine.
 
-The clock tree is not built yet, so the figures above are budgets, not
-results.
+The tree is built in ``flow/cts.tcl`` in four steps:
+
+1. The tiles' clock pins and the SRAMs' clock pins are taken off ``clk``.
+2. The tree builder builds the top's trees, one below each clock gate, with
+   LVT buffers and latency balancing.
+3. The tiles get a trunk of their own: a root buffer at the port, one buffer
+   beside each column at its middle, and one buffer beside each tile's pin.
+4. Each SRAM is hung on the nearest leaf that clocks registers, and the
+   balancer's delay chains on the ungated tree are shortened where the
+   registers below them are late on average.
+
+The first routed build missed this plan. The tile pins are reached at 263 to
+286 ps at SS, over the 220 ps split, because the trunk's two long wires cost
+about 110 ps. The top's registers are clocked at 504 to 879 ps, so skew
+across the hierarchy is far over 100 ps. The late registers are the ungated
+ones beside the tiles (reset and enable repeaters), which share one tree with
+long sink wires, and the early ones are the setup lanes. The unit gates sit
+near the root, about 350 ps ahead of their registers, so their enables have
+about 500 ps for logic that gathers terms from several units. The figures of
+that build are in the runs table.
 
 Power plan
 ----------

@@ -42,15 +42,23 @@ note "5_route: global route overflow $overflow"
 # keep a tenth of their limits in hand. Hold at the fast corner loses a few
 # ps from placement estimates to routed wires, so it is repaired again here
 # with the same margin as after the tree.
+# A design that is far from closure skips this repair, which is slow on
+# global routes and cannot close it there.
 estimate_parasitics -global_routing
 set_cell_limits
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
-detailed_placement
-global_route -end_incremental -verbose -allow_congestion
-global_connect
+set setup_before [sta::worst_slack -corner ss -max]
+set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
+if {$setup_before > -50 && $hold_before > -50} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 6
+  detailed_placement
+  global_route -end_incremental -verbose -allow_congestion
+  global_connect
+} else {
+  note [format "5_route: repair on global routes skipped at WNS %.1f ps and worst hold %.1f ps" $setup_before $hold_before]
+}
 
 # Time on the global routes
 estimate_parasitics -global_routing
