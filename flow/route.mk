@@ -12,7 +12,7 @@ TILE_FINAL := $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/
 TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
   $(TOP_BUILD)/6_final.spef
 
-.PHONY: cts-tile route-tile finish-tile gds-tile cts-top route-top finish-top gds-top views
+.PHONY: cts-tile route-tile finish-tile gds-tile cts-top route-top finish-top gds-top abstract-top views
 
 cts-tile: $(TILE_BUILD)/4_cts.odb
 route-tile: $(TILE_BUILD)/5_route.odb
@@ -22,9 +22,13 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_route.odb
 finish-top: $(TOP_FINAL)
 gds-top: $(TOP_BUILD)/6_final.gds
+abstract-top: $(TOP_VIEWS)
 
-# Hand-off views of both levels
-views: $(TILE_BUILD)/6_final.gds $(TILE_VIEWS) $(TOP_BUILD)/6_final.gds $(TOP_FINAL)
+TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist and SPEF, with
+# the constraints in constraints/
+views: $(TILE_BUILD)/6_final.gds $(TILE_VIEWS) $(TILE_FINAL) $(TOP_BUILD)/6_final.gds $(TOP_VIEWS) $(TOP_FINAL)
 
 # Stage stamps
 $(TILE_BUILD)/cts.sha: $(TILE_BUILD)/3_place.odb FORCE
@@ -41,6 +45,9 @@ $(TOP_BUILD)/route.sha: $(TOP_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(ROUTE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_route.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
+$(TOP_BUILD)/abstract.sha: $(TOP_BUILD)/6_final.odb FORCE
+	@flow/stamp.sh $@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(TILE_VIEWS) \
+	  $(OPENROAD_SCRIPTS) flow/abstract.tcl
 $(TOP_BUILD)/gds.sha: $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/$(TILE).lef flow/stream.sh
 
@@ -78,3 +85,9 @@ $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.sha
 	@$(RUN) $(TOP_BUILD)/logs/6_gds.log flow/stream.sh $(TOP) $(TOP_BUILD) \
 	  "$(CELL_LEFS) $(SRAM_LEFS) $(TILE_BUILD)/$(TILE).lef" "$(CELL_GDS) $(TILE_BUILD)/6_final.gds"
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/abstract.sha
+	@for corner in ss tt ff; do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner $(RUN) $(TOP_BUILD)/logs/7_abstract_$$corner.log \
+	    $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
+	done
