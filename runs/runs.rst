@@ -60,9 +60,21 @@ the stage's own report in ``build/<level>/reports``.
      - not run
      - not run
      - 53,265 with the tiles
+   * - `tile-signoff`_
+     - da606fc
+     - ``rti_tile``
+     - sign-off
+     - +61.8
+     - 0.0
+     - +0.4 (FF)
+     - 0
+     - 0
+     - 2,747
 
 Hold, global-route overflow and DRC are not measured before the clock tree
-and routing, which these runs did not reach.
+and routing. For the routed runs, hold is the worst of sign-off's corners,
+DRC counts the deck's judged markers, and the cell area is placed cells
+without fill.
 
 The pictures ``rti_tile_place.png`` and ``kickapoo_rti_place.png`` are
 generated from each level's ``3_place.odb`` at commit 4cb4767 by
@@ -77,3 +89,4 @@ pins)::
 .. _bench-ring-reset: bench-ring-reset.rst
 .. _tile-place: tile-place.rst
 .. _top-place: top-place.rst
+.. _tile-signoff: tile-signoff.rst

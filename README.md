@@ -40,18 +40,23 @@ The open items are listed in `signoff/pending`.
 ## Using the repository
 
 You need the tools of this machine on the PATH: Yosys (with `read_slang`),
-OpenROAD, Verilator 5, Python 3 with NumPy, GNU make, and the `signoff`
-command, which is the project's sign-off. The ASAP7 platform is read where it
-is installed (`FLOW_HOME`, default `/opt/orfs/flow`).
+OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout, Python 3
+with NumPy, GNU make, and the `signoff` command, which is the project's
+sign-off. The ASAP7 platform is read where it is installed (`FLOW_HOME`,
+default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring; `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench` at the tile; the tile through placement and the top through synthesis; `signoff run --early` at both levels; the floorplan and scan check |
-| `make place-tile`, `make place-top` | Synthesis, floorplan and placement of a level |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring; `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement and the top through synthesis; `signoff run --early` at both levels; the floorplan and scan check; the self-tests of the own timing checks |
+| `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
+| `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
+| `make place-tile`, `cts-tile`, `route-tile`, `gds-tile`, and the same for `-top` | One level up to a stage |
+| `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`; each has a `-selftest` target that must see it fail |
 | `python3 tests/cases/gen_bench_vectors.py` | Regenerates the bench's vectors from the reference model |
 
 Every result goes to `build/`, and a stage runs again only when the content
-of its inputs changes.
+of its inputs changes. A flow script must not be edited while a stage that
+reads it runs, because OpenROAD reads it as it goes.
 
 ## Documents
 
