@@ -587,8 +587,11 @@ them the same way at every run:
      - 
      - 2.16 um
 
-These sizes are from the placement run at commit 4cb4767. They follow the
-synthesized areas until RTL freeze, when the outline is fixed.
+These sizes are from the placement run at commit 4cb4767, and the routed
+builds keep them. The outline is fixed at RTL freeze, with the RTL of commit
+59b0e50: the top's die is 212.976 x 340.740 um (1.600:1, long side
+north-south) and the tile's die is 60.912 x 79.650 um. ``flow/outline.tcl``
+still derives them at every run, and a change would show there first.
 
 Pins: ``clu_`` and ``ray_`` sit on the north edge at the spine, ``hit_``,
 ``rst_n`` and ``scan_`` on the south edge at the spine with ``clk`` on the

@@ -37,6 +37,14 @@ routing or GDS, and it is not signed off.
 
 The open items are listed in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit 59b0e50: nothing in `rtl/` has changed since,
+and the outline is fixed in the plan's floorplan section (212.976 x 340.740
+um, 1.6:1). Coverage runs in CI with the bench: 100% of lines and 99.65% of
+branches at commit 412ef7e. A later change to the RTL needs a reason from a
+report, a review or a failing test, and names it in its commit.
+
 ## Using the repository
 
 You need the tools of this machine on the PATH: Yosys (with `read_slang`),
