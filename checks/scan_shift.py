@@ -225,8 +225,8 @@ def simulate(level, args, tracer, netlists, folder, cycles):
     copies = []
     dropped = {}
     keep = None if args.full else shift_cone(tracer.design, LEVELS[level])
-    for path in netlists:
-        copy = os.path.join(folder, "sim_" + os.path.basename(path))
+    for index, path in enumerate(netlists):
+        copy = os.path.join(folder, f"sim_{index}_" + os.path.basename(path))
         left_out = simulation_copy(tracer.design, path, copy, clock_gate_model="scan_clock_gate", keep=keep)
         for reason, count in left_out.items():
             dropped[reason] = dropped.get(reason, 0) + count

@@ -58,8 +58,8 @@ def hold_unknown(design, netlist, module, port, folder):
 
 def simulate(level, args, design, netlists, folder):
     copies = []
-    for path in netlists:
-        copy = os.path.join(folder, "sim_" + os.path.basename(path))
+    for index, path in enumerate(netlists):
+        copy = os.path.join(folder, f"sim_{index}_" + os.path.basename(path))
         simulation_copy(design, path, copy, output_delay=FLOP_DELAY)
         copies.append(copy)
     image = os.path.join(folder, "xstate_tb.vvp")

@@ -199,10 +199,11 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {[llength $plain] == 0}] "[dict size $flops] scan flops, [llength $plain] flops without scan [lrange $plain 0 2]"
 
 # Next element of a chain after a net: an SI pin, or a block's scan input,
-# looked for through the buffers and inverters that repair puts on the net
+# looked for through the buffers and inverters that repair puts on the net,
+# hold chains included
 proc chain_successor {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 40} {incr depth} {
     set deeper {}
     foreach each $nets {
       foreach iterm [$each getITerms] {

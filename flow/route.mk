@@ -9,6 +9,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_FINAL := $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
   $(TILE_BUILD)/6_final.spef
+TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
 TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
   $(TOP_BUILD)/6_final.spef
 
@@ -23,8 +24,6 @@ route-top: $(TOP_BUILD)/5_route.odb
 finish-top: $(TOP_FINAL)
 gds-top: $(TOP_BUILD)/6_final.gds
 abstract-top: $(TOP_VIEWS)
-
-TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TOP)_$(corner).lib)
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist and SPEF, with
 # the constraints in constraints/

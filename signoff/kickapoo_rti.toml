@@ -52,3 +52,51 @@ reason = "scan flops are swapped in and stitched by the placement script"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["hit_data[62]"]
+reason = "bit 62 of a hit record is reserved and always 0"
+
+# Register ring crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.acknowledge", "u_ring.u_node.request"]
+reason = "four-phase handshake between the ring node (ring_clk) and the bridge (clk); each side takes the other's level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.request_write", "u_ring.u_node.request_data", "u_ring.u_node.request_address"]
+to = ["u_ring.u_bridge.access_write", "u_ring.u_bridge.access_data", "u_ring.u_bridge.access_address"]
+reason = "the request's fields are held while request is high, and the bridge loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.reply_data", "u_ring.u_bridge.reply_status"]
+to = ["u_ring.u_node.held_data", "u_ring.u_node.held_status"]
+reason = "the reply is held while acknowledge is high, and the node loads it only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_pin_sync.sync_stage1"]
+reason = "rst_n is asynchronous at the pin and enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_pin_sync.sync_stage1"]
+reason = "ring_rst_n is asynchronous at the pin and enters the ring domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ring.u_bridge.core_in_reset"]
+reason = "the core's reset state reaches the ring node through a two-flop synchronizer, so that the node answers its own requests while the core is in reset"
+
+[[retimed]]
+registers = ["load_valid*", "u_feeder.ray_batch*", "u_feeder.ray_cluster_id*", "u_hit_writer.draining", "u_hit_writer.read_bank", "u_hit_writer.record_last", "u_setup.u_output.*"]
+reason = "synthesis merges registers that always hold equal values (the feeder's copies of the batch fields, setup's output copies, the load-valid repeaters) and splits single-bit registers into named bits, so these RTL registers have no namesake in the netlist"
