@@ -70,6 +70,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 2,747
+   * - `top-signoff`_
+     - bd17802
+     - ``kickapoo_rti``
+     - sign-off
+     - -193.4
+     - -14,562.6 (flat)
+     - -158.2 (FF)
+     - 0
+     - 0
+     - 11,820 without the tiles
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -85,8 +95,13 @@ pins)::
    DATABASE=build/LEVEL/3_place.odb BOXES=boxes.txt openroad -no_init -exit flow/picture.tcl
    python3 flow/picture.py boxes.txt runs/LEVEL_place.png 500
 
+``rti_tile_final.png`` (commit da606fc) and ``kickapoo_rti_final.png``
+(commit bd17802) are drawn the same way from each level's ``6_final.odb``,
+with fill cells left out.
+
 .. _synthesis-first: synthesis-first.rst
 .. _bench-ring-reset: bench-ring-reset.rst
 .. _tile-place: tile-place.rst
 .. _top-place: top-place.rst
 .. _tile-signoff: tile-signoff.rst
+.. _top-signoff: top-signoff.rst

@@ -7,33 +7,41 @@ that projects clusters into each ray group's frame, sets up triangles, feeds
 rays, keeps each ray's closest hit and writes hit records. It is built for
 ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
-<img src="runs/kickapoo_rti_place.png" alt="kickapoo_rti placed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
+<img src="runs/kickapoo_rti_final.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The design is placed at both levels. It has not reached the clock tree,
-routing or GDS, and it is not signed off.
+Both levels reach GDS. `rti_tile` is signed off (SIGNOFF PASS). The top's
+first full sign-off run found the misses listed below and in
+`signoff/pending`; its clock tree is far from the plan, so setup, hold and
+clock skew are open.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | d25c6b7, bench `+test=workload` |
-| Bench runs on the RTL | all pass | 12 of 12 | d25c6b7, `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | d25c6b7, `signoff run --only bench,mutants` |
-| Coverage (required from RTL freeze) | 90% of lines and branches | 100% of lines, 99.65% of branches | d25c6b7, `signoff run --only coverage` |
-| Setup slack, `rti_tile` placed at SS | WNS no worse than -47 ps | +134.8 ps | 4cb4767, [tile-place](runs/tile-place.rst) |
-| Setup slack, `kickapoo_rti` placed at SS | WNS no worse than -47 ps | -1.8 ps (TNS -2.2 ps) | 4cb4767, [top-place](runs/top-place.rst) |
-| Total cells | about 234,000 | 244,336 at 32 rays per group | 59b0e50, [synthesis-first](runs/synthesis-first.rst) |
+| Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
+| Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 412ef7e, CI (`signoff run --only ...,mutants`) |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | da606fc, [tile-signoff](runs/tile-signoff.rst) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | 412ef7e, CI (`signoff run --only coverage`) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (26 checks) | da606fc, [tile-signoff](runs/tile-signoff.rst) |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
+| Setup slack at SS | not negative | tile +61.8 ps; top -193.4 ps (328 endpoints) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Hold slack at SS, TT and FF | not negative | tile +0.4 ps (FF); top -158.2 ps (FF) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat) | bd17802, own `clock-tree` |
+| Clock, port to tile pin / inside the tile | 220 ps / 330 ps, 35 ps skew | 216.1 to 256.5 ps / 278 to 280 ps, 28.2 ps | bd17802, own `clock-tree` |
+| Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels | 59b0e50, [synthesis-first](runs/synthesis-first.rst); own `vt-share` |
 | Top's synthesized logic cells | at most 54,000 (1.5 x 36,000) | 71,915, open | 59b0e50, [synthesis-first](runs/synthesis-first.rst) |
-| Starting utilization, tile | 58% | 57.8% | 4cb4767, [tile-place](runs/tile-place.rst) |
-| Starting utilization, top | 46% | 45.2% | 4cb4767, [top-place](runs/top-place.rst) |
-| Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | 4cb4767, [top-place](runs/top-place.rst) |
-| Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), not yet frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.0% in both levels at placement | 4cb4767, [top-place](runs/top-place.rst) |
-| Clock insertion delay and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| Hold at SS and FF | no violation | not measured | |
-| Idle power over full load | at most 15% | not measured | |
-| Static IR drop | 1% tile, 2% top | not measured | |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
+| Starting utilization, tile / top | 58% / 46% | 57.8% / 45.2% | 4cb4767, own `floorplan-final` |
+| Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | own `floorplan-final` on the final top |
+| Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
+| SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
+| Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
+| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.60%; top 1.37% | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (top: 154 of 770 windows, SRAMs as black boxes) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Scan chains, shifted | every flop on one chain | 23,699 of 23,699 over 9 top chains, 1,575 over 4 in the tile | bd17802, own `scan-shift` |
+| Control outputs after reset | never unknown | known in every sample | bd17802, own `xstate` |
 
 The open items are listed in `signoff/pending`.
 
@@ -59,7 +67,7 @@ default `/opt/orfs/flow`).
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
 | `make place-tile`, `cts-tile`, `route-tile`, `gds-tile`, and the same for `-top` | One level up to a stage |
-| `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`; each has a `-selftest` target that must see it fail |
+| `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`. All but the floorplan check have a `-selftest` target that must see the check fail on a broken copy; the floorplan check was seen to fail on a broken database (see the tile placement record) |
 | `python3 tests/cases/gen_bench_vectors.py` | Regenerates the bench's vectors from the reference model |
 
 Every result goes to `build/`, and a stage runs again only when the content
