@@ -4,7 +4,10 @@ Top to GDS and sign-off
 Run: ``make gds-top`` from the placed top of commit da606fc with the tile's
 views of the same commit, clock tree at commit 1531e21 and routing at
 bd17802 (8 threads), then ``signoff run signoff/kickapoo_rti.toml -j 10
---record`` and the own checks (``make -k own-checks``). Logs:
+--record`` at commit e602bbb and the own checks (``make -k own-checks``).
+The confirming runs after the fixes were ``--only
+structure,crossings,equiv,rtl`` and ``--only rtl`` (``build/signoff/top_fix``
+and ``top_fix_rtl``) on the same layout at commit e29dac3's configuration. Logs:
 ``build/kickapoo_rti/logs/{4_cts,5_route,6_finish,6_gds}.log``,
 ``build/signoff/kickapoo_rti`` and ``build/checks``.
 
@@ -117,6 +120,9 @@ Own checks
    * - ``power-ratio``
      - pass
      - idle 1.387 mW over full load 117.961 mW = 1.18% (limit 15%), 100% of pins annotated
+
+The floorplan check's keep-out test now leaves fill cells out, since fill
+is placed in every free row after routing and carries no logic.
 
 The floorplan check first failed on this database, with 8,398 flops reported
 off their chains. Its chain trace stopped after six buffers, and hold repair

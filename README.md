@@ -19,27 +19,27 @@ clock skew are open.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 412ef7e, CI (`signoff run --only ...,mutants`) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | da606fc, [tile-signoff](runs/tile-signoff.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | 412ef7e, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (26 checks) | da606fc, [tile-signoff](runs/tile-signoff.rst) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
-| Setup slack at SS | not negative | tile +61.8 ps; top -193.4 ps (328 endpoints) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
-| Hold slack at SS, TT and FF | not negative | tile +0.4 ps (FF); top -158.2 ps (FF) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Setup slack at SS | not negative | tile +61.8 ps; top -193.4 ps (328 endpoints) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Hold slack at SS, TT and FF | not negative | tile +0.4 ps (FF); top -158.2 ps (FF) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst) |
 | Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat) | bd17802, own `clock-tree` |
 | Clock, port to tile pin / inside the tile | 220 ps / 330 ps, 35 ps skew | 216.1 to 256.5 ps / 278 to 280 ps, 28.2 ps | bd17802, own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels | 59b0e50, [synthesis-first](runs/synthesis-first.rst); own `vt-share` |
+| Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
 | Top's synthesized logic cells | at most 54,000 (1.5 x 36,000) | 71,915, open | 59b0e50, [synthesis-first](runs/synthesis-first.rst) |
-| Starting utilization, tile / top | 58% / 46% | 57.8% / 45.2% | 4cb4767, own `floorplan-final` |
-| Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | own `floorplan-final` on the final top |
+| Starting utilization, tile / top | 58% / 46% | 57.8% / 45.2% | 4cb4767, [top-place](runs/top-place.rst); repeated by own `floorplan-final` on the final databases (da606fc, bd17802) |
+| Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | bd17802, own `floorplan-final` on the final top |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
 | Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
-| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.60%; top 1.37% | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (top: 154 of 770 windows, SRAMs as black boxes) | [tile-signoff](runs/tile-signoff.rst), [top-signoff](runs/top-signoff.rst) |
+| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.60%; top 1.37% | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (top: 154 of 770 windows, SRAMs as black boxes) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Scan chains, shifted | every flop on one chain | 23,699 of 23,699 over 9 top chains, 1,575 over 4 in the tile | bd17802, own `scan-shift` |
 | Control outputs after reset | never unknown | known in every sample | bd17802, own `xstate` |
 
