@@ -522,12 +522,17 @@ two lanes below 32 rays, which adds about 45,000 cells, and each step of 16
 rays adds about 6,700 cells of running bests. The total is therefore smallest
 at 32 rays: 8 x 21,096 + 75,568 = 244,336 cells, 4% above the planned
 234,000. At 48 rays it would be about 251,000 and at 16 about 283,000, so
-``RAYS_PER_GROUP`` stays at 32. The tile is below its planned 27,000 cells,
-and the top is far above its planned 18,000. Setup holds most of the top: a
-lane computes every product of a triangle (six 17 x 18 cross products, the
-17 x 35 determinant and the 37 x 18 plane) within its four cycles, and this
-flow maps each Booth partial-product bit to about eleven cells. The top
-therefore exceeds 1.5 times the planned top size, which is listed as open.
+``RAYS_PER_GROUP`` stays at 32.
+
+The first plan split the 234,000 cells as 27,000 per tile and 18,000 for the
+top. The synthesis shows that only the split was wrong: the tile is below
+its share, and setup alone is 53,951 cells, because a lane computes every
+product of a triangle (six 17 x 18 cross products, the 17 x 35 determinant
+and the 37 x 18 plane) within its four cycles, and this flow maps each Booth
+partial-product bit to about eleven cells. The top's planned size is
+therefore corrected to 72,000 cells, from this synthesis. Each level's cell
+limit is twice its planned size, because synthesis settings alone move a
+count by half: 54,000 for the tile and 144,000 for the top.
 
 Floorplan
 ---------

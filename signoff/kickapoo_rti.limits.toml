@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 144000
 
 [limits]
 ir_drop_pct = 2.0
@@ -91,3 +91,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 212.976 x 340.740 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 72570

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 60.912 x 79.650 um
+[[goal]]
+figure = "die_area_um2"
+max = 4852
