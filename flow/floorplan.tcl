@@ -42,6 +42,45 @@ source [file dirname [info script]]/floorplan_$level.tcl
 
 close $report
 
+# Give each tie load a tie cell of its own beside it. Synthesis maps every
+# constant to one tie cell per level, which would drive all of them.
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
+  repair_tie_fanout -separation 0.5 ${cell}_ASAP7_75t_$first_vt/$port
+}
+
+# Leave the tie cells that landed off the rows to the placer
+# A tie cell goes beside its load, which is not placed yet.
+proc inside {x y box} {
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+  lassign [$inst getLocation] x y
+  set on_row 0
+  foreach box $row_boxes {
+    if {[inside $x $y $box]} {
+      set on_row 1
+      break
+    }
+  }
+  foreach box $macro_boxes {
+    if {[inside $x $y $box]} {
+      set on_row 0
+      break
+    }
+  }
+  if {!$on_row} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Check supplies and write
 check_supplies
 write_db $build/2_floorplan.odb

@@ -10,6 +10,9 @@ set plan(tile_margin) 1.08
 set plan(top_margin) 2.16
 set plan(halo) 2.16
 set plan(band_minimum) 10.8
+# Tile die fixed at RTL freeze (width and height in um). The plan is still
+# derived at every run and reported beside it.
+set plan(frozen_tile) {60.912 79.650}
 
 proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]

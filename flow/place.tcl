@@ -31,9 +31,9 @@ set density [expr {min(0.9, $cell_area / $row_area + 0.08)}]
 puts [format "placement density %.2f" $density]
 global_placement -skip_io -density $density
 
-# Stitch chains by location. The top's core flops lead into the tile chains,
-# tile k's chain from the part of the spine beside tile k, and the ring
-# flops form chain 8.
+# Stitch chains by location. Tile k's chains come first, as the RTL wires
+# them from scan_in[k], and the top's core flops from the part of the spine
+# beside tile k follow them to scan_out[k]. The ring flops form chain 8.
 if {$level eq "rti_tile"} {
   stitch_scan_chains {0 1 2 3} [scan_flops] 4
 } else {

@@ -70,18 +70,30 @@ proc scan_output_net {inst} {
   return $net
 }
 
-# Thread one chain from scan_in[index] through the flops. The chain ends on
-# whatever scan_in[index] drove before (a block's chain), or else on
-# scan_out[index], which the RTL ties low until now.
+# Thread one chain through the flops, from the net that drives
+# scan_out[index] in the RTL to scan_out[index]. At the top that net is the
+# end of tile k's own chains, which scan_in[k] enters as the RTL wires it, or
+# scan_in[8] itself for the ring's chain. Where the RTL ties the output low,
+# as in the tile, the chain starts at scan_in[index] and the tie cell goes.
 proc stitch_chain {index flops} {
   set block [ord::get_db_block]
-  set head [scan_net scan_in\[$index\]]
-  set ends {}
-  foreach iterm [$head getITerms] {
-    lappend ends $iterm
+  set out [$block findBTerm scan_out\[$index\]]
+  if {$out eq "NULL"} {
+    utl::error FLW 24 "scan port scan_out\[$index\] is missing"
   }
-  foreach iterm $ends {
-    $iterm disconnect
+  set head [$out getNet]
+  if {$head eq "NULL"} {
+    utl::error FLW 25 "scan_out\[$index\] has no net"
+  }
+  set tie NULL
+  set source $head
+  while {[set driver [$source getFirstOutput]] ne "NULL" && \
+         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    set tie $head
+    set head [scan_net scan_in\[$index\]]
   }
 
   set previous $head
@@ -89,21 +101,18 @@ proc stitch_chain {index flops} {
     [$inst findITerm SI] connect $previous
     set previous [scan_output_net $inst]
   }
-
-  if {[llength $ends]} {
-    foreach iterm $ends {
-      $iterm connect $previous
-    }
-    return
-  }
-  set out [$block findBTerm scan_out\[$index\]]
-  set tie [$out getNet]
   $out disconnect
   $out connect $previous
-  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
-    set driver [[lindex [$tie getITerms] 0] getInst]
-    odb::dbNet_destroy $tie
+
+  # Remove the buffers and the tie cell that drove nothing else
+  set net $tie
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbNet_destroy $net
     odb::dbInst_destroy $driver
+    set net $next
   }
 }
 

@@ -47,6 +47,19 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# Keep every register of the top module itself. These are the repeaters
+# that the RTL writes once per tile or tile row (broadcast, load, reset and
+# clock enable), each placed beside its own tile, and the reset and bank
+# flops of the units. Merged, one flop would drive across the spine. The
+# front end reads a register array (a row's broadcast copies) as a memory,
+# so the top module's arrays become flops first.
+if {$level eq "kickapoo_rti"} {
+  yosys proc
+  memory_collect $level
+  memory_map $level
+  setattr -set keep 1 $level/t:\$*dff*
+}
+
 # Elaborate and optimize each module. Booth multipliers, adder trees and
 # Han-Carlson carry lookahead keep the tile's product stage inside the period.
 synth -top $level -booth -arith_tree -noabc -extra-map +/choices/han-carlson.v
