@@ -8,13 +8,13 @@ SETUP_RTL = $(sort $(wildcard rtl/rti_setup*.sv)) rtl/rti_reciprocal.sv rtl/rti_
 RING_RTL := rtl/rti_sync.sv rtl/rti_reset_sync.sv rtl/rti_regs.sv rtl/rti_ring_bridge.sv \
   rtl/rti_ring_node.sv rtl/rti_register_ring.sv
 
-.PHONY: test-checks test test-unit test-tile test-setup test-ring test-signoff \
+.PHONY: test-checks test test-unit test-tile test-setup test-ring test-idle-clock test-signoff \
   test-signoff-top test-signoff-tile test-flow test-early test-floorplan
 
 test: test-unit test-signoff test-flow test-early test-floorplan test-checks
 	@echo "make test: every check passed"
 
-test-unit: test-tile test-setup test-ring
+test-unit: test-tile test-setup test-ring test-idle-clock
 
 # Tile against the reference model's vectors
 test-tile:
@@ -49,6 +49,47 @@ test-ring:
 	  || { tail -n 30 $(TEST_BUILD)/ring.build.log; exit 1; }
 	$(TEST_BUILD)/ring/Vring_tb > $(TEST_BUILD)/ring.log 2>&1 || { tail -n 20 $(TEST_BUILD)/ring.log; exit 1; }
 	@grep "RING PASS" $(TEST_BUILD)/ring.log
+
+# Gated clocks at rest while the top idles, then each test enable forced high in turn,
+# and a run without work that must find no live clock
+IDLE_CLOCK_GATES := u_intake_gate u_setup_gate u_feeder_gate u_hit_writer_gate \
+  $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile).u_root_gate)
+
+test-idle-clock:
+	@echo "== idle clock-gate unit test"
+	@mkdir -p $(TEST_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Mdir $(TEST_BUILD)/idle_clock \
+	  --top-module idle_clock_tb -o idle_clock_tb tests/unit/idle_clock_tb.sv $(TOP_RTL) \
+	  $(wildcard tests/models/*.sv) -v $(KIT_SEQ_MODEL) > $(TEST_BUILD)/idle_clock.build.log 2>&1 \
+	  || { tail -n 30 $(TEST_BUILD)/idle_clock.build.log; exit 1; }
+	$(TEST_BUILD)/idle_clock/idle_clock_tb > $(TEST_BUILD)/idle_clock.log 2>&1 \
+	  || { tail -n 20 $(TEST_BUILD)/idle_clock.log; exit 1; }
+	@grep "^IDLE PASS" $(TEST_BUILD)/idle_clock.log
+	@for gate in $(IDLE_CLOCK_GATES); do \
+	  log=$(TEST_BUILD)/idle_clock.force_$$gate.log; \
+	  if $(TEST_BUILD)/idle_clock/idle_clock_tb +force_test_enable=$$gate > $$log 2>&1; then \
+	    echo "FAIL forced $$gate: the test passed"; exit 1; \
+	  fi; \
+	  named=$$(grep -c -F -e "idle after reset: $$gate rose " \
+	    -e "idle after the workload: $$gate rose " $$log); \
+	  other=$$(grep "^IDLE FAIL" $$log | grep -v -F -e ": $$gate rose " -e ": $$gate still running " \
+	    | grep -v -x -E "IDLE FAIL: [0-9]+ errors"); \
+	  if [ "$$named" != 2 ] || [ -n "$$other" ]; then \
+	    echo "FAIL forced $$gate: failed for another reason"; grep "^IDLE FAIL" $$log; exit 1; \
+	  fi; \
+	  echo "forced $$gate: $$(grep -m 1 -F "idle after reset: $$gate rose" $$log)"; \
+	done
+	@log=$(TEST_BUILD)/idle_clock.no_work.log; \
+	if $(TEST_BUILD)/idle_clock/idle_clock_tb +case=tests/cases/bench/idle > $$log 2>&1; then \
+	  echo "FAIL without work: the test passed"; exit 1; \
+	fi; \
+	named=$$(grep -c "^IDLE FAIL: workload: .* never rose$$" $$log); \
+	other=$$(grep "^IDLE FAIL" $$log | grep -v -e "^IDLE FAIL: workload: .* never rose$$" \
+	  -e "^IDLE FAIL: [0-9]* errors$$"); \
+	if [ "$$named" != $(words $(IDLE_CLOCK_GATES)) ] || [ -n "$$other" ]; then \
+	  echo "FAIL without work: failed for another reason"; grep "^IDLE FAIL" $$log; exit 1; \
+	fi; \
+	echo "without work: $$named gates never rose"
 
 # Sign-off's function checks: the bench and its mutants at the top, the tile where it stands
 test-signoff: test-signoff-top test-signoff-tile
