@@ -23,15 +23,6 @@ proc pin_arrivals {pin} {
   return $arrivals
 }
 
-# Latest clk arrival at a pin at the slow corner
-proc slow_arrival {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || ![dict exists [pin_arrivals $pin] ss clk]} {
-    utl::error FLW 51 "no clk arrival at $name"
-  }
-  return [dict get [pin_arrivals $pin] ss clk]
-}
-
 # Arrivals at every flop, for each corner and clock
 proc flop_arrivals {} {
   global block
@@ -109,253 +100,44 @@ proc count_insts {pattern} {
   return $count
 }
 
-# Tell whether a net clocks any flop
-proc net_reaches_flops {net} {
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Name the net above the buffers that drive a net
-proc clock_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-# Name the flops that a clock net reaches through buffers but no gate
-proc downstream_flops {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF)} $master]} {
-      lappend found [$inst getName]
-    } elseif {[string match BUF* $master]} {
-      lappend found {*}[downstream_flops [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
-# List the first buffer of each delay chain
-proc delay_chain_heads {} {
-  global block
-  set heads {}
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf* [$inst getName]]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
-      lappend heads $inst
-    }
-  }
-  return $heads
-}
-
-# Follow a delay chain from its first buffer
-proc delay_chain {head} {
-  set chain [list $head]
-  while {1} {
-    set loads {}
-    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] ne [lindex $chain end]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![string match delaybuf* [[lindex $loads 0] getName]]} {
-      return $chain
-    }
-    lappend chain [lindex $loads 0]
-  }
-}
-
-# Remove a buffer and join its loads to its input net
-proc remove_chain_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Keep the tile's root gate beside the clock pin
-# Its enable's budget is set for that place, and the tree builder otherwise
-# moves every clock gate toward its sinks.
-set root_gate [$block findInst u_root_gate.u_cell]
-if {$root_gate ne "NULL"} {
-  $root_gate setPlacementStatus FIRM
-}
-
-# Take the tiles off the clock before the tree is built
-# The tree builder would balance the top's registers to the tiles' own
-# insertion delay and clock the pins late. They get a trunk of their own.
-set tile_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rti_tile"} continue
-  set iterm [$inst findITerm clk]
-  lappend tile_clocks $iterm
-  $iterm disconnect
-}
-
-# Take the SRAMs off the clock before the tree is built
-# The tree builder would put them on the tiles' macro tree, clocked well
-# ahead of the registers around them. They join the register tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks $iterm [$iterm getNet]
-  $iterm disconnect
-}
-
-# Build the trees with LVT buffers
-# Dummy loads are left out, because the tool takes them from every Vt.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -distance_between_buffers 30 -dont_use_dummy_load \
-  -repair_clock_nets
-report_cts
-set tree_buffers [expr {[count_insts clkbuf*] + [count_insts delaybuf*]}]
-
-# Hang each SRAM on the nearest leaf net of its register tree
-# A leaf net is one that a tree buffer drives and that reaches flops.
-foreach {iterm root_net} $sram_clocks {
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance ""
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![net_reaches_flops $net]} continue
-    if {[clock_root $net] ne [$root_net getName]} continue
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 50 "no leaf clock net found for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um away"
-}
-
-# Add a buffer on a new net, next to a point
-proc add_buffer {name master x y input} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $net
-}
-
-# Build the tiles' trunk from the clock port
-# A root buffer at the port feeds one buffer beside each column of tiles,
-# which feeds one buffer beside each tile's clock pin.
-if {[llength $tile_clocks]} {
-  set clock_net [$block findNet clk]
-  set port_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xCenter]
-  set port_y [expr {[[$block getCoreArea] yMin] + 1000}]
-  set trunk [add_buffer tile_clock_root BUFx16f_ASAP7_75t_L $port_x $port_y $clock_net]
-  set columns {}
-  foreach iterm $tile_clocks {
-    lassign [$iterm getAvgXY] found x y
-    dict lappend columns $x [list $iterm $y]
-  }
-  set column_index 0
-  dict for {x pins} $columns {
-    set sum 0
-    foreach item $pins {
-      incr sum [lindex $item 1]
-    }
-    set column_y [expr {$sum / [llength $pins]}]
-    set side [expr {$x < $port_x ? 1 : -1}]
-    set column_x [expr {$x + $side * 2000}]
-    set column_net [add_buffer tile_clock_column_$column_index BUFx16f_ASAP7_75t_L $column_x $column_y $trunk]
-    foreach item $pins {
-      lassign $item iterm y
-      set tile [[$iterm getInst] getName]
-      set leaf [add_buffer ${tile}_clock BUFx12f_ASAP7_75t_L [expr {$x + $side * 1000}] $y $column_net]
-      $iterm connect $leaf
-    }
-    incr column_index
-  }
-}
-
-# Legalize the tree
-detailed_placement
-
-# Time against the built tree
-# The SDC is read again with the tree in place, so that the port budgets
-# count from the flops' mean clock arrival.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_constraints $::env(SDC_FILE)
-
-# Trim the delay chains on the top's ungated register tree
-# The latency balancer puts chains of up to 18 delay buffers there, which
-# clock those registers about 300 ps after the gated ones. Each chain loses
-# buffers from its end until the registers below it are clocked, on average,
-# no later than the gated registers.
 if {$level eq "kickapoo_rti"} {
-  set ungated [downstream_flops [$block findNet clk]]
-  sta::worst_slack_cmd max
-  set gated_sum 0.0
-  set gated_count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [$inst getName] in $ungated} continue
-    set arrivals [pin_arrivals $pin]
-    if {![dict exists $arrivals ss clk]} continue
-    set gated_sum [expr {$gated_sum + [dict get $arrivals ss clk]}]
-    incr gated_count
+  # The top's tree is built to a plan of its own
+  source [file dirname [info script]]/clock_tree_top.tcl
+} else {
+  # Keep the tile's root gate beside the clock pin
+  # Its enable's budget is set for that place, and the tree builder otherwise
+  # moves every clock gate toward its sinks.
+  set root_gate [$block findInst u_root_gate.u_cell]
+  if {$root_gate ne "NULL"} {
+    $root_gate setPlacementStatus FIRM
   }
-  set target [expr {$gated_sum / $gated_count}]
-  set doomed {}
-  foreach head [delay_chain_heads] {
-    if {[clock_root [[$head findITerm A] getNet]] ne "clk"} continue
-    set chain [delay_chain $head]
-    set flops [downstream_flops [[[lindex $chain end] findITerm Y] getNet]]
-    if {![llength $flops]} continue
-    set sum 0.0
-    foreach name $flops {
-      set sum [expr {$sum + [slow_arrival $name/CLK]}]
-    }
-    set excess [expr {$sum / [llength $flops] - $target}]
-    foreach tail [lreverse $chain] {
-      set step [expr {[slow_arrival [$tail getName]/Y] - [slow_arrival [$tail getName]/A]}]
-      if {$excess <= 0 || $step > 2 * $excess} break
-      lappend doomed $tail
-      set excess [expr {$excess - $step}]
-    }
-  }
-  foreach inst $doomed {
-    remove_chain_buffer $inst
-  }
-  set removed [llength $doomed]
-  puts [format "removed %d delay buffers, target %.1f ps at ss" $removed $target]
+
+  # Build the tree with LVT buffers
+  # Dummy loads are left out, because the tool takes them from every Vt.
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_enable -distance_between_buffers 30 -dont_use_dummy_load \
+    -repair_clock_nets
+  report_cts
+  set tree_buffers [expr {[count_insts clkbuf*] + [count_insts delaybuf*]}]
+
+  # Legalize the tree
+  detailed_placement
+
+  # Time against the built tree
+  # The SDC is read again with the tree in place, so that the port budgets
+  # count from the flops' mean clock arrival.
+  set ::clock_tree_built 1
   estimate_parasitics -placement
+  read_constraints $::env(SDC_FILE)
 }
 report_clock_tree 4_cts_tree
+
+# Stop here to judge a tree before repair, when asked
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  write_db $build/4_cts_tree.odb
+  exit
+}
 
 # Repair slew and capacitance on the enables of the moved gates
 repair_design

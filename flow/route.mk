@@ -2,7 +2,9 @@
 # Included by flow/flow.mk, whose variables and stamps these stages extend.
 
 CTS_SCRIPTS := $(OPENROAD_SCRIPTS) flow/cts.tcl
+TOP_CTS_SCRIPTS := flow/clock_tree_top.tcl
 ROUTE_SCRIPTS := $(OPENROAD_SCRIPTS) flow/route.tcl
+ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl
 FINISH_SCRIPTS := $(OPENROAD_SCRIPTS) flow/finish.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -13,14 +15,16 @@ TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TO
 TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
   $(TOP_BUILD)/6_final.spef
 
-.PHONY: cts-tile route-tile finish-tile gds-tile cts-top route-top finish-top gds-top abstract-top views
+.PHONY: cts-tile route-tile eco-tile finish-tile gds-tile cts-top route-top eco-top finish-top gds-top abstract-top views
 
 cts-tile: $(TILE_BUILD)/4_cts.odb
 route-tile: $(TILE_BUILD)/5_route.odb
+eco-tile: $(TILE_BUILD)/5_eco.odb
 finish-tile: $(TILE_FINAL)
 gds-tile: $(TILE_BUILD)/6_final.gds
 cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_route.odb
+eco-top: $(TOP_BUILD)/5_eco.odb
 finish-top: $(TOP_FINAL)
 gds-top: $(TOP_BUILD)/6_final.gds
 abstract-top: $(TOP_VIEWS)
@@ -34,16 +38,21 @@ $(TILE_BUILD)/cts.sha: $(TILE_BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(CTS_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
 $(TILE_BUILD)/route.sha: $(TILE_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(ROUTE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
-$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(TILE_BUILD)/5_route.odb $(TILE_SDC) $(FINISH_SCRIPTS) -- $(CORNERS)
+$(TILE_BUILD)/eco.sha: $(TILE_BUILD)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(TILE_BUILD)/5_route.odb $(TILE_SDC) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
+$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/5_eco.odb FORCE
+	@flow/stamp.sh $@ $(TILE_BUILD)/5_eco.odb $(TILE_SDC) $(FINISH_SCRIPTS) -- $(CORNERS)
 $(TILE_BUILD)/gds.sha: $(TILE_BUILD)/6_final.def FORCE
 	@flow/stamp.sh $@ $(TILE_BUILD)/6_final.def flow/stream.sh
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TILE_VIEWS) $(CTS_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
+	@flow/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TILE_VIEWS) $(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) \
+	  -- $(CORNERS) $(REPAIR_VT)
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(ROUTE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
-$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
+$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_eco.odb FORCE
+	@flow/stamp.sh $@ $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
 $(TOP_BUILD)/abstract.sha: $(TOP_BUILD)/6_final.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(TILE_VIEWS) \
 	  $(OPENROAD_SCRIPTS) flow/abstract.tcl
@@ -59,6 +68,10 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/cts.sha
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/route.sha
 	@$(TILE_ENV) $(RUN) $(TILE_BUILD)/logs/5_route.log $(OPENROAD_RUN) flow/route.tcl
 	@cat $(TILE_BUILD)/reports/5_route.txt
+
+$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/eco.sha
+	@$(TILE_ENV) $(RUN) $(TILE_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl
+	@cat $(TILE_BUILD)/reports/5_eco.txt
 
 $(TILE_FINAL) &: $(TILE_BUILD)/finish.sha
 	@$(TILE_ENV) $(RUN) $(TILE_BUILD)/logs/6_finish.log $(OPENROAD_RUN) flow/finish.tcl
@@ -76,6 +89,10 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.sha
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_route.log $(OPENROAD_RUN) flow/route.tcl
 	@cat $(TOP_BUILD)/reports/5_route.txt
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.sha
+	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl
+	@cat $(TOP_BUILD)/reports/5_eco.txt
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/6_finish.log $(OPENROAD_RUN) flow/finish.tcl

@@ -1,0 +1,630 @@
+# Clock tree of the top
+
+# Latest rising clk arrival at a pin at the slow corner
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || ![dict exists [pin_arrivals $pin] ss clk]} {
+    utl::error FLW 51 "no clk arrival at $name"
+  }
+  return [dict get [pin_arrivals $pin] ss clk]
+}
+
+# Mean of a list
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Tell whether a net clocks any flop
+proc net_reaches_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Name the net above the buffers that drive a net
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Keep a point off the macros and their halos, moving it sideways
+proc off_macros {x y} {
+  global block
+  set margin 3000
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && \
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      set left [expr {[$box xMin] - $margin}]
+      set right [expr {[$box xMax] + $margin}]
+      set x [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  return [list $x $y]
+}
+
+# Add a buffer on a new net, next to a point
+proc add_buffer {name master x y input} {
+  global block
+  lassign [off_macros $x $y] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Run a buffered wire from a net at one point to a buffer at another,
+# with a repeater at least every max_span dbu
+proc add_line {name master x0 y0 x1 y1 input max_span} {
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil(double($span) / $max_span)))}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+    set suffix [expr {$stage == $stages ? "" : "_repeater_$stage"}]
+    set net [add_buffer $name$suffix $master $x $y $net]
+  }
+  return $net
+}
+
+# Mean clk arrival at the top's own flops at the slow corner
+proc top_flop_mean {} {
+  global block
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [pin_arrivals $pin]
+    if {[dict exists $arrival ss clk]} {
+      lappend arrivals [dict get $arrival ss clk]
+    }
+  }
+  return [list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Find the buffers and tile pins that a flop drives, through buffers
+proc repeater_loads {inst} {
+  set buffers {}
+  set pins {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend buffers $load
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $buffers $pins]
+}
+
+# Move the repeaters beside the tiles that they drive
+# Each tile's reset, clock enable and load valid, and each tile row's
+# broadcast, is repeated in flops that the placer pulls toward their
+# drivers in the spine. They and their buffers move to the mean of the tile
+# pins that they drive, a few um inside the spine, so that the long wire is
+# the one into the repeater.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(tile_reset_n|tile_clock_enable|tile_load_valid|broadcast_\w+)\\?\[} [$inst getName]]} continue
+  lassign [repeater_loads $inst] buffers pins
+  if {![llength $pins]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {2 * $x < [$box xMin] + [$box xMax] ? $x - 3000 : $x + 3000}]
+    lappend ys $y
+  }
+  set x [expr {round([mean $xs])}]
+  set y [expr {round([mean $ys])}]
+  foreach cell [list $inst {*}$buffers] {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+detailed_placement
+puts "moved $moved repeaters beside their tiles"
+
+# Take the tiles, the SRAMs and the tiles' control flops off the clock
+# The tiles get a balanced trunk of their own. The SRAMs and the reset and
+# clock-enable flops beside each tile are clocked from that trunk through
+# delay lines, so that they need neither long sink wires nor the tree
+# builder's macro tree, which clocks them ahead of the registers.
+set tile_clocks {}
+set sram_clocks {}
+set control_clocks {}
+set clock_net [$block findNet clk]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "rti_tile"} {
+    lappend tile_clocks $iterm
+  } elseif {[string match fakeram* $master]} {
+    lappend sram_clocks $iterm
+  } elseif {[regexp {^tile_(reset_n|clock_enable)\\?\[([0-9])\\?\]} [$inst getName] -> kind tile]} {
+    dict lappend control_clocks $tile $iterm
+  } else {
+    continue
+  }
+  $iterm disconnect
+}
+
+# Give the unit gates more drive
+# Each drives the root of a tree of thousands of flops, and ICGx2 takes
+# about 80 ps with a 180 ps slew there.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_\w+_gate\.u_cell$} [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+  }
+}
+
+# Build the top's trees with LVT buffers
+# Dummy loads are left out, because the tool takes them from every Vt.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -distance_between_buffers 40 -dont_use_dummy_load \
+  -macro_clustering_max_diameter 40 -macro_clustering_size 8 \
+  -repair_clock_nets
+report_cts
+set tree_buffers [expr {[count_insts clkbuf*] + [count_insts delaybuf*]}]
+
+# Time the top's tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
+
+# Name the unit gate above a flop, or clk for an ungated one
+proc unit_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set unit clk
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set above [$driver getInst]
+    set master [[$above getMaster] getName]
+    if {[string match ICG* $master]} {
+      set unit [$above getName]
+      set net [[$above findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$above findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $unit
+}
+
+# Arrival at each of the top's clk flops at the slow corner, by clock pin
+proc flop_clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [pin_arrivals $pin]
+    if {[dict exists $arrival ss clk]} {
+      dict set arrivals [$inst getName] [dict get $arrival ss clk]
+    }
+  }
+  return $arrivals
+}
+
+# Put a buffer ahead of a pin, beside it
+proc delay_pin {name iterm master} {
+  lassign [$iterm getAvgXY] found x y
+  set net [add_buffer $name $master $x $y [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Remove the tree builder's delay buffers on clk
+# Its latency balancer clocks the ungated flops and the unit gates up to
+# 100 ps late. Units and leaves are balanced below against measured
+# arrivals instead.
+proc clock_port_of {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [$net getName]
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]] || [clock_port_of [[$inst findITerm A] getNet]] ne "clk"} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "removed $removed delay buffers"
+
+# Balance the units: delay each unit gate whose flops are early on average
+set units {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    dict set units [$inst getName] [unit_of $inst]
+  }
+}
+# The latest unit at the start sets the target for all of them.
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [flop_clock_arrivals]
+  set sums {}
+  dict for {name arrival} $arrivals {
+    dict lappend sums [dict get $units $name] $arrival
+  }
+  set means {}
+  dict for {unit values} $sums {
+    dict set means $unit [mean $values]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts "round $round: target [format %.1f $target], unit means [dict map {unit value} $means {format %.1f $value}]"
+  set added 0
+  dict for {unit value} $means {
+    set early [expr {$target - $value}]
+    if {$unit eq "clk" || $early < 12} continue
+    set master [expr {$early > 100 ? "HB4xp67_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    delay_pin [string map {.u_cell ""} $unit]_delay_$round [[$block findInst $unit] findITerm CLK] $master
+    incr added
+  }
+  if {!$added} break
+}
+
+# Tell whether a clock net drives flops alone
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Balance the leaves: delay each leaf buffer whose flops are early
+# A leaf is a tree buffer or a clock gate that drives flops alone. Its flops
+# are raised to within 20 ps of the top's mean at the start.
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [flop_clock_arrivals]
+  set top_mean [mean [dict values $arrivals]]
+  if {$round == 0} {
+    set leaf_target [expr {$top_mean - 20}]
+  }
+  set leaves {}
+  set mixed {}
+  dict for {name arrival} $arrivals {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[leaf_net $net]} {
+      dict lappend leaves [[$driver getInst] getName] $arrival
+    } elseif {$leaf_target - $arrival >= 8} {
+      dict lappend mixed [$net getName] [list $iterm [expr {$leaf_target - $arrival}]]
+    }
+  }
+  set added 0
+  dict for {leaf values} $leaves {
+    set early [expr {$leaf_target - [mean $values]}]
+    set leaf_inst [$block findInst $leaf]
+    if {$early < 8} continue
+    set master [expr {$early > 50 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set input [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]
+    delay_pin ${leaf}_delay_$round [$leaf_inst findITerm $input] $master
+    incr added
+  }
+
+  # Flops beside other loads of a tree net move behind a delay cell of their own
+  dict for {name items} $mixed {
+    set early [mean [lmap item $items {lindex $item 1}]]
+    set master [expr {$early > 50 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set iterms [lmap item $items {lindex $item 0}]
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set net [add_buffer split_${added}_$round $master [mean $xs] [mean $ys] [$block findNet $name]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr added
+  }
+  puts [format "leaf round %d: top flops at %.1f to %.1f ps, mean %.1f ps, %d leaves delayed" $round \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $top_mean $added]
+  if {!$added} break
+}
+estimate_parasitics -placement
+lassign [top_flop_mean] top_mean top_min top_max
+puts [format "top flops at %.1f to %.1f ps, mean %.1f ps at ss" $top_min $top_max $top_mean]
+
+# Build the tiles' trunk as an H-tree up the spine
+# A root buffer at the port feeds a center buffer between the tile rows,
+# which feeds one buffer for the north pair of rows and one for the south,
+# each of those one buffer per row, and each row buffer a buffer beside each
+# of its two tiles' pins. Every branch of a level has the same length, and
+# long runs get repeaters.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set max_span [expr {90 * $dbu}]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set rows {}
+foreach iterm $tile_clocks {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend rows $y [list $iterm $x]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set tile_leaves {}
+set row_nodes {}
+set port_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xCenter]
+set port_y [expr {[[$block getCoreArea] yMin] + $dbu}]
+set pin_xs {}
+foreach item [dict get $rows [lindex $row_ys 0]] {
+  lappend pin_xs [lindex $item 1]
+}
+set axis_x [expr {round([mean $pin_xs])}]
+set center_y [expr {round([mean $row_ys])}]
+set trunk_root [add_buffer tile_clock_root $trunk_buffer $port_x $port_y $clock_net]
+set center [add_line tile_clock_center $trunk_buffer $port_x $port_y $axis_x $center_y $trunk_root $max_span]
+set half [expr {[llength $row_ys] / 2}]
+set row_index 0
+foreach {side ys} [list south [lrange $row_ys 0 [expr {$half - 1}]] north [lrange $row_ys $half end]] {
+  set side_y [expr {round([mean $ys])}]
+  set side_net [add_line tile_clock_$side $trunk_buffer $axis_x $center_y $axis_x $side_y $center $max_span]
+  foreach y $ys {
+    set row_net [add_line tile_clock_row_$row_index $trunk_buffer $axis_x $side_y $axis_x $y $side_net $max_span]
+    foreach item [dict get $rows $y] {
+      lassign $item iterm x
+      set tile [[$iterm getInst] getName]
+      set inward [expr {$x < $axis_x ? $dbu : -$dbu}]
+      set leaf [add_line ${tile}_clock BUFx12f_ASAP7_75t_L $axis_x $y [expr {$x + $inward}] $y $row_net $max_span]
+      $iterm connect $leaf
+      dict set tile_leaves [string range $tile end end] [list $row_net [expr {$x + $inward}] $y]
+      lappend row_nodes [list $row_net $axis_x $y]
+    }
+    incr row_index
+  }
+}
+estimate_parasitics -placement
+set tile_pins {}
+foreach iterm $tile_clocks {
+  lappend tile_pins [slow_arrival [[$iterm getInst] getName]/clk]
+}
+puts [format "tile clock pins at %.1f to %.1f ps at ss" [tcl::mathfunc::min {*}$tile_pins] \
+  [tcl::mathfunc::max {*}$tile_pins]]
+
+# Read the tile's own insertion delay from its slow view
+proc tile_insertion {} {
+  set handle [open $::env(BLOCK_LIBS_SS)]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 52 "no ${kind}_clock_tree_path in $::env(BLOCK_LIBS_SS)"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# Delay whichever side is early by buffers at its root
+# Tile flops are clocked at the pin's arrival plus the tile's insertion delay,
+# and their mean should meet the top's flops' mean. The early side's loads of
+# its root net move behind one buffer a step. The top is delayed only when
+# the tiles are more than 30 ps late, because its latest flops set the
+# insertion delay.
+proc delay_loads {name net keep x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  set delayed [add_buffer $name BUFx4_ASAP7_75t_L $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
+
+# The top's flops all move with a delay at its root, so one of them, the
+# reference, tracks their mean.
+proc clock_offset {} {
+  global tile_clocks tile_insertion_mean top_mean reference reference_arrival
+  set pins [lmap iterm $tile_clocks {slow_arrival [[$iterm getInst] getName]/clk}]
+  set arrival [slow_arrival $reference]
+  set mean [expr {$top_mean + $arrival - $reference_arrival}]
+  return [list [expr {$mean - [mean $pins] - $tile_insertion_mean}] $mean \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+}
+
+lassign [tile_insertion] tile_min tile_max
+set tile_insertion_mean [expr {($tile_min + $tile_max) / 2}]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set reference [get_full_name $pin]
+    break
+  }
+}
+set reference_arrival [slow_arrival $reference]
+lassign [clock_offset] offset mean tile_first tile_last
+puts [format "tile flops %.1f ps from the top's on average, %.1f to %.1f ps inside the tile" \
+  [expr {-$offset}] $tile_min $tile_max]
+set step 0
+while {($offset > 12 || $offset < -30) && $step < 16} {
+  if {$offset > 0} {
+    set net [[[$block findInst tile_clock_root] findITerm Y] getNet]
+    delay_loads tile_clock_delay_$step $net {} $port_x $port_y
+  } else {
+    delay_loads top_clock_delay_$step $clock_net {tile_clock_root} $port_x $port_y
+  }
+  estimate_parasitics -placement
+  lassign [clock_offset] offset mean tile_first tile_last
+  incr step
+}
+set top_mean $mean
+puts [format "after %d root delays: tile pins at %.1f to %.1f ps, top flops at %.1f ps on average, offset %.1f ps" \
+  $step $tile_first $tile_last $top_mean $offset]
+
+# Run a delay line from a trunk net to a group of clock pins
+proc add_sink_line {name iterms source x0 y0} {
+  global max_span sink_lines
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {round([mean $xs])}]
+  set y1 [expr {round([mean $ys])}]
+  set net [add_line $name BUFx6f_ASAP7_75t_L $x0 $y0 $x1 $y1 $source $max_span]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set pin "[[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]"
+  dict set sink_lines $name [list [[$net getFirstOutput] getInst] $pin $x1 $y1]
+}
+
+# Clock each tile's control flops from its row buffer, and each SRAM from
+# the nearest row buffer, through delay lines
+set sink_lines {}
+dict for {tile iterms} $control_clocks {
+  lassign [dict get $tile_leaves $tile] row_net leaf_x leaf_y
+  add_sink_line tile_control_${tile}_clock $iterms $row_net $leaf_x $leaf_y
+}
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach node $row_nodes {
+    lassign $node net node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $node_x $node_y]
+    }
+  }
+  lassign $best distance net node_x node_y
+  add_sink_line [[$iterm getInst] getName]_clock [list $iterm] $net $node_x $node_y
+}
+
+# Lengthen the lines until their sinks are clocked with the top's flops
+# Each round lengthens every line whose sinks are still early: delay cells
+# while they are far off, single buffers near the end.
+set round 0
+while {$round < 40} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {name line} $sink_lines {
+    lassign $line driver pin x y
+    set early [expr {$top_mean - [slow_arrival $pin]}]
+    if {$early < 12} continue
+    set master [expr {$early > 70 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set input [[$driver findITerm A] getNet]
+    set net [add_buffer ${name}_delay_$round $master $x $y $input]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    incr added
+  }
+  if {!$added} break
+  incr round
+}
+dict for {name line} $sink_lines {
+  puts [format "%s: sinks at %.1f ps" $name [slow_arrival [lindex $line 1]]]
+}
+
+
+# List the tree for flow/clock_picture.py: macros, then one line per wire
+# from a clock driver to each load, with the driver's slow arrival in ps
+proc write_clock_picture {stage} {
+  global block build
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set path $build/reports/${stage}_clock_tree.txt
+  set out [open $path w]
+  set die [$block getDieArea]
+  puts $out [format "die %.2f %.2f %.2f %.2f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $out [format "macro %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  sta::worst_slack_cmd max
+  set pending [list [$block findNet clk]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x0 y0
+      set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    } else {
+      set bpin [lindex [[$block findBTerm [$net getName]] getBPins] 0]
+      set x0 [[$bpin getBBox] xCenter]
+      set y0 [[$bpin getBBox] yCenter]
+      set pin [$net getName]
+    }
+    set arrival [pin_arrivals [sta::find_pin $pin]]
+    set time [expr {[dict exists $arrival ss clk] ? [dict get $arrival ss clk] : 0.0}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      lassign [$iterm getAvgXY] found x1 y1
+      set master [[$load getMaster] getName]
+      set kind [expr {[regexp {^(DFF|SDF)} $master] ? "flop" : [[$load getMaster] isBlock] ? "block" : "wire"}]
+      puts $out [format "%s %.2f %.2f %.2f %.2f %.1f" $kind [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $time]
+      foreach output {Y GCLK} {
+        set next [$load findITerm $output]
+        if {$next ne "NULL" && [$next getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  close $out
+  exec python3 [file dirname [info script]]/clock_picture.py $path $build/reports/${stage}_clock_tree.png
+}
+
+# Legalize the tree and draw it
+detailed_placement
+estimate_parasitics -placement
+write_clock_picture 4_cts_tree
