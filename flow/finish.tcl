@@ -2,7 +2,7 @@
 source [file dirname [info script]]/platform.tcl
 
 read_libraries $::env(CORNERS)
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set_wire_models
 set summary [open $build/reports/6_final.txt w]
 proc note {text} {

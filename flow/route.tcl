@@ -39,9 +39,9 @@ note "5_route: global route overflow $overflow"
 
 # Repair on the global routes
 # Extracted wires read slower than global routes, so slew and capacitance
-# keep a tenth of their limits in hand. Hold at the fast corner loses a few
-# ps from placement estimates to routed wires, so it is repaired again here
-# with the same margin as after the tree.
+# keep a tenth of their limits in hand. Hold at the fast corner read 3 ps
+# worse on the tile's extracted wires than on its global routes, so it is
+# repaired here with 10 ps in hand.
 # A design that is far from closure skips this repair, which is slow on
 # global routes and cannot close it there.
 estimate_parasitics -global_routing
@@ -52,7 +52,7 @@ if {$setup_before > -50 && $hold_before > -50} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 6
+  repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental -verbose -allow_congestion
   global_connect

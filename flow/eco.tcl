@@ -1,0 +1,113 @@
+# Timing repair on the routed database
+source [file dirname [info script]]/platform.tcl
+
+read_libraries $::env(CORNERS)
+read_db $build/5_route.odb
+set_wire_models
+set block [ord::get_db_block]
+set summary [open $build/reports/5_eco.txt w]
+proc note {text} {
+  global summary
+  puts $text
+  puts $summary $text
+}
+
+# Extract the routed wires as the final stage does, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_route.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+proc note_timing {stage} {
+  note [format "%s: WNS %.1f ps at ss" $stage [sta::worst_slack -corner ss -max]]
+  foreach corner $::env(CORNERS) {
+    note [format "%s: worst hold %.1f ps at %s" $stage [sta::worst_slack -corner $corner -min] $corner]
+  }
+}
+note_timing 5_eco_before
+
+# Pass a database that meets timing through unchanged
+set met [expr {[sta::worst_slack -corner ss -max] >= 0}]
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -corner $corner -min] < 0} {
+    set met 0
+  }
+}
+if {$met} {
+  note "5_eco: timing met on extracted wires, nothing to repair"
+  close $summary
+  write_db $build/5_eco.odb
+  exit
+}
+
+# Record where every cell stands and what it is
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set locked {}
+
+# Repair hold, then setup, on the extracted wires
+# The resizer estimates only the nets that it creates or changes, from
+# their global routes. Hold keeps a small margin for that estimate.
+global_route -start_incremental
+set_cell_limits
+repair_timing -hold -hold_margin 4
+repair_timing -setup -repair_tns 100
+
+# Legalize the new and resized cells alone
+# Every other cell is locked, so that no routed net moves.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Free the wires of every net on a cell that is new or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "5_eco: [dict size $changed] nets freed for routing"
+
+# Route the changed nets again
+global_route -end_incremental -verbose
+global_connect
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+note "5_eco: [drt::detailed_route_num_drvs] DRC violations after detailed routing"
+set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
+note "5_eco: $antennas antenna violations"
+
+# Time the result on freshly extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_eco.spef
+}
+note_timing 5_eco_after
+
+close $summary
+write_db $build/5_eco.odb
