@@ -48,7 +48,7 @@ estimate_parasitics -global_routing
 set_cell_limits
 set setup_before [sta::worst_slack -corner ss -max]
 set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
-if {$setup_before > -50 && $hold_before > -50} {
+if {$setup_before > -100 && $hold_before > -100} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
