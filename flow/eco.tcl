@@ -12,13 +12,19 @@ proc note {text} {
   puts $summary $text
 }
 
-# Extract the routed wires as the final stage does, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_route.spef
+# Extract the routed wires in a session of their own
+# Extraction drops the router's patches from the database that it reads, so
+# this session's database must not see it.
+set flow_dir [file dirname [info script]]
+proc extract {database spef} {
+  global flow_dir
+  exec env DATABASE=$database SPEF=$spef [info nameofexecutable] -no_init -no_splash -exit \
+    $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+extract $build/5_route.odb $build/5_route.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -40,7 +46,7 @@ foreach corner $::env(CORNERS) {
 if {$met} {
   note "5_eco: timing met on extracted wires, nothing to repair"
   close $summary
-  write_db $build/5_eco.odb
+  file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
 
@@ -101,13 +107,8 @@ note "5_eco: [drt::detailed_route_num_drvs] DRC violations after detailed routin
 set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
 note "5_eco: $antennas antenna violations"
 
-# Time the result on freshly extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_eco.spef
-}
-note_timing 5_eco_after
-
-close $summary
+# Write the result, then time it on freshly extracted wires
 write_db $build/5_eco.odb
+extract $build/5_eco.odb $build/5_eco.spef
+note_timing 5_eco_after
+close $summary

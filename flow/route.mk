@@ -4,7 +4,7 @@
 CTS_SCRIPTS := $(OPENROAD_SCRIPTS) flow/cts.tcl
 TOP_CTS_SCRIPTS := flow/clock_tree_top.tcl
 ROUTE_SCRIPTS := $(OPENROAD_SCRIPTS) flow/route.tcl
-ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl
+ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl flow/extract.tcl
 FINISH_SCRIPTS := $(OPENROAD_SCRIPTS) flow/finish.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
