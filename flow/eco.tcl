@@ -57,9 +57,13 @@ foreach inst [$block getInsts] {
 }
 set locked {}
 
-# Repair hold, then setup, on the extracted wires
+# Repair hold, then setup, on the extracted wires, routing on the layers of
+# the routing stage
 # The resizer estimates only the nets that it creates or changes, from
 # their global routes. Hold keeps a small margin for that estimate.
+set top_layer [dict get {rti_tile M6 kickapoo_rti M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set_cell_limits
 repair_timing -hold -hold_margin 4
@@ -100,7 +104,7 @@ dict for {name net} $changed {
 note "5_eco: [dict size $changed] nets freed for routing"
 
 # Route the changed nets again
-global_route -end_incremental -verbose
+global_route -end_incremental -verbose -allow_congestion
 global_connect
 detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
 note "5_eco: [drt::detailed_route_num_drvs] DRC violations after detailed routing"
