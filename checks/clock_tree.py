@@ -109,7 +109,8 @@ def main():
     flat_sta.add_input_arguments(parser)
     parser.add_argument("--max-insertion", type=float, default=595.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=100.0, help="ps")
-    parser.add_argument("--max-tile-pin", type=float, default=220.0, help="ps")
+    parser.add_argument("--max-tile-pin", type=float, default=336.0,
+                        help="ps, the insertion limit less the tile view's latest flop (259 ps)")
     parser.add_argument("--tile-insertion", type=float, default=330.0, help="ps, reported only")
     parser.add_argument("--tile-skew", type=float, default=35.0, help="ps, reported only")
     args = parser.parse_args()

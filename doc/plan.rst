@@ -608,41 +608,63 @@ and M9 for power.
 Clock plan
 ----------
 
-``clk`` enters at the south edge on the spine's axis. A trunk runs north to
-the center, with branches to the four unit gates of the top and to the eight
-tile clock pins. Insertion delay from the pin to any flop, tiles included,
-must be at most 595 ps, and skew across the hierarchy at most 100 ps. The
-budget is split at the tile pin: at most 220 ps from the block pin to any tile
-clock pin, and at most 330 ps inside the tile (root gate, tree and fine
-gates) with at most 35 ps of skew there. The far tile rows lie about 270 um
-from the pin, and wire delay does not scale between corners, so the near
-branches are balanced with wire as well as with cells. Clock nets are
-estimated with the resistance and capacitance of the layers they use (M5 to
-M7), and clock buffers are LVT. The SRAMs' clock pins are taken off the
-macro tree and hung on the register tree, so that the SRAMs are clocked with
-the flops around them. ``ring_clk`` has its own small tree in the ring node's
-corner, on the west side of the spine.
+``clk`` enters at the south edge on the spine's axis. Insertion delay from
+the pin to any flop, tiles included, must be at most 595 ps at SS, and skew
+across the hierarchy at most 100 ps. The tile keeps at most 330 ps of
+insertion and 35 ps of skew inside. The built tile's timing view gives 215
+to 261 ps from its clock pin to its flops at SS, so its flops are clocked at
+the pin's arrival plus 238 ps on average, within 23 ps either way.
 
-The tree is built in ``flow/cts.tcl`` in four steps:
+The targets follow from the top's own tree, which is the deeper of the two.
+Its latest unit tree, built without added delay, clocks its flops at about
+505 ps on average (setup, whose gate drives 5,572 flops over most of the
+spine's height). Every other unit, the ungated flops and the SRAMs are
+brought to that mean, and every leaf to within 20 ps below it. The tile
+pins are then due at 505 - 236 = 269 ps, so that the tile flops share the
+top's mean, and no later than 595 - 259 = 336 ps. The top's flops must then
+lie between 495 and 595 ps, with the tiles' at about 480 to 530 ps, for the
+skew across the hierarchy to stay under 100 ps. The earlier split of 220 ps
+to the tile pins assumed a tree with no delay of its own below the unit
+gates, and is replaced by these targets.
 
-1. The tiles' clock pins and the SRAMs' clock pins are taken off ``clk``.
+The tree is built in ``flow/clock_tree_top.tcl`` in these steps:
+
+1. The eight tile pins, the six SRAMs' clock pins and the tiles' reset and
+   clock-enable flops are taken off ``clk``. The four unit gates become
+   ICGx5, because each drives the root of a tree of up to 5,572 flops.
 2. The tree builder builds the top's trees, one below each clock gate, with
-   LVT buffers and latency balancing.
-3. The tiles get a trunk of their own: a root buffer at the port, one buffer
-   beside each column at its middle, and one buffer beside each tile's pin.
-4. Each SRAM is hung on the nearest leaf that clocks registers, and the
-   balancer's delay chains on the ungated tree are shortened where the
-   registers below them are late on average.
+   LVT buffers. Its latency balancer's delay buffers (114 on the first
+   placement) are removed, because they clocked the ungated flops and the
+   unit gates up to 100 ps late.
+3. Each unit gate whose flops are early on average gets delay cells ahead
+   of its clock pin, until every unit meets the latest one's mean. This also
+   moves the gates later, which gives their enables more of the cycle.
+4. Each leaf (a tree buffer or a clock gate that drives flops) whose flops
+   are more than 20 ps early gets delay cells ahead of it.
+5. The tiles get an H-tree of their own up the spine: a root buffer at the
+   port, a center buffer between the tile rows, one buffer for the north
+   and one for the south pair of rows, one per row and one beside each
+   tile's pin, with a repeater on any run over 90 um. Every branch of a
+   level has the same length, so the eight pins are reached within a few ps
+   of each other. The side that is early, the tiles or the top, gets delay
+   at its root until the tile flops' mean meets the top's.
+6. The tiles' control flops and the SRAMs are clocked from the nearest row
+   buffer of the H-tree through delay lines, lengthened until they are
+   clocked with the top's flops.
 
-The first routed build missed this plan. The tile pins are reached at 263 to
-286 ps at SS, over the 220 ps split, because the trunk's two long wires cost
-about 110 ps. The top's registers are clocked at 504 to 879 ps, so skew
-across the hierarchy is far over 100 ps. The late registers are the ungated
-ones beside the tiles (reset and enable repeaters), which share one tree with
-long sink wires, and the early ones are the setup lanes. The unit gates sit
-near the root, about 350 ps ahead of their registers, so their enables have
-about 500 ps for logic that gathers terms from several units. The figures of
-that build are in the runs table.
+The first build of this tree clocks the top's flops at 479 to 620 ps and
+the tile pins at 300 to 315 ps (SS), so it still misses both limits: the
+intake unit's flops in the north port band, far from the intake gate, are
+the late tail, and the H-tree reaches the pins about 30 ps after their
+target. The attempts and their figures are in the runs record of the top's
+clock tree.
+
+Each step is judged at the tree stage, before repair, by the tree report
+``4_cts_tree_clock.txt`` and a picture of the tree
+(``4_cts_tree_clock_tree.png``, wires coloured from the earliest driver in
+blue to the latest in red). Clock nets are estimated with the resistance and
+capacitance of M5, and clock buffers are LVT. ``ring_clk`` has its own small
+tree in the ring node's corner, on the west side of the spine.
 
 Power plan
 ----------

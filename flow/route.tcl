@@ -49,13 +49,22 @@ set_cell_limits
 set setup_before [sta::worst_slack -corner ss -max]
 set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
 if {$setup_before > -100 && $hold_before > -100} {
-  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
-  global_route -end_incremental -verbose -allow_congestion
   global_connect
+
+  # Route globally again in full
+  # An incremental global route after the top's 2,266 hold buffers stopped
+  # with GRT-0228 (an edge usage of 65534 against 3300).
+  utl::teeStringBegin
+  global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
+    utl::error FLW 42 "no overflow total in the second global route log"
+  }
+  note "5_route: global route overflow $overflow after repair"
 } else {
   note [format "5_route: repair on global routes skipped at WNS %.1f ps and worst hold %.1f ps" $setup_before $hold_before]
 }

@@ -80,6 +80,26 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,820 without the tiles
+   * - `tile-rebuild`_
+     - de9cfea
+     - ``rti_tile``
+     - sign-off
+     - +90.9
+     - 0.0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 2,750
+   * - `top-clock-tree`_
+     - fed9ced
+     - ``kickapoo_rti``
+     - clock tree
+     - -65.0
+     - -209.9
+     - -3.5 (FF)
+     - not run
+     - not run
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -99,9 +119,19 @@ pins)::
 (commit bd17802) are drawn the same way from each level's ``6_final.odb``,
 with fill cells left out.
 
+``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
+(``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
+``flow/clock_picture.py`` at commit fed9ced), and
+``kickapoo_rti_clock_tree_bd17802.png`` the same drawing of the bd17802
+build's ``4_cts.odb``. Tree wires are coloured by their driver's arrival at
+SS from blue (earliest) to red (latest), flops are dots and block clock pins
+squares.
+
 .. _synthesis-first: synthesis-first.rst
 .. _bench-ring-reset: bench-ring-reset.rst
 .. _tile-place: tile-place.rst
 .. _top-place: top-place.rst
 .. _tile-signoff: tile-signoff.rst
 .. _top-signoff: top-signoff.rst
+.. _tile-rebuild: tile-rebuild.rst
+.. _top-clock-tree: top-clock-tree.rst

@@ -1,0 +1,139 @@
+Top clock tree
+==============
+
+The routed build of bd17802 missed the clock plan by far. Its tree, read
+again from that build's ``4_cts.odb`` with placement parasitics::
+
+   4_cts: 10962 flops at ss clk, insertion 503.5 to 878.6 ps (mean 576.4), skew 375.1 ps
+   unit gates' clock pins at 156 to 371 ps; feeder flops 563.8 to 643.0 ps, setup 503.5 to 613.1 ps
+
+.. image:: kickapoo_rti_clock_tree_bd17802.png
+   :width: 260
+
+The late flops were the ungated repeaters beside the tiles, which the tree
+builder served with long sink wires and delay chains, and the SRAMs hung on
+their leaves. Below the unit gates the tree builder's latency balancer had
+put delay buffers ahead of the gates (four, 65 ps, ahead of the feeder's),
+and the ICGx2 unit gates drove their trees with a 180 ps slew.
+
+The tree was rebuilt in ``flow/clock_tree_top.tcl`` and judged at the tree
+stage, before repair, with ``CTS_TREE_ONLY=1`` on a copy of the bd17802
+placement (attempts 1 to 6, 4 threads, SS only) and then on the new
+placement (attempts 7 and 8). Figures are the top's clk flops at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 22 22
+
+   * - Attempt
+     - Change
+     - Top flops (ps)
+     - Tile pins (ps)
+   * - 1
+     - H-tree for the tiles (repeater every 45 um), SRAMs on the nearest
+       ungated leaf
+     - 471.2 to 735.7
+     - not reached (script error)
+   * - 2
+     - SRAMs on delay lines from the H-tree's row buffers
+     - 471.2 to 628.6, mean 545.9
+     - 326.2 to 326.8
+   * - 3
+     - root delays tracked by one reference flop; legalized
+     - 493.4 to 657.6, skew 164.1
+     - 348.4 to 359.3
+   * - 4
+     - unit gates ICGx5, delay chains ahead of the unit gates removed, units
+       balanced to the latest one with delay cells
+     - 547.2 to 654.1, mean 593.0
+     - not reached
+   * - 5
+     - every delay buffer of the tree builder removed, units balanced to the
+       latest unit's starting mean (519.4 ps), leaves raised
+     - 475.2 to 591.0, mean 522.1
+     - 326.2 to 326.8
+   * - 6
+     - H-tree repeaters every 90 um, trunk buffers kept off the macros
+     - 475.9 to 590.9, mean 526.3
+     - 295.6 to 301.9
+   * - 7
+     - new placement, repeaters moved beside their tiles
+     - 503.8 to 700.0, skew 196.1
+     - 310.0 to 325.0
+   * - 8
+     - a leaf is a driver of flops alone; flops beside other loads get a
+       delay cell of their own; ring_clk keeps its delay buffers; the top is
+       delayed only for tiles more than 30 ps late
+     - 479.4 to 619.7, mean 516.8, skew 140.3
+     - 300.3 to 315.2
+
+Attempt 7 showed why a leaf must drive flops alone: a delay ahead of a tree
+buffer that drives both flops and further buffers moves those buffers' flops
+too, and one repeater (``tile_load_valid[0]``) reached 700 ps behind two
+such delays. Attempt 8 is the build that went on to repair and routing::
+
+   4_cts_tree: 11058 flops at ss clk, insertion 479.4 to 619.7 ps (mean 516.8), skew 140.3 ps
+     earliest u_intake.u_cluster_intake.vertex_write$_SDFF_PN0_/CLK
+     latest u_intake.u_ray_intake.upper_last$_DFFE_PP_/CLK
+   4_cts_tree: 11058 flops at ff clk, insertion 285.3 to 392.2 ps (mean 312.7), skew 106.9 ps
+   4_cts_tree: 137 flops at ss ring_clk, insertion 160.0 to 179.4 ps (mean 173.7), skew 19.4 ps
+   SRAM clock pins at 504.6 to 522.6 ps; tile clock pins at 300.3 to 315.2 ps
+
+.. image:: kickapoo_rti_clock_tree.png
+   :width: 260
+
+It is still over the plan: the latest flops (the intake unit's port band at
+the north edge, far from the intake gate) reach 620 ps, so both the 595 ps
+insertion and the 100 ps skew are missed, although the spread is less than
+half of bd17802's. Balancing only raises early flops; the late tail needs
+its own source, for example a copy of the intake gate beside the north port
+band. That is the next attempt.
+
+Repair after the tree
+---------------------
+
+The same run went on to repair (``build/kickapoo_rti/logs/4_cts.log``,
+8 threads, 27 minutes)::
+
+   4_cts: 11058 flops at ss clk, insertion 476.0 to 613.6 ps (mean 514.0), skew 137.6 ps
+   4_cts: 11058 flops at ff clk, insertion 283.4 to 388.0 ps (mean 311.4), skew 104.6 ps
+   4_cts: worst hold 1.0 ps at ss
+   4_cts: worst hold -3.5 ps at ff
+   4_cts: 1613 tree buffers, 8238 hold buffers
+   4_cts: WNS -65.0 ps, TNS -209.9 ps at ss
+
+Hold repair found 5,875 endpoints (worst -148.1 ps, TNS -50,936 ps) and
+needed 8,238 buffers (+1.1% of area), most of them on scan paths between
+units. Setup is short by 65 ps at six endpoints, all at the intake gate's
+enable: ``ray_valid`` and ``clu_valid`` gate the intake clock directly, and
+their 470 ps input budgets count from the flops' mean clock (486 ps), while
+the gate is clocked at 206 ps, after two delay buffers. The enable thus has
+about 190 ps after the port, less the gate's 79.5 ps setup. The repair
+brought it from -164.2 ps to -65.0 ps. The remaining fix needs more of the
+cycle for that enable: either the intake gate's copies lower in the tree, or
+the port valids registered into the enable, which is an RTL change with this
+report as its reason.
+
+The late tail
+-------------
+
+Analysis of the repaired tree (``u_intake.u_ray_intake.upper_last`` at
+613.6 ps) shows the fine gate ``_071712_`` of the intake unit driving 58
+flops spread over 160 um of the spine's height; its last leaf wire takes
+45 ps with a 153 ps slew. A ninth attempt on the copy of the placement
+re-drove every flop more than 40 ps late from the nearest net above it that
+is clocked 60 ps before the target, one buffer per leaf. It made the tail
+worse (1,143 to 2,699 ps at the leaf stage), because a single buffer then
+drives a leaf's flops over the same 160 um, and it was not kept. The tail
+needs a tree of its own below such a gate, built with a smaller cluster
+diameter, or a copy of the gate beside each group of its flops.
+
+Routing
+-------
+
+The first routing attempt of this tree repaired 2,266 hold buffers and
+setup on global routes and then stopped in the incremental global route::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (187, 451) usage=65534 limit=3300
+
+The routing stage now routes globally again in full after that repair.

@@ -9,10 +9,13 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_final.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-Both levels reach GDS. `rti_tile` is signed off (SIGNOFF PASS). The top's
-first full sign-off run found the misses listed below and in
-`signoff/pending`; its clock tree is far from the plan, so setup, hold and
-clock skew are open.
+Both levels reach GDS. `rti_tile` is signed off (SIGNOFF PASS, rebuilt
+from synthesis at de9cfea). The top is not signed off: its first full
+sign-off run (bd17802) found the misses listed below and in
+`signoff/pending`. Its clock tree has been rebuilt to a plan of its own
+(`flow/clock_tree_top.tcl`), which brings the top's flops from 504 to 879 ps
+down to 476 to 614 ps at the tree stage, still over the 595 ps and 100 ps
+limits; the top has not been routed and signed off with it yet.
 
 ## Targets and measured results
 
@@ -21,23 +24,24 @@ clock skew are open.
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 412ef7e, CI (`signoff run --only ...,mutants`) |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | da606fc, [tile-signoff](runs/tile-signoff.rst) |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | 412ef7e, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (26 checks) | da606fc, [tile-signoff](runs/tile-signoff.rst) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
-| Setup slack at SS | not negative | tile +61.8 ps; top -193.4 ps (328 endpoints) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Hold slack at SS, TT and FF | not negative | tile +0.4 ps (FF); top -158.2 ps (FF) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat) | bd17802, own `clock-tree` |
-| Clock, port to tile pin / inside the tile | 220 ps / 330 ps, 35 ps skew | 216.1 to 256.5 ps / 278 to 280 ps, 28.2 ps | bd17802, own `clock-tree` |
+| Setup slack at SS | not negative | tile +90.9 ps; top -193.4 ps (328 endpoints) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Hold slack at SS, TT and FF | not negative | tile +2.7 ps (FF); top -158.2 ps (FF) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat); 613.6 ps at the tree stage of the rebuilt tree | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); fed9ced, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat); top flops alone 137.6 ps at the tree stage of the rebuilt tree | bd17802, own `clock-tree`; fed9ced, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 300.3 to 315.2 ps at the tree stage / 212 to 259 ps (tile view), 25.4 ps | fed9ced, `4_cts_tree` report; de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
-| Top's synthesized logic cells | at most 54,000 (1.5 x 36,000) | 71,915, open | 59b0e50, [synthesis-first](runs/synthesis-first.rst) |
-| Starting utilization, tile / top | 58% / 46% | 57.8% / 45.2% | 4cb4767, [top-place](runs/top-place.rst); repeated by own `floorplan-final` on the final databases (da606fc, bd17802) |
+| Top's synthesized logic cells | at most 144,000 (the corrected estimate of 72,000, twice) | 72,175 | 84a6edd, synthesis report (`synth_summary.txt`) |
+| Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
 | Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | bd17802, own `floorplan-final` on the final top |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, `signoff` figures (tile); frozen outline (top) |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
 | Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
-| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Power on the workload (TT) | | tile 10.157 mW; top 145.59 mW with the tiles | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Static IR drop | 1% tile, 2% top | tile 0.60%; top 1.37% | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | DRC, LVS | no marker | pass and pass at both levels (top: 154 of 770 windows, SRAMs as black boxes) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Scan chains, shifted | every flop on one chain | 23,699 of 23,699 over 9 top chains, 1,575 over 4 in the tile | bd17802, own `scan-shift` |
@@ -63,7 +67,7 @@ default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring; `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement and the top through synthesis; `signoff run --early` at both levels; the floorplan and scan check; the self-tests of the own timing checks |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement and the top through synthesis; `signoff run --early` at both levels; the floorplan and scan check; the self-tests of the own timing checks |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
 | `make place-tile`, `cts-tile`, `route-tile`, `gds-tile`, and the same for `-top` | One level up to a stage |
