@@ -581,7 +581,7 @@ them the same way at every run:
      - 208.656 x 336.420 um
    * - Starting utilization (scan flops counted)
      - 57.8%
-     - 45.2% of the free rows
+     - 45.4% of the free rows
    * - Spine width
      - 
      - 86.3 um
@@ -592,8 +592,13 @@ them the same way at every run:
      - 
      - 2.16 um
 
-These sizes are from the placement run at commit 4cb4767, and the routed
-builds keep them. The outline is fixed at RTL freeze, with the RTL of commit
+These sizes are from the floorplan run at commit 84a6edd, whose synthesis
+keeps the top's per-tile repeaters. The top stays under its 46% because the
+tile's height, which sets the top's outline, moves only in steps of one row
+(0.27 um): each step moves the top's die by 1.08 um in height and 0.864 um in
+width, and its utilization by about half a point. The plan's estimate puts
+the frozen tile (79.650 um) at 45.9% and one row lower at 46.4%, and keeps
+the nearer side; the floorplan measures 45.4%. The outline is fixed at RTL freeze, with the RTL of commit
 59b0e50: the top's die is 212.976 x 340.740 um (1.600:1, long side
 north-south) and the tile's die is 60.912 x 79.650 um. ``flow/outline.tcl``
 still derives them at every run, and a change would show there first.
