@@ -595,7 +595,7 @@ them the same way at every run:
 These sizes are from the floorplan run at commit 84a6edd, whose synthesis
 keeps the top's per-tile repeaters. The top stays under its 46% because the
 tile's height, which sets the top's outline, moves only in steps of one row
-(0.27 um): each step moves the top's die by 1.08 um in height and 0.864 um in
+(0.27 um): each step moves the top's die by 1.08 um in height and 0.432 or 0.864 um in
 width, and its utilization by about half a point. The plan's estimate puts
 the frozen tile (79.650 um) at 45.9% and one row lower at 46.4%, and keeps
 the nearer side; the floorplan measures 45.4%. The outline is fixed at RTL freeze, with the RTL of commit
