@@ -355,7 +355,6 @@ def judge(args, folders, missing):
     failures = []
     rows = []
     worst = {"setup": None, "hold": None}
-    judged = {"setup": "ss", "hold": "ff"}
     limits = {"setup": args.min_setup_slack, "hold": args.min_hold_slack}
     for (corner, mode), folder in sorted(folders.items(), key=lambda item: (CORNERS.index(item[0][0]), item[0][1])):
         figures = read_figures(folder)
@@ -368,11 +367,10 @@ def judge(args, folders, missing):
         for kind in ("setup", "hold"):
             value = None if figures[f"{kind}_wns"] == "none" else float(figures[f"{kind}_wns"])
             row += [format_slack(value), f"{float(figures[kind + '_tns']):.1f}", figures[kind + "_violations"]]
-            if corner == judged[kind]:
-                if value is not None and (worst[kind] is None or value < worst[kind][0]):
-                    worst[kind] = (value, f"{corner} {mode}")
-                if value is not None and value < limits[kind]:
-                    failures.append(f"{kind} slack {value:.1f} ps at {corner} {mode} (limit {limits[kind]:g})")
+            if value is not None and (worst[kind] is None or value < worst[kind][0]):
+                worst[kind] = (value, f"{corner} {mode}")
+            if value is not None and value < limits[kind]:
+                failures.append(f"{kind} slack {value:.1f} ps at {corner} {mode} (limit {limits[kind]:g})")
         row += [str(checks["unconstrained"]), str(checks["unclocked"]), str(annotation["unannotated"] - unloaded),
                 str(annotation["partially unannotated"]), str(unloaded), (folder / "seconds.txt").read_text().strip()
                 if (folder / "seconds.txt").is_file() else "-"]
@@ -399,7 +397,7 @@ def judge(args, folders, missing):
         f"Top netlist {args.top_netlist}",
         f"Tile netlist {args.tile_netlist}",
         f"Top SPEF {args.top_spef or 'none'}, tile SPEF {args.tile_spef or 'none'}",
-        "Setup is judged at ss and hold at ff, both modes. Slack, TNS and delays are in ps.",
+        "Setup and hold are judged at every corner in both modes. Slack, TNS and delays are in ps.",
         "Unconstrained endpoints, unclocked register pins and drivers without parasitics fail at every corner.",
         "Unannotated drivers without any load (no load) are listed in each session's annotation_unloaded.txt"
         " and not judged.",
@@ -414,7 +412,7 @@ def judge(args, folders, missing):
         figure += " (DEVELOPMENT RUN, no parasitics for " + ", ".join(level.split()[0] for level in missing) + ")"
     for kind in ("setup", "hold"):
         if worst[kind] is None:
-            failures.append(f"no {kind} path timed at {judged[kind]}")
+            failures.append(f"no {kind} path timed at any corner")
     return intro, report, failures, figure
 
 

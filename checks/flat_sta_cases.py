@@ -76,11 +76,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 2 [all_outputs]
 
 set_input_delay -clock clk -max 200 [get_ports {din en scan_en scan_in[0]}]
-set_input_delay -clock clk -min 100 [get_ports {din en scan_en scan_in[0]}]
+set_input_delay -clock clk -min 200 [get_ports {din en scan_en scan_in[0]}]
 set_output_delay -clock clk -max 200 [get_ports {dout scan_out[0]}]
 set_output_delay -clock clk -min 0 [get_ports {dout scan_out[0]}]
 set_input_delay -clock ring_clk -max 200 [get_ports {rin scan_in[1]}]
-set_input_delay -clock ring_clk -min 100 [get_ports {rin scan_in[1]}]
+set_input_delay -clock ring_clk -min 200 [get_ports {rin scan_in[1]}]
 set_output_delay -clock ring_clk -max 200 [get_ports {rout scan_out[1]}]
 set_output_delay -clock ring_clk -min 0 [get_ports {rout scan_out[1]}]
 """
