@@ -137,3 +137,10 @@ setup on global routes and then stopped in the incremental global route::
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (187, 451) usage=65534 limit=3300
 
 The routing stage now routes globally again in full after that repair.
+
+A tenth attempt on a copy of the routed run's placement asked the tree
+builder for sink clusters of at most 20 um and 16 sinks
+(``-sink_clustering_max_diameter 20 -sink_clustering_size 16``). The tail
+stayed where it was (top flops 473.6 to 613.5 ps before the tile trunk, the
+same latest flop), because the tree builder clusters small gated nets by
+buffer capacitance and not by diameter. It was not kept.
