@@ -147,8 +147,62 @@ foreach inst [$block getInsts] {
   }
   incr moved
 }
-detailed_placement
 puts "moved $moved repeaters beside their tiles"
+
+# Split the fine clock gates whose flops lie far apart
+# Synthesis gives each enable one gate, and some gates' flops span 160 um of
+# the spine. The tree below such a gate ends in leaf wires of 40 um and more,
+# which clocked flops 100 ps after the others. Each run of flops within 40 um
+# along the gate's longer side gets a copy of the gate beside it, on the same
+# clock, enable and test enable.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [regexp {_gate\.u_cell$} [$gate getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {[llength $sinks] < 8} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) <= 60 * $dbu} continue
+  set axis [expr {$span_y > $span_x ? 2 : 1}]
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > 40 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_[incr copies]]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$copy getName]_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $copy setLocation [expr {round([mean [lmap sink $group {lindex $sink 1}]])}] \
+      [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "added $copies copies of fine clock gates"
+detailed_placement
 
 # Take the tiles, the SRAMs and the tiles' control flops off the clock
 # The tiles get a balanced trunk of their own. The SRAMs and the reset and
