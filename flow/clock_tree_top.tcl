@@ -428,9 +428,9 @@ puts [format "top flops at %.1f to %.1f ps, mean %.1f ps at ss" $top_min $top_ma
 # Build the tiles' trunk as an H-tree up the spine
 # A root buffer at the port feeds a center buffer between the tile rows,
 # which feeds one buffer for the north pair of rows and one for the south,
-# each of those one buffer per row, and each row buffer a buffer beside each
-# of its two tiles' pins. Every branch of a level has the same length, and
-# long runs get repeaters.
+# and each of those one buffer per row on the spine's axis, which drives its
+# two tiles' pins. Every branch of a level has the same length, and long runs
+# get repeaters.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set max_span [expr {90 * $dbu}]
 set trunk_buffer BUFx16f_ASAP7_75t_L
@@ -463,8 +463,7 @@ foreach {side ys} [list south [lrange $row_ys 0 [expr {$half - 1}]] north [lrang
       lassign $item iterm x
       set tile [[$iterm getInst] getName]
       set inward [expr {$x < $axis_x ? $dbu : -$dbu}]
-      set leaf [add_line ${tile}_clock BUFx12f_ASAP7_75t_L $axis_x $y [expr {$x + $inward}] $y $row_net $max_span]
-      $iterm connect $leaf
+      $iterm connect $row_net
       dict set tile_leaves [string range $tile end end] [list $row_net [expr {$x + $inward}] $y]
       lappend row_nodes [list $row_net $axis_x $y]
     }

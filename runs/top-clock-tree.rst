@@ -136,7 +136,37 @@ setup on global routes and then stopped in the incremental global route::
 
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (187, 451) usage=65534 limit=3300
 
-The routing stage now routes globally again in full after that repair.
+The routing stage now routes globally again in full after that repair. The
+second attempt (``5_route.log`` of that run, 12 threads) got through::
+
+   5_route: global route overflow 0 after repair
+   5_route: WNS -105.6 ps at ss on global routes
+   5_route: worst hold 12.2 ps at ss on global routes
+   5_route: worst hold -14.5 ps at ff on global routes
+
+Detailed routing was stopped by hand after its pin access, because the
+eleventh attempt below fixed the tail and the tree is built again.
+
+Split clock gates
+-----------------
+
+The eleventh attempt splits every fine clock gate whose flops lie more than
+60 um apart into one copy per 40 um run of flops, before the tree is built,
+on the same clock, enable and test enable. Synthesis gives each enable one
+gate however far its flops spread, and 153 copies were added. On a copy of
+the placement (SS, 2 to 3 threads)::
+
+   leaf round 6: top flops at 461.4 to 555.6 ps, mean 496.2 ps
+   after 2 root delays: tile pins at 307.1 to 314.7 ps, top flops at 517.8 ps on average
+   4_cts_tree: 11058 flops at ss clk, insertion 485.6 to 587.8 ps (mean 521.6), skew 102.2 ps
+   SRAM clock pins at 512.1 to 528.3 ps; tile clock pins at 309.3 to 324.2 ps
+
+The tail is gone: the latest flop is 588 ps, within the 595 ps limit. The
+tiles' H-tree now sets the skew. Its pins come about 50 ps after their
+target (the top's mean less the tile's 236 ps), so the top was delayed by
+two buffers, which raised its earliest flops to 486 ps. The twelfth attempt
+drives the tile pins from the H-tree's row buffers directly, one buffer
+level fewer.
 
 A tenth attempt on a copy of the routed run's placement asked the tree
 builder for sink clusters of at most 20 um and 16 sinks
