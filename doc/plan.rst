@@ -634,9 +634,13 @@ gates, and is replaced by these targets.
 
 The tree is built in ``flow/clock_tree_top.tcl`` in these steps:
 
-1. The eight tile pins, the six SRAMs' clock pins and the tiles' reset and
-   clock-enable flops are taken off ``clk``. The four unit gates become
-   ICGx5, because each drives the root of a tree of up to 5,572 flops.
+1. The per-tile repeaters move beside the tiles that they drive. Every fine
+   clock gate whose flops lie more than 60 um apart is split into one copy
+   per 40 um run of its flops, because synthesis gives each enable one gate
+   however far its flops spread. The eight tile pins, the six SRAMs' clock
+   pins and the tiles' reset and clock-enable flops are taken off ``clk``.
+   The four unit gates become ICGx5, because each drives the root of a tree
+   of up to 5,572 flops.
 2. The tree builder builds the top's trees, one below each clock gate, with
    LVT buffers. Its latency balancer's delay buffers (114 on the first
    placement) are removed, because they clocked the ungated flops and the
@@ -648,8 +652,8 @@ The tree is built in ``flow/clock_tree_top.tcl`` in these steps:
    are more than 20 ps early gets delay cells ahead of it.
 5. The tiles get an H-tree of their own up the spine: a root buffer at the
    port, a center buffer between the tile rows, one buffer for the north
-   and one for the south pair of rows, one per row and one beside each
-   tile's pin, with a repeater on any run over 90 um. Every branch of a
+   and one for the south pair of rows, and one per row on the spine's axis,
+   which drives its two tiles' pins, with a repeater on any run over 90 um. Every branch of a
    level has the same length, so the eight pins are reached within a few ps
    of each other. The side that is early, the tiles or the top, gets delay
    at its root until the tile flops' mean meets the top's.
@@ -657,12 +661,12 @@ The tree is built in ``flow/clock_tree_top.tcl`` in these steps:
    buffer of the H-tree through delay lines, lengthened until they are
    clocked with the top's flops.
 
-The first build of this tree clocks the top's flops at 479 to 620 ps and
-the tile pins at 300 to 315 ps (SS), so it still misses both limits: the
-intake unit's flops in the north port band, far from the intake gate, are
-the late tail, and the H-tree reaches the pins about 30 ps after their
-target. The attempts and their figures are in the runs record of the top's
-clock tree.
+The first build of this tree clocked the top's flops at 479 to 620 ps, with
+the flops of one intake gate spread over 160 um as the late tail. With the
+split gates and the shorter H-tree, a copy of the placement has the top's
+flops at 461 to 556 ps and the tile pins at 279 to 287 ps before the delay
+lines, within both limits at the tree stage. The attempts and their figures
+are in the runs record of the top's clock tree.
 
 Each step is judged at the tree stage, before repair, by the tree report
 ``4_cts_tree_clock.txt`` and a picture of the tree

@@ -66,7 +66,8 @@ proc report_clock_tree {stage} {
   }
 
   # Report the macros' clock pins
-  # A tile's pin has 220 ps of the top's budget.
+  # A tile's pin may come at most 336 ps after the port: the insertion limit
+  # less the tile view's latest flop.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -76,7 +77,7 @@ proc report_clock_tree {stage} {
         dict for {clock arrival} $clocks {
           set verdict ""
           if {[[$inst getMaster] getName] eq "rti_tile"} {
-            set verdict [expr {$arrival <= 220 ? ", within 220 ps" : ", over 220 ps"}]
+            set verdict [expr {$arrival <= 336 ? ", within 336 ps" : ", over 336 ps"}]
           }
           set line [format "%s: %s/clk at %s %s %.1f ps%s" $stage [$inst getName] $corner $clock $arrival $verdict]
           puts $line

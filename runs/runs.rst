@@ -91,12 +91,12 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 2,750
    * - `top-clock-tree`_
-     - fed9ced
+     - d408f9d
      - ``kickapoo_rti``
      - clock tree
-     - -65.0
-     - -209.9
-     - -3.5 (FF)
+     - -131.1
+     - -588.5
+     - +3.9 (FF)
      - not run
      - not run
      - 
@@ -121,7 +121,7 @@ with fill cells left out.
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
-``flow/clock_picture.py`` at commit fed9ced), and
+``flow/clock_picture.py`` at commit d408f9d), and
 ``kickapoo_rti_clock_tree_bd17802.png`` the same drawing of the bd17802
 build's ``4_cts.odb``. Tree wires are coloured by their driver's arrival at
 SS from blue (earliest) to red (latest), flops are dots and block clock pins

@@ -79,9 +79,6 @@ such delays. Attempt 8 is the build that went on to repair and routing::
    4_cts_tree: 137 flops at ss ring_clk, insertion 160.0 to 179.4 ps (mean 173.7), skew 19.4 ps
    SRAM clock pins at 504.6 to 522.6 ps; tile clock pins at 300.3 to 315.2 ps
 
-.. image:: kickapoo_rti_clock_tree.png
-   :width: 260
-
 It is still over the plan: the latest flops (the intake unit's port band at
 the north edge, far from the intake gate) reach 620 ps, so both the 595 ps
 insertion and the 100 ps skew are missed, although the spread is less than
@@ -174,3 +171,47 @@ builder for sink clusters of at most 20 um and 16 sinks
 stayed where it was (top flops 473.6 to 613.5 ps before the tile trunk, the
 same latest flop), because the tree builder clusters small gated nets by
 buffer capacitance and not by diameter. It was not kept.
+
+The twelfth attempt was then built on the top's own placement
+(``build/kickapoo_rti/logs/4_cts.log``, 14 threads)::
+
+   4_cts_tree: 11058 flops at ss clk, insertion 463.9 to 566.1 ps (mean 500.0), skew 102.2 ps
+     earliest u_feeder.cluster_id[0]$_DFFE_PP_/CLK
+     latest u_intake.u_frame_queue.origins[26]$_DFFE_PP_/CLK
+   4_cts_tree: 11058 flops at ff clk, insertion 279.3 to 348.5 ps (mean 301.4), skew 69.2 ps
+   SRAM clock pins at 487.4 to 498.6 ps; tile clock pins at 280.1 to 295.0 ps
+   tiles' control flops at 491.4 to 499.6 ps
+
+With the tile view's 211.6 to 259.2 ps inside, the tile flops lie at 491.7
+to 554.2 ps, so across the hierarchy the insertion is 566.1 ps (limit 595)
+and the skew 102.2 ps (limit 100), set by the top's earliest flops. The
+leaves are raised to within 20 ps of the mean and a leaf within 8 ps of that
+is left alone, which leaves single flops down at 464 ps; a tighter leaf
+target is the next step.
+
+.. image:: kickapoo_rti_clock_tree.png
+   :width: 260
+
+Repair after this tree (25 minutes) brought the top's own flops inside both
+limits at the stage's estimate::
+
+   4_cts: 11058 flops at ss clk, insertion 462.0 to 561.6 ps (mean 496.9), skew 99.6 ps, within the 595/100 ps budget
+   4_cts: 11058 flops at ff clk, insertion 277.5 to 345.7 ps (mean 299.5), skew 68.3 ps, within the 595/100 ps budget
+   4_cts: u_tile_0/clk at ss clk 291.8 ps (pins at 278.7 to 294.2 ps)
+   4_cts: worst hold 6.6 ps at ss
+   4_cts: worst hold 3.9 ps at ff
+   4_cts: 1762 tree buffers, 6899 hold buffers
+   4_cts: WNS -131.1 ps, TNS -588.5 ps at ss
+
+The tile flops then lie at 490.3 to 553.4 ps, inside the top's window, so
+across the hierarchy the estimate is 562 ps of insertion and 99.6 ps of
+skew. This has not been confirmed by routing, extraction and the own
+``clock-tree`` check. Hold needed 6,899 buffers instead of 8,238. Setup
+misses by 131.1 ps at nine endpoints, all at the intake gate's enable
+again: the gate is clocked at 127 ps, after one delay buffer, because the
+intake unit's tree below it takes 370 ps, and ``ray_valid`` reaches its
+enable 147 ps after the port's 470 ps budget. A gate clocked that early
+cannot take an enable straight from a port. The gate must move down its tree,
+as one copy ahead of each of its fine gates and leaves, or the port valids
+must reach it through a register.
+

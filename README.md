@@ -13,9 +13,12 @@ Both levels reach GDS. `rti_tile` is signed off (SIGNOFF PASS, rebuilt
 from synthesis at de9cfea). The top is not signed off: its first full
 sign-off run (bd17802) found the misses listed below and in
 `signoff/pending`. Its clock tree has been rebuilt to a plan of its own
-(`flow/clock_tree_top.tcl`), which brings the top's flops from 504 to 879 ps
-down to 476 to 614 ps at the tree stage, still over the 595 ps and 100 ps
-limits; the top has not been routed and signed off with it yet.
+(`flow/clock_tree_top.tcl`). After the clock-tree stage's repair the top's
+flops lie at 462 to 562 ps and the tile pins at 279 to 294 ps (SS,
+placement estimates), which meets the 595 ps and 100 ps limits across the
+hierarchy, against 504 to 879 ps at bd17802. One clock gate's enable, fed
+from the ray and cluster ports, misses setup by 131 ps. The top has not been
+routed and signed off with this tree yet.
 
 ## Targets and measured results
 
@@ -30,9 +33,9 @@ limits; the top has not been routed and signed off with it yet.
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
 | Setup slack at SS | not negative | tile +90.9 ps; top -193.4 ps (328 endpoints) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Hold slack at SS, TT and FF | not negative | tile +2.7 ps (FF); top -158.2 ps (FF) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat); 613.6 ps at the tree stage of the rebuilt tree | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); fed9ced, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat); top flops alone 137.6 ps at the tree stage of the rebuilt tree | bd17802, own `clock-tree`; fed9ced, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 300.3 to 315.2 ps at the tree stage / 212 to 259 ps (tile view), 25.4 ps | fed9ced, `4_cts_tree` report; de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed); 561.6 ps after the rebuilt tree's repair (placement estimates, top flops; tile flops at most 553.4 ps) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); d408f9d, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed); 99.6 ps after the rebuilt tree's repair (placement estimates; the tile flops lie inside the top's window) | bd17802, own `clock-tree`; d408f9d, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 278.7 to 294.2 ps after the tree's repair / 212 to 259 ps (tile view), 25.4 ps | d408f9d, `4_cts` report; de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
 | Top's synthesized logic cells | at most 144,000 (the corrected estimate of 72,000, twice) | 72,175 | 84a6edd, synthesis report (`synth_summary.txt`) |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
