@@ -215,3 +215,19 @@ cannot take an enable straight from a port. The gate must move down its tree,
 as one copy ahead of each of its fine gates and leaves, or the port valids
 must reach it through a register.
 
+
+The thirteenth attempt, on a copy of the placement with repair, moved the
+intake gate down to the leaves of its tree: 96 copies (ICGx2), one after
+each leaf, on the gate's enable and test enable, and the gate itself became
+a buffer. The copies add a gate delay to the intake flops, so every unit
+was balanced to a later mean::
+
+   4_cts_tree: 11058 flops at ss clk, insertion 514.2 to 598.1 ps (mean 549.7), skew 84.0 ps
+   setup after repair: -60.4 ps at u_intake.u_frame_queue.count[1]/D, 99 endpoints, TNS -2,931.8 ps
+   hold after repair: met with 6,882 buffers
+
+The enable no longer limits setup, but the later clock moved the misses to
+99 input paths of the intake unit, and the latest flop went over 595 ps. It
+was not kept. A copy of the gate ahead of each fine gate of the intake unit,
+rather than after each leaf, would move the gate later by the unit tree's
+delay without the extra gate delay at the flops; that is the next attempt.
