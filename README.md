@@ -73,7 +73,8 @@ default `/opt/orfs/flow`).
 | `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement and the top through synthesis; `signoff run --early` at both levels; the floorplan and scan check; the self-tests of the own timing checks |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
-| `make place-tile`, `cts-tile`, `route-tile`, `gds-tile`, and the same for `-top` | One level up to a stage |
+| `make place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `gds-tile`, and the same for `-top` | One level up to a stage; the `eco` stage extracts the routed database and repairs timing on it, or passes it through when timing is met |
+| `CTS_TREE_ONLY=1 make cts-top` | Stops the clock-tree stage after the tree, before repair, writing `4_cts_tree.odb`, the tree report `reports/4_cts_tree_clock.txt` and its picture `reports/4_cts_tree_clock_tree.png`, to judge a tree |
 | `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`. All but the floorplan check have a `-selftest` target that must see the check fail on a broken copy; the floorplan check was seen to fail on a broken database (see the tile placement record) |
 | `python3 tests/cases/gen_bench_vectors.py` | Regenerates the bench's vectors from the reference model |
 
