@@ -82,19 +82,9 @@ proc add_line {name master x0 y0 x1 y1 input max_span} {
   return $net
 }
 
-# Mean clk arrival at the top's own flops at the slow corner
+# Mean, earliest and latest clk arrival at the top's own flops at the slow corner
 proc top_flop_mean {} {
-  global block
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set arrival [pin_arrivals $pin]
-    if {[dict exists $arrival ss clk]} {
-      lappend arrivals [dict get $arrival ss clk]
-    }
-  }
+  set arrivals [lmap item [dict get [flop_arrivals] "ss clk"] {lindex $item 0}]
   return [list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 

@@ -25,17 +25,22 @@ set top_layer [dict get {rti_tile M6 kickapoo_rti M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# Route globally
+# Route globally and report the overflow
 # Congestion is allowed here so that the overflow can be read and reported
 # before the run stops.
-pin_access
-utl::teeStringBegin
-global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
-  utl::error FLW 40 "no overflow total in the global route log"
+proc route_globally {when} {
+  global build
+  utl::teeStringBegin
+  global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
+    utl::error FLW 40 "no overflow total in the global route log"
+  }
+  note "5_route: global route overflow $overflow$when"
+  return $overflow
 }
-note "5_route: global route overflow $overflow"
+pin_access
+set overflow [route_globally ""]
 
 # Repair on the global routes
 # Extracted wires read slower than global routes, so slew and capacitance
@@ -58,13 +63,7 @@ if {$setup_before > -100 && $hold_before > -100} {
   # Route globally again in full
   # An incremental global route after the top's 2,266 hold buffers stopped
   # with GRT-0228 (an edge usage of 65534 against 3300).
-  utl::teeStringBegin
-  global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
-  set log [utl::teeStringEnd]
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
-    utl::error FLW 42 "no overflow total in the second global route log"
-  }
-  note "5_route: global route overflow $overflow after repair"
+  set overflow [route_globally " after repair"]
 } else {
   note [format "5_route: repair on global routes skipped at WNS %.1f ps and worst hold %.1f ps" $setup_before $hold_before]
 }
