@@ -26,9 +26,12 @@ fanout and the scan stitching was rewritten. It took four passes:
    from the GDS. The repair stage had written the database that it had
    extracted, and extraction drops the router's patches. It now extracts in
    a session of its own (``flow/extract.tcl``) and copies a database that
-   meets timing. That also cured the segmentation fault: a forced repair of
-   106 hold buffers on a copy of the routed tile started detailed routing
-   with 137 markers instead of about 300,000.
+   meets timing. A forced repair of 106 hold buffers on a copy of the
+   routed tile (hold margin 12 ps) then started detailed routing with 137
+   markers instead of about 300,000 and without the segmentation fault, but
+   stopped in the third pass with ``DRT-1231`` (no access point for a
+   flop's ``SI`` pin). The stage's repair path therefore still fails; it
+   was not needed for this tile.
 4. The fourth pass gave the database that was signed off::
 
       SIGNOFF PASS rti_tile: 27 passed; not applicable: frozen, macros,
