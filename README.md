@@ -26,9 +26,9 @@ routed and signed off with this tree yet.
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 412ef7e, CI (`signoff run --only ...,mutants`) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: a tile root gate's test enable, which the idle clock-gate unit test catches) | aa3c8d7, CI (`signoff run --only ...,mutants`) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | 412ef7e, CI (`signoff run --only coverage`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
 | Setup slack at SS | not negative | tile +90.9 ps; top -193.4 ps (328 endpoints) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
