@@ -115,9 +115,9 @@ pins)::
    DATABASE=build/LEVEL/3_place.odb BOXES=boxes.txt openroad -no_init -exit flow/picture.tcl
    python3 flow/picture.py boxes.txt runs/LEVEL_place.png 500
 
-``rti_tile_final.png`` (commit da606fc) and ``kickapoo_rti_final.png``
-(commit bd17802) are drawn the same way from each level's ``6_final.odb``,
-with fill cells left out.
+``rti_tile_final.png`` (the signed-off rebuild of de9cfea) and
+``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
+the same way from each level's ``6_final.odb``, with fill cells left out.
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by

@@ -71,6 +71,8 @@ The mutant survivors are the same: the root gate's test enable and the valid
 bits, which the top's ports cannot show (a zero triangle never hits, valid
 or not). The idle clock-gate unit test covers the test enable instead.
 
-The routing script changed after this run (a full global route after the
+After this run the routing stage's bar for skipping its repair moved from
+-50 to -100 ps; the tile's stage stamp was refreshed by hand then, because
+the tile reads +59 ps there and repairs under either bar. The routing script changed again after this run (a full global route after the
 repair on global routes, for the top), so the committed scripts no longer
 give exactly this database; the next clean rebuild will route the tile again.

@@ -20,6 +20,11 @@ The tree was rebuilt in ``flow/clock_tree_top.tcl`` and judged at the tree
 stage, before repair, with ``CTS_TREE_ONLY=1`` on a copy of the bd17802
 placement (attempts 1 to 6, 4 threads, SS only) and then on the new
 placement (attempts 7 and 8). Figures are the top's clk flops at SS.
+Attempts 1 to 7, 9, 10 and 13 ran working versions of the script that were
+not committed as such; the table and the text below say what each changed.
+Attempt 8 is the script of commit fed9ced, 11 of 0fbea25 and 12 of d408f9d.
+The logs of the trials on copies of the placement were kept outside the
+repository, under the build cache.
 
 .. list-table::
    :header-rows: 1

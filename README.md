@@ -37,10 +37,10 @@ routed and signed off with this tree yet.
 | Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed); 99.6 ps after the rebuilt tree's repair (placement estimates; the tile flops lie inside the top's window) | bd17802, own `clock-tree`; d408f9d, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
 | Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 278.7 to 294.2 ps after the tree's repair / 212 to 259 ps (tile view), 25.4 ps | d408f9d, `4_cts` report; de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
-| Top's synthesized logic cells | at most 144,000 (the corrected estimate of 72,000, twice) | 72,175 | 84a6edd, synthesis report (`synth_summary.txt`) |
+| Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
 | Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | bd17802, own `floorplan-final` on the final top |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, `signoff` figures (tile); frozen outline (top) |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
 | Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
