@@ -97,6 +97,7 @@ STA_CASE_VT = python3 checks/vt_share.py --top-netlist $(STA_CASES)/case_top.v -
 flat-sta-selftest: $(STA_CASES)/case.sdc
 	$(call sta_expect_pass,flat-sta clean,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/case_tile.spef --out $(STA_SELFTEST)/flat_clean,$(STA_SELFTEST)/flat_clean.log)
 	$(call sta_expect_fail,flat-sta tight limit,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/case_tile.spef --min-setup-slack 1000 --out $(STA_SELFTEST)/flat_tight,$(STA_SELFTEST)/flat_tight.log,setup slack)
+	$(call sta_expect_fail,flat-sta tight hold limit,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/case_tile.spef --min-hold-slack 50 --out $(STA_SELFTEST)/flat_tight_hold,$(STA_SELFTEST)/flat_tight_hold.log,hold slack .* at ss func)
 	$(call sta_expect_fail,flat-sta unannotated net,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/case_tile_unannotated.spef --out $(STA_SELFTEST)/flat_unannotated,$(STA_SELFTEST)/flat_unannotated.log,drivers without full parasitics)
 	$(call sta_expect_fail,flat-sta unconstrained output,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/case_tile.spef --sdc $(STA_CASES)/case_unconstrained.sdc --out $(STA_SELFTEST)/flat_unconstrained,$(STA_SELFTEST)/flat_unconstrained.log,unconstrained endpoints)
 	$(call sta_expect_fail,flat-sta missing parasitics,$(STA_CASE_FLAT) --tile-spef $(STA_CASES)/missing.spef --out $(STA_SELFTEST)/flat_missing,$(STA_SELFTEST)/flat_missing.log,parasitics missing)
