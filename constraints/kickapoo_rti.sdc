@@ -49,8 +49,12 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views for the chip are written without driving cells, because
+# write_timing_model would fold the clock driver into every arc.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. In shift
