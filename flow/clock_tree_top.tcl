@@ -259,6 +259,9 @@ proc unit_of {inst} {
       break
     }
   }
+  if {[string match u_intake_gate.u_cell_leaf_* $unit]} {
+    set unit u_intake_gate_root
+  }
   return $unit
 }
 
@@ -315,6 +318,89 @@ foreach inst [$block getInsts] {
 }
 puts "removed $removed delay buffers"
 
+# Move the intake gate down to the last buffers of its tree
+# ray_valid and clu_valid reach the intake gate's enable straight from their
+# ports, 470 ps into the cycle, and a gate at the root of the intake unit's
+# tree is clocked about 370 ps before its flops, so the enable misses the
+# gate's setup. Each tree buffer of that unit whose net drives only flops or
+# fine gates is replaced by a copy of the gate, on the same enable and test
+# enable, and the gate itself by a buffer. Sinks on a net that also drives
+# buffers move behind a copy of their own.
+proc clock_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+set gate [$block findInst u_intake_gate.u_cell]
+if {$gate eq "NULL"} {
+  utl::error FLW 53 "no intake gate u_intake_gate.u_cell"
+}
+set enable [[$gate findITerm ENA] getNet]
+set test_enable [[$gate findITerm SE] getNet]
+set leaf_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set copies 0
+proc intake_copy {x y input} {
+  global block leaf_gate enable test_enable copies
+  set copy [odb::dbInst_create $block $leaf_gate u_intake_gate.u_cell_leaf_[incr copies]]
+  [$copy findITerm CLK] connect $input
+  [$copy findITerm ENA] connect $enable
+  [$copy findITerm SE] connect $test_enable
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+set pending [list [[$gate findITerm GCLK] getNet]]
+set leaf_buffers {}
+set split 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[clock_buffer [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach buffer $buffers {
+    lappend pending [[$buffer findITerm Y] getNet]
+  }
+  if {![llength $sinks]} continue
+  if {[llength $buffers] || [[$net getFirstOutput] getInst] eq $gate} {
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set copy [intake_copy [mean $xs] [mean $ys] $net]
+    set output [odb::dbNet_create $block [$copy getName]_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split
+  } else {
+    lappend leaf_buffers [[$net getFirstOutput] getInst]
+  }
+}
+foreach buffer $leaf_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  lassign [$buffer getLocation] x y
+  odb::dbInst_destroy $buffer
+  [[intake_copy $x $y $input] findITerm GCLK] connect $output
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] u_intake_gate_root]
+set input [[$gate findITerm CLK] getNet]
+set output [[$gate findITerm GCLK] getNet]
+lassign [$gate getLocation] x y
+odb::dbInst_destroy $gate
+[$root findITerm A] connect $input
+[$root findITerm Y] connect $output
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+puts "moved the intake gate to $copies copies, $split of them ahead of sinks beside tree buffers"
+
 # Balance the units: delay each unit gate whose flops are early on average
 set units {}
 foreach inst [$block getInsts] {
@@ -343,7 +429,9 @@ for {set round 0} {$round < 12} {incr round} {
     set early [expr {$target - $value}]
     if {$unit eq "clk" || $early < 12} continue
     set master [expr {$early > 100 ? "HB4xp67_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-    delay_pin [string map {.u_cell ""} $unit]_delay_$round [[$block findInst $unit] findITerm CLK] $master
+    set unit_inst [$block findInst $unit]
+    set input [expr {[string match ICG* [[$unit_inst getMaster] getName]] ? "CLK" : "A"}]
+    delay_pin [string map {.u_cell ""} $unit]_delay_$round [$unit_inst findITerm $input] $master
     incr added
   }
   if {!$added} break
