@@ -3,7 +3,7 @@
 # Reads LEVEL's floorplan database and its placed one (or the stage that
 # CHECK_STAGE names) and holds them to the plan:
 # starting utilization, keep-outs around macros, channels, pin sides, macro
-# orientation, scan chains and layers. Prints one line per check and exits
+# orientation, scan chains, layers and the top's repeaters. Prints one line per check and exits
 # with 1 when any fails.
 
 set level $::env(LEVEL)
@@ -309,6 +309,48 @@ foreach bterm [$block getBTerms] {
 }
 set supply_pins [lsort -unique $supply_pins]
 result supply_layer [expr {$supply_pins eq [list $supply_layer]}] "supply pins on {$supply_pins}, plan $supply_layer"
+
+# Repeaters: each tile's reset, clock-enable and load-valid flops and each
+# row's broadcast flops within 20 um of the middle of the tile pins that they
+# drive, through buffers
+if {$level eq "kickapoo_rti"} {
+  set repeaters 0
+  set far {}
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(tile_reset_n|tile_clock_enable|tile_load_valid|broadcast_\w+)\\?\[} [$inst getName]]} continue
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set pins {}
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          lappend pins [lrange [$iterm getAvgXY] 1 2]
+        } elseif {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    if {![llength $pins]} continue
+    incr repeaters
+    set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins])}]
+    set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])}]
+    set box [$inst getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 20.0} {
+      lappend far [$inst getName]
+    }
+  }
+  result repeaters [expr {$repeaters > 0 && [llength $far] == 0}] \
+    [format "%d repeaters, %d more than 20 um from their tile pins, farthest %.1f um %s" \
+      $repeaters [llength $far] $worst [lrange $far 0 2]]
+}
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"
