@@ -4,6 +4,7 @@
 all: views
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 -include checks/*.mk
 
