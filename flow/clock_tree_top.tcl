@@ -253,14 +253,13 @@ proc unit_of {inst} {
     if {[string match ICG* $master]} {
       set unit [$above getName]
       set net [[$above findITerm CLK] getNet]
+    } elseif {[$above getName] eq "u_intake_gate_root"} {
+      return u_intake_gate_root
     } elseif {[string match BUF* $master] || [string match HB* $master]} {
       set net [[$above findITerm A] getNet]
     } else {
       break
     }
-  }
-  if {[string match u_intake_gate.u_cell_leaf_* $unit]} {
-    set unit u_intake_gate_root
   }
   return $unit
 }
@@ -318,16 +317,20 @@ foreach inst [$block getInsts] {
 }
 puts "removed $removed delay buffers"
 
-# Move the intake gate down to the last buffers of its tree
+# Move the intake gate down to the leaves of its tree
 # ray_valid and clu_valid reach the intake gate's enable straight from their
 # ports, 470 ps into the cycle, and a gate at the root of the intake unit's
 # tree is clocked about 370 ps before its flops, so the enable misses the
-# gate's setup. Each tree buffer of that unit whose net drives only flops or
-# fine gates is replaced by a copy of the gate, on the same enable and test
-# enable, and the gate itself by a buffer. Sinks on a net that also drives
-# buffers move behind a copy of their own.
+# gate's setup. The gate becomes a buffer, and the intake's flops are gated
+# at the leaves instead, by copies on the same enable and test enable. A
+# leaf buffer that drives flops alone is replaced by a copy. Flops on a fine
+# gate's net or beside other loads move behind a copy of their own, which
+# the unit balancing below allows for.
 proc clock_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 set gate [$block findInst u_intake_gate.u_cell]
 if {$gate eq "NULL"} {
@@ -349,39 +352,43 @@ proc intake_copy {x y input} {
 }
 set pending [list [[$gate findITerm GCLK] getNet]]
 set leaf_buffers {}
-set split 0
+set added_stages 0
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set buffers {}
-  set sinks {}
+  set flops {}
+  set others 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[clock_buffer [$iterm getInst]]} {
-      lappend buffers [$iterm getInst]
-    } else {
-      lappend sinks $iterm
+    set load [$iterm getInst]
+    if {[flop $load]} {
+      lappend flops $iterm
+      continue
+    }
+    incr others
+    if {[clock_buffer $load]} {
+      lappend pending [[$load findITerm Y] getNet]
+    } elseif {[string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$load findITerm GCLK] getNet]
     }
   }
-  foreach buffer $buffers {
-    lappend pending [[$buffer findITerm Y] getNet]
+  if {![llength $flops]} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {!$others && [clock_buffer $driver]} {
+    lappend leaf_buffers $driver
+    continue
   }
-  if {![llength $sinks]} continue
-  if {[llength $buffers] || [[$net getFirstOutput] getInst] eq $gate} {
-    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-    set copy [intake_copy [mean $xs] [mean $ys] $net]
-    set output [odb::dbNet_create $block [$copy getName]_gclk]
-    $output setSigType CLOCK
-    [$copy findITerm GCLK] connect $output
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    incr split
-  } else {
-    lappend leaf_buffers [[$net getFirstOutput] getInst]
+  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+  set copy [intake_copy [mean $xs] [mean $ys] $net]
+  set output [odb::dbNet_create $block [$copy getName]_gclk]
+  $output setSigType CLOCK
+  [$copy findITerm GCLK] connect $output
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $output
   }
+  incr added_stages
 }
 foreach buffer $leaf_buffers {
   set input [[$buffer findITerm A] getNet]
@@ -399,7 +406,7 @@ odb::dbInst_destroy $gate
 [$root findITerm Y] connect $output
 $root setLocation $x $y
 $root setPlacementStatus PLACED
-puts "moved the intake gate to $copies copies, $split of them ahead of sinks beside tree buffers"
+puts "moved the intake gate to $copies leaf copies, $added_stages of them in a stage of their own"
 
 # Balance the units: delay each unit gate whose flops are early on average
 set units {}
@@ -449,7 +456,10 @@ proc leaf_net {net} {
 
 # Balance the leaves: delay each leaf buffer whose flops are early
 # A leaf is a tree buffer or a clock gate that drives flops alone. Its flops
-# are raised to within 20 ps of the top's mean at the start.
+# are raised to within 20 ps of the top's mean at the start, and no leaf's
+# latest flop is pushed past 580 ps, 15 ps inside the insertion limit, since
+# a leaf that spans a long wire has late flops beside early ones.
+set leaf_cap 580.0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set arrivals [flop_clock_arrivals]
@@ -467,15 +477,15 @@ for {set round 0} {$round < 8} {incr round} {
     if {[leaf_net $net]} {
       dict lappend leaves [[$driver getInst] getName] $arrival
     } elseif {$leaf_target - $arrival >= 8} {
-      dict lappend mixed [$net getName] [list $iterm [expr {$leaf_target - $arrival}]]
+      dict lappend mixed [$net getName] [list $iterm [expr {$leaf_target - $arrival}] $arrival]
     }
   }
   set added 0
   dict for {leaf values} $leaves {
-    set early [expr {$leaf_target - [mean $values]}]
+    set early [expr {min($leaf_target - [mean $values], $leaf_cap - [tcl::mathfunc::max {*}$values])}]
     set leaf_inst [$block findInst $leaf]
     if {$early < 8} continue
-    set master [expr {$early > 50 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set master [expr {$early > 90 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     set input [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]
     delay_pin ${leaf}_delay_$round [$leaf_inst findITerm $input] $master
     incr added
@@ -483,8 +493,10 @@ for {set round 0} {$round < 8} {incr round} {
 
   # Flops beside other loads of a tree net move behind a delay cell of their own
   dict for {name items} $mixed {
-    set early [mean [lmap item $items {lindex $item 1}]]
-    set master [expr {$early > 50 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set early [expr {min([mean [lmap item $items {lindex $item 1}]], \
+      $leaf_cap - [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]])}]
+    if {$early < 8} continue
+    set master [expr {$early > 90 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     set iterms [lmap item $items {lindex $item 0}]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
