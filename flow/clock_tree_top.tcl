@@ -457,12 +457,47 @@ proc leaf_net {net} {
 # Balance the leaves: delay each leaf buffer whose flops are early
 # A leaf is a tree buffer or a clock gate that drives flops alone. Its flops
 # are raised to within 20 ps of the top's mean at the start, and no leaf's
-# latest flop is pushed past 580 ps, 15 ps inside the insertion limit, since
-# a leaf that spans a long wire has late flops beside early ones.
+# latest flop is pushed past 580 ps, 15 ps inside the insertion limit. A
+# delay that still pushes a flop past it, as on a leaf or a group whose flops
+# lie far apart, is taken out again in the next round, and that leaf is left
+# as it is.
+proc remove_buffer {name} {
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 set leaf_cap 580.0
-for {set round 0} {$round < 8} {incr round} {
+set frozen {}
+set delays {}
+set undone 0
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set arrivals [flop_clock_arrivals]
+  set removed_now 0
+  foreach delay $delays {
+    lassign $delay cell key flops
+    set late [tcl::mathfunc::max {*}[lmap flop $flops {dict get $arrivals $flop}]]
+    if {$late > $leaf_cap + 5} {
+      remove_buffer $cell
+      dict set frozen $key 1
+      incr removed_now
+    }
+  }
+  set delays {}
+  if {$removed_now} {
+    incr undone $removed_now
+    estimate_parasitics -placement
+    set arrivals [flop_clock_arrivals]
+  }
   set top_mean [mean [dict values $arrivals]]
   if {$round == 0} {
     set leaf_target [expr {$top_mean - 20}]
@@ -475,28 +510,32 @@ for {set round 0} {$round < 8} {incr round} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     if {[leaf_net $net]} {
-      dict lappend leaves [[$driver getInst] getName] $arrival
+      dict lappend leaves [[$driver getInst] getName] [list $name $arrival]
     } elseif {$leaf_target - $arrival >= 8} {
-      dict lappend mixed [$net getName] [list $iterm [expr {$leaf_target - $arrival}] $arrival]
+      dict lappend mixed [$net getName] [list $iterm [expr {$leaf_target - $arrival}] $arrival $name]
     }
   }
   set added 0
-  dict for {leaf values} $leaves {
+  dict for {leaf items} $leaves {
+    if {[dict exists $frozen $leaf]} continue
+    set values [lmap item $items {lindex $item 1}]
     set early [expr {min($leaf_target - [mean $values], $leaf_cap - [tcl::mathfunc::max {*}$values])}]
     set leaf_inst [$block findInst $leaf]
     if {$early < 8} continue
-    set master [expr {$early > 90 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set master [expr {$early > 150 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     set input [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]
     delay_pin ${leaf}_delay_$round [$leaf_inst findITerm $input] $master
+    lappend delays [list ${leaf}_delay_$round $leaf [lmap item $items {lindex $item 0}]]
     incr added
   }
 
   # Flops beside other loads of a tree net move behind a delay cell of their own
   dict for {name items} $mixed {
+    if {[dict exists $frozen $name]} continue
     set early [expr {min([mean [lmap item $items {lindex $item 1}]], \
       $leaf_cap - [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]])}]
     if {$early < 8} continue
-    set master [expr {$early > 90 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set master [expr {$early > 150 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     set iterms [lmap item $items {lindex $item 0}]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
@@ -505,11 +544,13 @@ for {set round 0} {$round < 8} {incr round} {
       $iterm disconnect
       $iterm connect $net
     }
+    lappend delays [list split_${added}_$round $name [lmap item $items {lindex $item 3}]]
     incr added
   }
-  puts [format "leaf round %d: top flops at %.1f to %.1f ps, mean %.1f ps, %d leaves delayed" $round \
-    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $top_mean $added]
-  if {!$added} break
+  puts [format "leaf round %d: top flops at %.1f to %.1f ps, mean %.1f ps, %d leaves delayed, %d delays taken out" \
+    $round [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+    $top_mean $added $removed_now]
+  if {!$added && !$removed_now} break
 }
 estimate_parasitics -placement
 lassign [top_flop_mean] top_mean top_min top_max
