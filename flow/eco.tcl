@@ -47,6 +47,7 @@ if {$met} {
   note "5_eco: timing met on extracted wires, nothing to repair"
   close $summary
   file copy -force $build/5_route.odb $build/5_eco.odb
+  file mtime $build/5_eco.odb [clock seconds]
   exit
 }
 
@@ -95,18 +96,68 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed {
+
+# Free the nets of the cells beside them too
+# A new cell beside a routed one can take the access points of its pins, and
+# the router then stops with DRT-1231 on a net that was not touched. Every
+# cell within 2 um of a new or resized one gets its signal nets freed.
+set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set box [$inst getBBox]
+  for {set i [expr {([$box xMin] - $margin) / $bin - 1}]} {$i <= ([$box xMax] + $margin) / $bin} {incr i} {
+    for {set j [expr {([$box yMin] - $margin) / $bin - 1}]} {$j <= ([$box yMax] + $margin) / $bin} {incr j} {
+      if {![dict exists $bins "$i $j"]} continue
+      foreach other [dict get $bins "$i $j"] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+            [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+proc free_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-note "5_eco: [dict size $changed] nets freed for routing"
+dict for {name net} $changed {
+  free_net $net
+}
+note "5_eco: [dict size $changed] nets freed for routing, $neighbours of them beside new or resized cells"
 
 # Route the changed nets again
+# Where the router still finds a pin without an access point (DRT-1231), that
+# pin's net is freed too and the routing runs again, at most four times.
 global_route -end_incremental -verbose -allow_congestion
 global_connect
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]} break
+  if {$attempt >= 4 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+    utl::error FLW 55 "detailed routing of the repair failed: $message"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  note "5_eco: routing attempt $attempt stopped at $inst_name/$pin_name without an access point; its net is freed"
+  free_net [$iterm getNet]
+}
 note "5_eco: [drt::detailed_route_num_drvs] DRC violations after detailed routing"
 set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
 note "5_eco: $antennas antenna violations"
