@@ -67,6 +67,63 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set_cell_limits
+
+# Clock the flops that capture input ports later where their setup misses
+# Input budgets count from the flops' mean clock, so a capture flop on an
+# early leaf loses the difference, and the capture clock's early derate
+# besides. Each leaf that clocks such a flop gets buffers ahead of it for the
+# worst miss and 10 ps more, but at most what its flops' own launch paths can
+# give up, less 10 ps. Hold repair below follows.
+proc flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+set leaf_needs {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -slack_max 0 -sort_by_slack \
+                -group_path_count 1000 -endpoint_path_count 1 -corner ss] {
+  set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+  if {![flop $inst]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [[$driver getInst] getName]
+  set need [expr {10 - [get_property $path slack]}]
+  if {![dict exists $leaf_needs $leaf] || [dict get $leaf_needs $leaf] < $need} {
+    dict set leaf_needs $leaf $need
+  }
+}
+set skewed 0
+dict for {leaf need} $leaf_needs {
+  set leaf_inst [$block findInst $leaf]
+  set gate [string match ICG* [[$leaf_inst getMaster] getName]]
+  set flops {}
+  foreach iterm [[[$leaf_inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [flop [$iterm getInst]]} {
+      lappend flops [sta::find_instance [[$iterm getInst] getName]]
+    }
+  }
+  set launch [find_timing_paths -from $flops -group_path_count 1 -corner ss]
+  set room [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1000.0}]
+  set stages [expr {int(ceil(min($need, $room - 10) / 16.0))}]
+  if {$stages < 1} {
+    note [format "5_eco: %s needs %.1f ps later but its flops launch with %.1f ps" $leaf $need $room]
+    continue
+  }
+  set iterm [$leaf_inst findITerm [expr {$gate ? "CLK" : "A"}]]
+  lassign [$iterm getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${leaf}_skew_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${leaf}_skew_${stage}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  note [format "5_eco: %s clocked %d buffers later for %.1f ps of input-port setup" $leaf $stages $need]
+  incr skewed
+}
+note "5_eco: $skewed leaves clocked later for input-port paths"
 repair_timing -hold -hold_margin 4
 repair_timing -setup -repair_tns 100
 
