@@ -121,7 +121,9 @@ the same way from each level's ``6_final.odb``, with fill cells left out.
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
-``flow/clock_picture.py`` at commit d408f9d), and
+``flow/clock_picture.py`` in the clean rebuild at commit ded331c),
+``kickapoo_rti_clock_tree_d408f9d.png`` the same stage's picture at commit
+d408f9d, and
 ``kickapoo_rti_clock_tree_bd17802.png`` the same drawing of the bd17802
 build's ``4_cts.odb``. Tree wires are coloured by their driver's arrival at
 SS from blue (earliest) to red (latest), flops are dots and block clock pins

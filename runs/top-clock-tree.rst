@@ -194,7 +194,7 @@ leaves are raised to within 20 ps of the mean and a leaf within 8 ps of that
 is left alone, which leaves single flops down at 464 ps; a tighter leaf
 target is the next step.
 
-.. image:: kickapoo_rti_clock_tree.png
+.. image:: kickapoo_rti_clock_tree_d408f9d.png
    :width: 260
 
 Repair after this tree (25 minutes) brought the top's own flops inside both
@@ -236,3 +236,78 @@ The enable no longer limits setup, but the later clock moved the misses to
 was not kept. A copy of the gate ahead of each fine gate of the intake unit,
 rather than after each leaf, would move the gate later by the unit tree's
 delay without the extra gate delay at the flops; that is the next attempt.
+
+
+Clean rebuild: attempts 14 to 16
+--------------------------------
+
+The machine's build folder was lost, so both levels were rebuilt from an
+empty build folder (see the top rebuild record). The top's tree stage ran
+three times inside that build, from the commits named below, on the same
+placement (12 threads). Only attempt 16 went on to repair and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 36
+
+   * - Attempt
+     - Commit
+     - Change
+     - Result at the tree stage (SS)
+   * - 14
+     - 5c42c4c
+     - each leaf buffer of the intake gate's own tree replaced by a copy of
+       the gate, the gate itself by a buffer
+     - 7 copies; top flops 462.1 to 655.9 ps, skew 193.8 ps; setup -142.8
+       ps at ``u_intake_gate.u_cell_leaf_1/ENA`` before repair
+   * - 15
+     - 8bab552
+     - copies at the leaves of the whole intake subtree, fine gates
+       included; leaf delays held so that a leaf's latest flop stays under
+       580 ps
+     - 96 copies; the latest flop still went from 557.5 to 644.5 ps in the
+       second leaf round; stopped there
+   * - 16
+     - ded331c
+     - a leaf delay that puts a flop more than 5 ps past 580 ps is taken
+       out; delay cells only for leaves more than 150 ps early
+     - top flops 462.1 to 565.2 ps (mean 502.8), skew 103.1 ps; tile pins
+       278.2 to 286.5 ps
+
+The intake unit's tree below its gate is shallow: the gate drives a few
+buffers whose loads are the intake's fine gates, and the 370 ps lie below
+those. In attempt 14 the seven copies were therefore clocked almost as early
+as the gate had been, and the port valids, now fanned out to seven enables,
+missed by more. Attempt 15 gated the intake's flops at the leaves of every
+fine gate's tree (96 leaf buffers became copies, none needed a stage of its
+own), which moves the enables' deadline to about 450 ps. Its second leaf
+round still moved the latest flop, ``tile_load_valid[1]``, by 87 ps: a leaf
+between 50 and 150 ps early got an HB4xp67 delay cell, which gives far more
+than that at SS. Attempt 16 uses delay cells only above 150 ps and takes out
+any delay that overshoots; none had to be taken out::
+
+   leaf round 9: top flops at 464.5 to 557.5 ps, mean 499.7 ps, 0 leaves delayed, 0 delays taken out
+   tile clock pins at 278.2 to 286.5 ps at ss
+   tile flops 16.7 ps from the top's on average, 212.3 to 258.8 ps inside the tile
+
+After repair (6,974 hold buffers) the stage reports::
+
+   4_cts: 11058 flops at ss clk, insertion 460.4 to 562.3 ps (mean 500.3), skew 101.9 ps
+   4_cts: 11058 flops at ff clk, insertion 278.9 to 350.3 ps (mean 303.6), skew 71.4 ps
+   4_cts: worst hold 6.3 ps at ss
+   4_cts: worst hold 2.7 ps at ff
+   4_cts: WNS -37.0 ps, TNS -194.2 ps at ss
+
+With the tile flops at 490.5 to 545.3 ps (pin plus the tile view), the
+hierarchy spans 460.4 to 562.3 ps: 562.3 ps of insertion and 101.9 ps of
+skew on placement estimates, 1.9 ps over the skew limit. The earliest flop,
+``u_feeder.cluster_id[0]``, sits beside other loads on a tree net and was
+not raised. The intake gate's enables now meet setup. The worst path is
+``ray_valid`` into ``u_intake.u_frame_queue.count[0]``: the port's budget
+counts from the mean clock (the reference flop at 513.6 ps), while the
+capture flop's leaf is clocked about 450 ps and its clock carries the early
+derate, so 17 input paths miss by up to 37 ps. The repair stage on the
+routed database now clocks such leaves later (d210ea1).
+
+.. image:: kickapoo_rti_clock_tree.png
+   :width: 260
