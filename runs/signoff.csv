@@ -27,10 +27,10 @@ rti_tile,core_area_um2,4552.69
 rti_tile,die_area_um2,4851.64
 rti_tile,excepted_endpoints,0
 rti_tile,exceptions,2
-rti_tile,hold_slack_ns,0.002689
+rti_tile,hold_slack_ns,0.005794
 rti_tile,period_ns,0.943
-rti_tile,power_mw,10.1574
-rti_tile,setup_slack_ns,0.090939
+rti_tile,power_mw,10.1644
+rti_tile,setup_slack_ns,0.098003
 rti_tile,synth_cells,21101
 rti_tile,timed_endpoints,6336
-rti_tile,wire_length_um,76181.1
+rti_tile,wire_length_um,76429.3
