@@ -235,7 +235,12 @@ Clocks
 ------
 
 ``clk`` enters on the south edge at the spine's axis. The top's own flops
-sit below four unit clock gates (ICGx5) and the fine gates of synthesis.
+sit below four unit clock gates and the fine gates of synthesis. Three unit
+gates (ICGx5) stand at the roots of their units' trees. The intake gate's
+enable comes straight from ``clu_valid`` and ``ray_valid``, so it is built
+as copies at the leaves of the intake's tree (``u_intake_gate.u_cell_leaf_N``,
+ICGx5, on the same enable and test enable), and the gate's own place holds
+a buffer.
 The tiles get an H-tree of their own up the spine: a root buffer at the
 port, a buffer between the tile rows, one for the north and one for the
 south pair of rows, and one on each row, which drives its two tiles' pins.
@@ -333,8 +338,9 @@ idles. Each gate's test enable is tied to ``scan_en``.
        or a load to tile k
 
 Synthesis adds fine-grain gates on enabled registers below these. An idle
-block clocks only the trunk up to the gates, the ungated control flops, the
-SRAMs' clock pins and the ring node. Registers are in the core domain, so a
+block clocks only the trunk up to the gates (for the intake, its whole tree
+down to the leaf copies), the ungated control flops, the SRAMs' clock pins
+and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
 Idle standard-cell power was 1.387 mW against 117.961 mW at full load

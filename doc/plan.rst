@@ -645,19 +645,27 @@ The tree is built in ``flow/clock_tree_top.tcl`` in these steps:
    LVT buffers. Its latency balancer's delay buffers (114 on the first
    placement) are removed, because they clocked the ungated flops and the
    unit gates up to 100 ps late.
-3. Each unit gate whose flops are early on average gets delay cells ahead
+3. The intake gate, whose enable comes straight from ``clu_valid`` and
+   ``ray_valid`` 470 ps into the cycle, is moved to the leaves: every leaf
+   buffer of the intake's tree, below its fine gates too, becomes a copy of
+   the gate on the same enable and test enable, and the gate's place holds
+   a buffer. A gate at the root would be clocked about 370 ps before its
+   flops, and the enable could not meet its setup.
+4. Each unit gate whose flops are early on average gets delay cells ahead
    of its clock pin, until every unit meets the latest one's mean. This also
    moves the gates later, which gives their enables more of the cycle.
-4. Each leaf (a tree buffer or a clock gate that drives flops) whose flops
-   are more than 20 ps early gets delay cells ahead of it.
-5. The tiles get an H-tree of their own up the spine: a root buffer at the
+5. Each leaf (a tree buffer or a clock gate that drives flops) whose flops
+   are more than 20 ps early gets delay cells ahead of it, as long as its
+   latest flop stays at or under 580 ps. A delay that overshoots is taken
+   out again.
+6. The tiles get an H-tree of their own up the spine: a root buffer at the
    port, a center buffer between the tile rows, one buffer for the north
    and one for the south pair of rows, and one per row on the spine's axis,
    which drives its two tiles' pins, with a repeater on any run over 90 um. Every branch of a
    level has the same length, so the eight pins are reached within a few ps
    of each other. The side that is early, the tiles or the top, gets delay
    at its root until the tile flops' mean meets the top's.
-6. The tiles' control flops and the SRAMs are clocked from the nearest row
+7. The tiles' control flops and the SRAMs are clocked from the nearest row
    buffer of the H-tree through delay lines, lengthened until they are
    clocked with the top's flops.
 
@@ -665,8 +673,10 @@ The first build of this tree clocked the top's flops at 479 to 620 ps, with
 the flops of one intake gate spread over 160 um as the late tail. With the
 split gates and the shorter H-tree, a copy of the placement has the top's
 flops at 461 to 556 ps and the tile pins at 279 to 287 ps before the delay
-lines, within both limits at the tree stage. The attempts and their figures
-are in the runs record of the top's clock tree.
+lines, within both limits at the tree stage. In the clean rebuild, after
+the tree stage's repair, the top's flops lie at 460 to 562 ps and the tile
+pins at 280 to 294 ps. The attempts and their figures are in the runs
+record of the top's clock tree.
 
 Each step is judged at the tree stage, before repair, by the tree report
 ``4_cts_tree_clock.txt`` and a picture of the tree

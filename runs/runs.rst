@@ -101,6 +101,37 @@ the stage's own report in ``build/<level>/reports``.
      - not run
      - 
 
+   * - `top-clock-tree`_
+     - ded331c
+     - ``kickapoo_rti``
+     - clock tree
+     - -37.0
+     - -194.2
+     - +2.7 (FF)
+     - not run
+     - not run
+     - 
+   * - `clean-rebuild`_
+     - 46542c0
+     - ``rti_tile``
+     - sign-off
+     - +98.0
+     - 0.0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 2,750
+   * - `clean-rebuild`_
+     - d210ea1
+     - ``kickapoo_rti``
+     - global route
+     - -11.8
+     - -117.1
+     - +4.1 (FF)
+     - 0
+     - not run
+     - 
+
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
 DRC counts the deck's judged markers, and the cell area is placed cells
@@ -115,7 +146,7 @@ pins)::
    DATABASE=build/LEVEL/3_place.odb BOXES=boxes.txt openroad -no_init -exit flow/picture.tcl
    python3 flow/picture.py boxes.txt runs/LEVEL_place.png 500
 
-``rti_tile_final.png`` (the signed-off rebuild of de9cfea) and
+``rti_tile_final.png`` (the signed-off clean rebuild, 46542c0) and
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 
@@ -137,3 +168,4 @@ squares.
 .. _top-signoff: top-signoff.rst
 .. _tile-rebuild: tile-rebuild.rst
 .. _top-clock-tree: top-clock-tree.rst
+.. _clean-rebuild: clean-rebuild.rst

@@ -9,16 +9,17 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_final.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-Both levels reach GDS. `rti_tile` is signed off (SIGNOFF PASS, rebuilt
-from synthesis at de9cfea). The top is not signed off: its first full
-sign-off run (bd17802) found the misses listed below and in
-`signoff/pending`. Its clock tree has been rebuilt to a plan of its own
-(`flow/clock_tree_top.tcl`). After the clock-tree stage's repair the top's
-flops lie at 462 to 562 ps and the tile pins at 279 to 294 ps (SS,
-placement estimates), which meets the 595 ps and 100 ps limits across the
-hierarchy, against 504 to 879 ps at bd17802. One clock gate's enable, fed
-from the ray and cluster ports, misses setup by 131 ps. The top has not been
-routed and signed off with this tree yet.
+Both levels were rebuilt from an empty build folder. `rti_tile` is signed
+off from that build (SIGNOFF PASS, and PASS with `--release`, at 46542c0).
+The top is not signed off: its last full sign-off run (bd17802) found the
+misses listed below and in `signoff/pending`. Its clock tree is built to a
+plan of its own (`flow/clock_tree_top.tcl`), with the intake gate moved to
+the leaves of its tree so that its enable, fed from the ray and cluster
+ports, meets setup. In the rebuild the tree stage puts the top's flops at
+460 to 562 ps and the tile pins at 280 to 294 ps after repair (SS,
+placement estimates), and global routing reads -11.8 ps of setup and +4.1
+ps of hold at FF. Its detailed routing, repair on extracted wires and
+sign-off have not been completed.
 
 ## Targets and measured results
 
@@ -27,15 +28,15 @@ routed and signed off with this tree yet.
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: a tile root gate's test enable, which the idle clock-gate unit test catches) | aa3c8d7, CI (`signoff run --only ...,mutants`) |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
-| Setup slack at SS | not negative | tile +90.9 ps; top -193.4 ps (328 endpoints) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Hold slack at SS, TT and FF | not negative | tile +2.7 ps (FF); top -158.2 ps (FF) | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed); 561.6 ps after the rebuilt tree's repair (placement estimates, top flops; tile flops at most 553.4 ps) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); d408f9d, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed); 99.6 ps after the rebuilt tree's repair (placement estimates; the tile flops lie inside the top's window) | bd17802, own `clock-tree`; d408f9d, `4_cts` report, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 278.7 to 294.2 ps after the tree's repair / 212 to 259 ps (tile view), 25.4 ps | d408f9d, `4_cts` report; de9cfea, [tile-rebuild](runs/tile-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top -193.4 ps (328 endpoints) at its last sign-off, -11.8 ps on global routes of the rebuilt top | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); d210ea1 `5_route` report, [clean-rebuild](runs/clean-rebuild.rst) |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -158.2 ps (FF) at its last sign-off, +4.1 ps (FF) on global routes of the rebuilt top | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); d210ea1 `5_route` report |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed); 562.3 ps after the rebuilt tree's repair (placement estimates, top flops; tile flops at most 552.8 ps) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); ded331c, `4_cts` report of the clean rebuild, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed); 101.9 ps after the rebuilt tree's repair (placement estimates; the tile flops lie inside the top's window, one early feeder flop sets it) | bd17802, own `clock-tree`; ded331c, `4_cts` report of the clean rebuild, [top-clock-tree](runs/top-clock-tree.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 280.1 to 294.0 ps after the tree's repair / 212 to 259 ps (tile view), 25.4 ps | ded331c, `4_cts` report of the clean rebuild; 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
@@ -44,9 +45,9 @@ routed and signed off with this tree yet.
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
 | Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
-| Power on the workload (TT) | | tile 10.157 mW; top 145.59 mW with the tiles | de9cfea, [tile-rebuild](runs/tile-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.60%; top 1.37% | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (top: 154 of 770 windows, SRAMs as black boxes) | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.37% | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Scan chains, shifted | every flop on one chain | 23,699 of 23,699 over 9 top chains, 1,575 over 4 in the tile | bd17802, own `scan-shift` |
 | Control outputs after reset | never unknown | known in every sample | bd17802, own `xstate` |
 
