@@ -14,20 +14,24 @@ registers are given in the Kickapoo-RTI interface document, and the design
 behind them in the Kickapoo-RTI plan.
 
 Every figure below names the commit and the run that made it. The tile is
-signed off (SIGNOFF PASS, 27 checks, at de9cfea). The top is not. Its only
-full sign-off, at bd17802, failed, and its clock tree has since been rebuilt
-and measured only at the clock-tree stage at d408f9d, on placement
-estimates. The top is being routed again. Where the final routed top has no
-figure yet, the tables give the latest figure that a run record holds, with
-its run and stage, and the item is listed under Open items. Treat such
-figures as estimates until the final run replaces them.
+signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
+folder). The top is not. Its only full sign-off, at bd17802, failed, and its
+clock tree has since been rebuilt and measured at the clock-tree stage of a
+clean rebuild (ded331c), on placement estimates. That rebuild's top has not
+finished routing. Where the final routed top has no figure yet, the tables
+give the latest figure that a run record holds, with its run and stage, and
+the item is listed under Open items. Treat such figures as estimates until
+the final run replaces them.
 
 Hand-off views
 --------------
 
-``make`` writes the views of both levels to ``build/<level>/``. For the
-block you need the top's files below. The top's GDS already holds the
-tiles' layout.
+``make`` writes the views of both levels to ``build/<level>/``, and ``make
+handoff`` collects them in ``build/handoff/<level>/`` with a manifest
+(``MANIFEST.tsv``) of each file's level, kind, corner or mode, commit and
+SHA-256, and with the ``func`` and ``shift`` constraints written out so that
+they read without this repository. For the block you need the top's files
+below. The top's GDS already holds the tiles' layout.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +83,7 @@ with the layout runs.
      - Floorplan at 84a6edd
    * - Tile die
      - 60.912 x 79.650 um (4,851.6 um2)
-     - Sign-off of the tile at de9cfea
+     - Sign-off of the tile at 46542c0
    * - Tile columns
      - West ``u_tile_0`` to ``u_tile_3`` in R0, east ``u_tile_4`` to
        ``u_tile_7`` mirrored (MY), numbered from north to south
@@ -217,10 +221,8 @@ the tile and 2% in the top, because their drops add. For the analysis each
      - Source
    * - ``rti_tile``
      - 1.0%
-     - 0.60% (4.2 mV)
-     - Sign-off at da606fc (record Tile to GDS and sign-off). The
-       signed-off rebuild at de9cfea passed the same check, and its record
-       gives no figure.
+     - 0.376% (2.63 mV, VSS)
+     - Sign-off at 46542c0 (record Clean rebuild of both levels)
    * - ``kickapoo_rti``
      - 2.0%
      - 1.37% over the M9 pins
@@ -228,8 +230,8 @@ the tile and 2% in the top, because their drops add. For the analysis each
        layout
 
 Power on the bench's workload at TT is 145.59 mW for the top with its tiles
-(sign-off at bd17802, not the final layout) and 10.157 mW for each tile
-(sign-off at de9cfea).
+(sign-off at bd17802, not the final layout) and 10.164 mW for each tile
+(sign-off at 46542c0).
 
 Clocks
 ------
@@ -251,9 +253,10 @@ ps of insertion from the pin to any flop, tiles included, and 100 ps of
 skew across the hierarchy, at SS.
 
 The figures below are the latest for the top's current tree. They
-come from the clock-tree stage's report after repair at d408f9d (record
-Top clock tree), on placement estimates, and are not the final layout's.
-The flow builds at SS and FF, so no TT figure exists yet.
+come from the clock-tree stage's report after repair at ded331c, in the
+clean rebuild (record Top clock tree), on placement estimates, and are not
+the final layout's. The flow builds at SS and FF, so no TT figure exists
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +269,11 @@ The flow builds at SS and FF, so no TT figure exists yet.
      - Tile pins (ps)
      - Tile flops (ps)
    * - SS
-     - 462.0 to 561.6
-     - 496.9
-     - 99.6
-     - 278.7 to 294.2
-     - 490.3 to 553.4, with the tile view's 211.6 to 259.2 ps inside
+     - 460.4 to 562.3
+     - 500.3
+     - 101.9
+     - 280.1 to 294.0
+     - 492.4 to 552.8, with the tile view's 212.3 to 258.8 ps inside
    * - TT
      - not measured
      - 
@@ -278,20 +281,21 @@ The flow builds at SS and FF, so no TT figure exists yet.
      - 
      - 
    * - FF
-     - 277.5 to 345.7
-     - 299.5
-     - 68.3
+     - 278.9 to 350.3
+     - 303.6
+     - 71.4
      - not reported
      - not reported
 
-At SS this gives 561.6 ps of insertion and 99.6 ps of skew across the
-hierarchy, since the tile flops fall inside the top's window. The last
+At SS this gives 562.3 ps of insertion and 101.9 ps of skew across the
+hierarchy, since the tile flops fall inside the top's window; one early
+feeder flop puts the skew 1.9 ps over the limit. The last
 routed top (bd17802) had an earlier tree, since replaced, and its own
 ``clock-tree`` check measured 456.1 to 752.8 ps and 296.6 ps of skew at SS.
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(496.9 ps at SS and 299.5 ps at FF in the table above), so that your flops
+(500.3 ps at SS and 303.6 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
@@ -300,9 +304,8 @@ corner. At bd17802 the hit writer's port registers were 62 ps out.
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops were clocked at 160.0 to 179.4 ps (mean 173.7 ps, skew 19.4 ps)
-at SS at the tree stage of commit fed9ced (attempt 8 in record Top clock
-tree). The record of the d408f9d run gives no ``ring_clk`` figure.
+137 flops were clocked at 159.4 to 176.0 ps (mean 171.8 ps, skew 16.6 ps)
+at SS and 92.8 to 98.9 ps at FF, after the tree stage's repair at ded331c.
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -476,10 +479,13 @@ output. Drive the ports at least as strongly and load the outputs no more,
 or time the block again with your own values.
 
 Note that ``clu_valid`` and ``ray_valid`` also reach the intake gate's
-enable directly. With the tree of d408f9d that gate is clocked early, at
-127 ps, and setup misses by 131.1 ps at nine endpoints on its enable
-(clock-tree stage after repair, record Top clock tree). Until this is fixed
-in the layout, the cluster and ray input budgets are not met.
+enable directly. With a gate at the root of the intake's tree (d408f9d) the
+enable missed setup by 131.1 ps. The gate is now built as copies at the
+leaves of that tree, whose enables meet setup. At the clean rebuild's tree
+stage (ded331c) 17 paths from ``ray_valid`` into the frame queue still
+missed by up to 37.0 ps; on global routes the worst path of the top read
+-11.8 ps. Until the routed top is signed off, the cluster and ray input
+budgets are not confirmed.
 
 Scan
 ----
@@ -566,9 +572,9 @@ corner. The SDC therefore derates their cells by 10% early and late (0.90
 and 1.10) instead of the 5% of the standard cells, and every timing figure
 that passes through an SRAM is an estimate. Their inputs need about 50 ps
 of hold. At bd17802 the worst setup paths of the flat timing ended at the
-vertex SRAMs' write data (328 endpoints). At d408f9d the SRAMs' clock pins
-were at 487.4 to 498.6 ps at SS, at the tree stage before repair (record Top
-clock tree).
+vertex SRAMs' write data (328 endpoints). At ded331c the SRAMs' clock pins
+were at 488.9 to 508.8 ps at SS, after the tree stage's repair (clean
+rebuild).
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
 them as black boxes. Their share of the IR drop rests on the fixed draws
@@ -584,17 +590,17 @@ these are the ones that matter.
   full sign-off (bd17802) failed ``equiv``, ``rtl``, ``electrical``,
   ``slack`` and ``clocks``, with 21 checks passing (``structure`` and
   ``crossings`` have passed since). Every figure that this note gives from
-  bd17802, fed9ced or d408f9d is to be replaced by the final run's.
-- The clock tree was measured only at the clock-tree stage (d408f9d), on
+  bd17802 or ded331c is to be replaced by the final run's.
+- The clock tree was measured only at the clock-tree stage (ded331c), on
   placement estimates. The own ``clock-tree`` check on a routed top, the TT
-  figures, the FF tile pins and flops, ``ring_clk`` on the current tree, the
-  SRAM clock pins after repair and the port-register spread (at most 47 ps)
-  are still to come.
-- Setup at the intake gate's enable misses (see Port budgets), so the
-  cluster and ray input budgets are not yet met.
+  figures, the FF tile pins and flops and the port-register spread (at most
+  47 ps) are still to come.
+- The cluster and ray input budgets are not yet confirmed (see Port
+  budgets).
 - Flat timing of both levels missed setup by 193.4 ps at SS and hold by
-  158.2 ps at FF at bd17802. At d408f9d hold met the stage's estimate (+3.9
-  ps at FF, 6,899 hold buffers), not yet on a routed top.
+  158.2 ps at FF at bd17802. In the clean rebuild hold met on global routes
+  (+4.1 ps at FF, after 6,974 hold buffers at the tree stage and 2,412 more
+  on global routes), not yet on a routed top.
 - For the equivalence and RTL checks, the tiles' ``scan_in[0]`` are stitched
   as the RTL wires them since 84a6edd, and 9 setup-lane ``bias_carry``
   registers were left undecided at bd17802. Neither is confirmed by
