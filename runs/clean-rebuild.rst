@@ -72,5 +72,15 @@ ded331c's) repaired on global routes and routed globally again::
 The repair on global routes took the worst path, ``ray_valid`` into
 ``u_intake.u_frame_queue.count[0]``, from -37.0 to -0.2 ps, and then met
 hold with 2,412 more hold buffers; the full global route after it read
--11.8 ps. Detailed routing started with 22,775 markers after its first
-pass, which took about an hour on 12 threads with a peak of 30 GB.
+-11.8 ps. Detailed routing on 12 threads, with a peak of 34 GB, was in its
+fourth pass when the session ended, so the top was not finished, repaired
+on extracted wires or signed off in this rebuild. The markers after each
+pass and the pass's time::
+
+   [INFO DRT-0199]   Number of violations = 22775.   (48.6 minutes)
+   [INFO DRT-0199]   Number of violations = 2344.    (72.2 minutes)
+   [INFO DRT-0199]   Number of violations = 1353.    (44.6 minutes)
+
+The markers fell more slowly than on the routed top of bd17802, whose
+detailed routing took 1 hour 50 minutes on 8 threads. The build folder
+keeps the stages up to the tree; the routing stage must run again.

@@ -18,8 +18,10 @@ the leaves of its tree so that its enable, fed from the ray and cluster
 ports, meets setup. In the rebuild the tree stage puts the top's flops at
 460 to 562 ps and the tile pins at 280 to 294 ps after repair (SS,
 placement estimates), and global routing reads -11.8 ps of setup and +4.1
-ps of hold at FF. Its detailed routing, repair on extracted wires and
-sign-off have not been completed.
+ps of hold at FF. Its detailed routing was still in its fourth pass (1,353
+markers after the third) when the session ended, so its repair on extracted
+wires and sign-off have not run; the routing stage must run again
+([clean-rebuild](runs/clean-rebuild.rst)).
 
 ## Targets and measured results
 
