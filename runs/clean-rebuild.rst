@@ -73,7 +73,7 @@ The repair on global routes took the worst path, ``ray_valid`` into
 ``u_intake.u_frame_queue.count[0]``, from -37.0 to -0.2 ps, and then met
 hold with 2,412 more hold buffers; the full global route after it read
 -11.8 ps. Detailed routing on 12 threads, with a peak of 34 GB, was in its
-fourth pass when the session ended, so the top was not finished, repaired
+fourth pass when it was stopped to land this work, so the top was not finished, repaired
 on extracted wires or signed off in this rebuild. The markers after each
 pass and the pass's time::
 

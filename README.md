@@ -9,6 +9,10 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_final.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
+The picture is the last routed top, of commit bd17802 (drawn from its
+`6_final.odb`; see [runs](runs/runs.rst)). The clean rebuild's top has not
+been routed yet.
+
 Both levels were rebuilt from an empty build folder. `rti_tile` is signed
 off from that build (SIGNOFF PASS, and PASS with `--release`, at 46542c0).
 The top is not signed off: its last full sign-off run (bd17802) found the
@@ -18,8 +22,8 @@ the leaves of its tree so that its enable, fed from the ray and cluster
 ports, meets setup. In the rebuild the tree stage puts the top's flops at
 460 to 562 ps and the tile pins at 280 to 294 ps after repair (SS,
 placement estimates), and global routing reads -11.8 ps of setup and +4.1
-ps of hold at FF. Its detailed routing was still in its fourth pass (1,353
-markers after the third) when the session ended, so its repair on extracted
+ps of hold at FF. Its detailed routing was stopped in its fourth pass (1,353
+markers after the third) to land this work, so its repair on extracted
 wires and sign-off have not run; the routing stage must run again
 ([clean-rebuild](runs/clean-rebuild.rst)).
 
