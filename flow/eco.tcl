@@ -36,15 +36,63 @@ proc note_timing {stage} {
 }
 note_timing 5_eco_before
 
-# Pass a database that meets timing through unchanged
-set met [expr {[sta::worst_slack -corner ss -max] >= 0}]
+# Clock arrivals across the hierarchy at the slow corner
+# A flop's latest rising clk arrival (the worst over the corners, which is the
+# slow one; the falling edge's, half a period later, is left out), and the
+# window's late end: the latest top flop, or the latest tile pin plus the
+# tile's own largest insertion delay from its slow view.
+# The skew limit across the hierarchy is 100 ps.
+proc flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 56 "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {1e12 * [$path arrival]}]
+}
+# The tile's limit is 35 ps inside it; leaves are moved to 4 ps inside either.
+set skew_limit [dict get {rti_tile 31.0 kickapoo_rti 96.0} $level]
+set tile_inside 0.0
+if {$level eq "kickapoo_rti"} {
+  set handle [open $::env(BLOCK_LIBS_SS)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+          $text -> tile_inside]} {
+    utl::error FLW 57 "no max_clock_tree_path in $::env(BLOCK_LIBS_SS)"
+  }
+}
+proc clock_window {stage} {
+  global tile_inside arrivals window_end
+  set arrivals {}
+  set window_end 0.0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      set window_end [expr {max($window_end, [clock_arrival $pin] + $tile_inside)}]
+    } elseif {[flop $inst]} {
+      dict set arrivals [$inst getName] [clock_arrival $pin]
+      set window_end [expr {max($window_end, [dict get $arrivals [$inst getName]])}]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  note [format "%s: clk at flops %.1f to %.1f ps at ss, skew %.1f ps" $stage $earliest $window_end \
+    [expr {$window_end - $earliest}]]
+  return [expr {$window_end - $earliest}]
+}
+set skew [clock_window 5_eco_before]
+
+# Pass a database that meets timing and skew through unchanged
+set met [expr {[sta::worst_slack -corner ss -max] >= 0 && $skew <= $skew_limit}]
 foreach corner $::env(CORNERS) {
   if {[sta::worst_slack -corner $corner -min] < 0} {
     set met 0
   }
 }
 if {$met} {
-  note "5_eco: timing met on extracted wires, nothing to repair"
+  note "5_eco: timing and skew met on extracted wires, nothing to repair"
   close $summary
   file copy -force $build/5_route.odb $build/5_eco.odb
   file mtime $build/5_eco.odb [clock seconds]
@@ -68,43 +116,59 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set_cell_limits
 
-# Clock the flops that capture input ports later where their setup misses
+# Clock leaves later where input-port setup or the skew needs it
 # Input budgets count from the flops' mean clock, so a capture flop on an
 # early leaf loses the difference, and the capture clock's early derate
-# besides. Each leaf that clocks such a flop gets buffers ahead of it for the
-# worst miss and 10 ps more, but at most what its flops' own launch paths can
-# give up, less 10 ps. Hold repair below follows.
-proc flop {inst} {
-  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+# besides: such a leaf needs the worst miss and 10 ps more. A leaf whose
+# earliest flop lies more than the skew limit before the window's late end
+# needs the difference. Each such leaf gets BUFx2 stages of about 16 ps ahead
+# of it, but at most what its flops' own launch paths can give up, less 10
+# ps, and none that would put its latest flop past the window's end. Hold
+# repair below follows.
+proc leaf_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+}
+proc need_later {leaf need why} {
+  global leaf_needs
+  if {$leaf eq ""} return
+  if {![dict exists $leaf_needs $leaf] || [lindex [dict get $leaf_needs $leaf] 0] < $need} {
+    dict set leaf_needs $leaf [list $need $why]
+  }
 }
 set leaf_needs {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -slack_max 0 -sort_by_slack \
                 -group_path_count 1000 -endpoint_path_count 1 -corner ss] {
   set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
   if {![flop $inst]} continue
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set leaf [[$driver getInst] getName]
-  set need [expr {10 - [get_property $path slack]}]
-  if {![dict exists $leaf_needs $leaf] || [dict get $leaf_needs $leaf] < $need} {
-    dict set leaf_needs $leaf $need
+  need_later [leaf_of $inst] [expr {10 - [get_property $path slack]}] "input-port setup"
+}
+dict for {name arrival} $arrivals {
+  set need [expr {$window_end - $skew_limit - $arrival}]
+  if {$need > 0} {
+    need_later [leaf_of [$block findInst $name]] $need "skew"
   }
 }
 set skewed 0
-dict for {leaf need} $leaf_needs {
+dict for {leaf item} $leaf_needs {
+  lassign $item need why
   set leaf_inst [$block findInst $leaf]
   set gate [string match ICG* [[$leaf_inst getMaster] getName]]
   set flops {}
+  set latest 0.0
   foreach iterm [[[$leaf_inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [flop [$iterm getInst]]} {
-      lappend flops [sta::find_instance [[$iterm getInst] getName]]
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $arrivals $name]} {
+      lappend flops [sta::find_instance $name]
+      set latest [expr {max($latest, [dict get $arrivals $name])}]
     }
   }
   set launch [find_timing_paths -from $flops -group_path_count 1 -corner ss]
   set room [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1000.0}]
-  set stages [expr {int(ceil(min($need, $room - 10) / 16.0))}]
+  set stages [expr {min(int(ceil($need / 16.0)), int(floor(min($room - 10, $window_end - $latest) / 16.0)))}]
   if {$stages < 1} {
-    note [format "5_eco: %s needs %.1f ps later but its flops launch with %.1f ps" $leaf $need $room]
+    note [format "5_eco: %s needs %.1f ps later for %s, but its flops launch with %.1f ps and its latest lies %.1f ps before the window's end" \
+      $leaf $need $why $room [expr {$window_end - $latest}]]
     continue
   }
   set iterm [$leaf_inst findITerm [expr {$gate ? "CLK" : "A"}]]
@@ -120,10 +184,10 @@ dict for {leaf need} $leaf_needs {
     $iterm disconnect
     $iterm connect $net
   }
-  note [format "5_eco: %s clocked %d buffers later for %.1f ps of input-port setup" $leaf $stages $need]
+  note [format "5_eco: %s clocked %d buffers later for %.1f ps of %s" $leaf $stages $need $why]
   incr skewed
 }
-note "5_eco: $skewed leaves clocked later for input-port paths"
+note "5_eco: $skewed leaves clocked later"
 repair_timing -hold -hold_margin 4
 repair_timing -setup -repair_tns 100
 
@@ -223,4 +287,5 @@ note "5_eco: $antennas antenna violations"
 write_db $build/5_eco.odb
 extract $build/5_eco.odb $build/5_eco.spef
 note_timing 5_eco_after
+clock_window 5_eco_after
 close $summary
