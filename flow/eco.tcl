@@ -70,7 +70,7 @@ proc clock_window {stage} {
   set window_end 0.0
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] eq "rti_tile"} {
       set window_end [expr {max($window_end, [clock_arrival $pin] + $tile_inside)}]
     } elseif {[flop $inst]} {
       dict set arrivals [$inst getName] [clock_arrival $pin]
