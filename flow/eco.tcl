@@ -221,9 +221,13 @@ foreach inst [$block getInsts] {
 # Free the nets of the cells beside them too
 # A new cell beside a routed one can take the access points of its pins, and
 # the router then stops with DRT-1231 on a net that was not touched. Every
-# cell within 2 um of a new or resized one gets its signal nets freed.
+# cell within 0.3 um of a new or resized one (its row neighbours and the
+# cells of the rows above and below) gets its signal nets freed. A margin of
+# 2 um freed 24,733 nets for 392 new and resized cells on the routed top, and
+# the router's first pass then found 23,540 markers and took as long as the
+# full routing; the retries below take what a narrower margin leaves.
 set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set margin [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set bins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
