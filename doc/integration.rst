@@ -289,7 +289,13 @@ yet.
 
 At SS this gives 562.3 ps of insertion and 101.9 ps of skew across the
 hierarchy, since the tile flops fall inside the top's window; one early
-feeder flop puts the skew 1.9 ps over the limit. The last
+feeder flop puts the skew 1.9 ps over the limit. Routed (f8f5653) and read
+on extracted wires by the repair stage before it repairs anything, the top's
+flops lie at 432.9 to 548.0 ps at SS and the tile pins at 253.1 to 273.4
+ps, so with the tile view's 258.8 ps the tile flops stay inside the window:
+115.1 ps of skew, which the repair stage is to bring under the limit by
+clocking the early leaves later; it has not finished a run yet, so these
+are not the final layout's figures either. The last
 routed top (bd17802) had an earlier tree, since replaced, and its own
 ``clock-tree`` check measured 456.1 to 752.8 ps and 296.6 ps of skew at SS.
 

@@ -84,3 +84,83 @@ pass and the pass's time::
 The markers fell more slowly than on the routed top of bd17802, whose
 detailed routing took 1 hour 50 minutes on 8 threads. The build folder
 keeps the stages up to the tree; the routing stage must run again.
+
+Top: routing again
+------------------
+
+The routing stage ran again on the same tree database at f8f5653 (its
+script unchanged since d210ea1), on 14 threads. The global route and its
+repair repeated the first run's figures line for line (overflow 0, 2,412
+hold buffers, -11.8 ps, +4.1 ps at FF). Detailed routing converged to 0
+markers in 2 hours 9 minutes (the stage 2 hours 51 minutes), with a peak of
+34.2 GB; 655,243 um of wire and 853,181 vias::
+
+   pass   markers after   minutes
+   0      22,775          34.2
+   1       2,344          48.9
+   2       1,353          25.9
+   3          19          12.8
+   4           3           2.4
+   5           3           0.5
+   6           0           4.6
+
+The first three passes gave the same counts as the stopped run on 12
+threads, in about 30% less time each. Why the passes are slow was looked at on the tree database
+(``scratch`` script, cell area and pins in 10 um bins, not committed): the
+global route uses 23.6% of the resources and M3 at most 42.4%, so the wires
+are not crowded, but the spine's bins carry up to 2,765 cell pins in 100
+um2 at 56 to 73% cell area, and the bins along the north edge, where the
+ray and cluster ports enter, hold up to 253 hold buffers each (7,128 hold
+cells over the die before the global-route repair added 2,412). Pin access
+in those bins, not track supply, is the likely cost; spreading the port
+hold buffers (padding or a lower placement density by the ports) is the
+change to judge at global route in a later run. It was not tried here.
+
+Top: repair on extracted wires
+------------------------------
+
+The repair stage (``flow/eco.tcl``) extracts the routed top and reads it at
+SS and FF. On the routed top of f8f5653::
+
+   5_eco_before: WNS -8.3 ps at ss
+   5_eco_before: worst hold -1.8 ps at ss
+   5_eco_before: worst hold -12.7 ps at ff
+   5_eco_before: clk at flops 432.9 to 548.0 ps at ss, skew 115.1 ps
+
+The clock figures are the stage's own: the rising ``clk`` arrival at each
+top flop, and each tile pin plus the tile's largest insertion in its slow
+view (258.8 ps). On the routed wires the tile pins read 253.1 to 273.4 ps,
+about 25 ps earlier than the tree stage's placement estimates (280.1 to
+294.0 ps), so the tile flops lie at about 462 to 532 ps, inside the top's
+window. The window's late end is the intake's frame queue on the intake
+gate's leaves (``u_intake.u_frame_queue.tags[25]`` at 548.0 ps), its early
+end the merge unit's ``slot_stage`` flops on one feeder leaf (432.9 ps).
+Top flops by arrival at SS, in 20 ps bins (from a script on the routed
+database, not committed)::
+
+   420-440 ps     138
+   440-460 ps   2,743
+   460-480 ps   4,573
+   480-500 ps   3,117
+   500-520 ps     313
+   520-540 ps      83
+   540-548 ps      91
+
+Three runs of the stage were started; none finished in this session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Commit
+     - Change
+     - Result
+   * - 84b88f0
+     - new step: leaves whose earliest flop lies more than 96 ps before the window's end get BUFx2 stages
+     - stopped before it wrote anything: it took the SRAM macros, which are blocks too, for tiles, put the window's end at 737.2 ps (304.3 ps of skew) and began moving 40 leaves by up to 13 stages
+   * - 1756541
+     - tiles alone set the window's end
+     - 164 leaves clocked one or two BUFx2 later for skew; one intake-gate leaf, ``u_intake_gate.u_cell_leaf_2``, needed 13.8 ps later for input-port setup but its flops launch with 11.0 ps, so it was left; 221 hold buffers (218 endpoints); setup repair took the estimate from -8.3 to +0.5 ps with 4 resized cells. The 392 new and resized cells freed 24,733 nets within 2 um of them. Detailed routing's first pass found 23,540 markers in 43.5 minutes, as many as the full routing's; the second pass ran 55 minutes (6,690 markers at 90%) and was stopped, as it could not end before this work had to land
+   * - bc7e0e1
+     - nets freed only within 0.3 um of the new cells (row neighbours and the rows above and below)
+     - see below

@@ -131,6 +131,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - not run
      - 
+   * - `clean-rebuild`_
+     - f8f5653
+     - ``kickapoo_rti``
+     - detailed route, extracted (repair stage's reading before repair)
+     - -8.3
+     - not reported
+     - -12.7 (FF)
+     - 0
+     - not run (0 router markers)
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -149,6 +159,8 @@ pins)::
 ``rti_tile_final.png`` (the signed-off clean rebuild, 46542c0) and
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
+``kickapoo_rti_route.png`` is drawn the same way from the rebuilt top's
+``5_route.odb`` (routing at f8f5653), before its repair stage.
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by

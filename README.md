@@ -7,11 +7,13 @@ that projects clusters into each ray group's frame, sets up triangles, feeds
 rays, keeps each ray's closest hit and writes hit records. It is built for
 ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
-<img src="runs/kickapoo_rti_final.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
+<img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the last routed top, of commit bd17802 (drawn from its
-`6_final.odb`; see [runs](runs/runs.rst)). The clean rebuild's top has not
-been routed yet.
+The picture is the rebuilt top after detailed routing, before its repair
+stage (drawn from `5_route.odb` of the routing run at f8f5653 with
+`flow/picture.tcl` and `flow/picture.py`; cells named by their unit are
+coloured, the rest grey; see [runs](runs/runs.rst)). The last finished top,
+of commit bd17802, is in `runs/kickapoo_rti_final.png`.
 
 Both levels were rebuilt from an empty build folder. `rti_tile` is signed
 off from that build (SIGNOFF PASS, and PASS with `--release`, at 46542c0).
@@ -19,12 +21,13 @@ The top is not signed off: its last full sign-off run (bd17802) found the
 misses listed below and in `signoff/pending`. Its clock tree is built to a
 plan of its own (`flow/clock_tree_top.tcl`), with the intake gate moved to
 the leaves of its tree so that its enable, fed from the ray and cluster
-ports, meets setup. In the rebuild the tree stage puts the top's flops at
-460 to 562 ps and the tile pins at 280 to 294 ps after repair (SS,
-placement estimates), and global routing reads -11.8 ps of setup and +4.1
-ps of hold at FF. Its detailed routing was stopped in its fourth pass (1,353
-markers after the third) to land this work, so its repair on extracted
-wires and sign-off have not run; the routing stage must run again
+ports, meets setup. The rebuilt top is routed (f8f5653, 0 router
+markers). On its extracted wires it reads -8.3 ps of setup at SS, -12.7 ps
+of hold at FF, and its flops are clocked at 432.9 to 548.0 ps at SS, 115.1
+ps of skew with the tiles' flops inside that window. The repair stage that
+moves the early leaves later and mends hold and setup on the routed
+database has been written and started, but has not finished a run, so the
+rebuilt top has no final database, views or sign-off yet
 ([clean-rebuild](runs/clean-rebuild.rst)).
 
 ## Targets and measured results
@@ -38,11 +41,11 @@ wires and sign-off have not run; the routing stage must run again
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top -193.4 ps (328 endpoints) at its last sign-off, -11.8 ps on global routes of the rebuilt top | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); d210ea1 `5_route` report, [clean-rebuild](runs/clean-rebuild.rst) |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -158.2 ps (FF) at its last sign-off, +4.1 ps (FF) on global routes of the rebuilt top | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); d210ea1 `5_route` report |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed); 562.3 ps after the rebuilt tree's repair (placement estimates, top flops; tile flops at most 552.8 ps) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); ded331c, `4_cts` report of the clean rebuild, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed); 101.9 ps after the rebuilt tree's repair (placement estimates; the tile flops lie inside the top's window, one early feeder flop sets it) | bd17802, own `clock-tree`; ded331c, `4_cts` report of the clean rebuild, [top-clock-tree](runs/top-clock-tree.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 280.1 to 294.0 ps after the tree's repair / 212 to 259 ps (tile view), 25.4 ps | ded331c, `4_cts` report of the clean rebuild; 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top -193.4 ps (328 endpoints) at its last sign-off; -8.3 ps on the extracted wires of the rebuilt top before repair | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log of the repair run at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -158.2 ps (FF) at its last sign-off; -12.7 ps (FF) and -1.8 ps (SS) on the extracted wires of the rebuilt top before repair | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed) at the last sign-off; 548.0 ps on the extracted wires of the rebuilt top (top flops; tile flops at most about 532 ps by the tile view) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed) at the last sign-off; 115.1 ps on the extracted wires of the rebuilt top before repair (432.9 ps at one feeder leaf's merge flops to 548.0 ps at the intake gate's leaves) | bd17802, own `clock-tree`; f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 253.1 to 273.4 ps on the extracted wires of the rebuilt top / 212 to 259 ps (tile view), 25.4 ps (tree stage), 28.6 ps on its extracted wires | f8f5653 routing, `5_eco` log at 1756541; 46542c0, [clean-rebuild](runs/clean-rebuild.rst); `5_eco` log of the tile at bc7e0e1 |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
