@@ -163,4 +163,9 @@ Three runs of the stage were started; none finished in this session.
      - 164 leaves clocked one or two BUFx2 later for skew; one intake-gate leaf, ``u_intake_gate.u_cell_leaf_2``, needed 13.8 ps later for input-port setup but its flops launch with 11.0 ps, so it was left; 221 hold buffers (218 endpoints); setup repair took the estimate from -8.3 to +0.5 ps with 4 resized cells. The 392 new and resized cells freed 24,733 nets within 2 um of them. Detailed routing's first pass found 23,540 markers in 43.5 minutes, as many as the full routing's; the second pass ran 55 minutes (6,690 markers at 90%) and was stopped, as it could not end before this work had to land
    * - bc7e0e1
      - nets freed only within 0.3 um of the new cells (row neighbours and the rows above and below)
-     - see below
+     - the same 164 leaves, 221 hold buffers and setup repair as at 1756541; 6,100 nets freed, 5,420 of them beside new or resized cells (a quarter of the 2 um margin's). Its detailed routing was still in its first pass when it had to be stopped to land this work, so its markers and its timing after repair are not known
+
+The repair stage must run again from the routed database that the build
+folder keeps (``5_route.odb``); at this pace its routing alone takes about
+as long as a first pass over the die, and finishing, views, the top's
+sign-off and the own checks follow it.
