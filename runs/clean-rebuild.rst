@@ -164,8 +164,16 @@ Three runs of the stage were started; none finished in this session.
    * - bc7e0e1
      - nets freed only within 0.3 um of the new cells (row neighbours and the rows above and below)
      - the same 164 leaves, 221 hold buffers and setup repair as at 1756541; 6,100 nets freed, 5,420 of them beside new or resized cells (a quarter of the 2 um margin's). Its detailed routing was still in its first pass when it had to be stopped to land this work, so its markers and its timing after repair are not known
+   * - bc7e0e1, run again to its end (14 threads)
+     - none
+     - the same cells and freed nets. Detailed routing: 13,724 markers after the first pass (40.6 min), 1,541 after the second (46.8 min); in the third pass, at 40% (13.9 min), the router stopped with ``[ERROR DRT-1231] Pin u_merge.bank_depth\[433\]$_DFFE_PP_/D does not have access point``, and the stage failed after 6,870 s (``FLW-0055``) instead of freeing that net and routing again: the retry read the error's text, which gives only its number, and looked for another wording
 
-The repair stage must run again from the routed database that the build
-folder keeps (``5_route.odb``); at this pace its routing alone takes about
-as long as a first pass over the die, and finishing, views, the top's
-sign-off and the own checks follow it.
+Pin access run again on the routed database alone (a script on the build's
+database, not committed; 388 s on 14 threads) found no signal pin without an
+access point and moved none of the 292,740 pins' preferred points. The
+router picks one access pattern for each run of abutting cells, so a new
+cell in a row can move the access points of cells that it does not touch,
+and a kept wire then ends off its pin's point. The stage now records each
+signal pin's access point before the repair, runs pin access after it,
+frees the nets whose points moved and names any pin left without one; and
+its retry reads the router's log for the pin's name.
