@@ -50,7 +50,8 @@ $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/3_place.odb FORCE
 $(TOP_BUILD)/route.sha: $(TOP_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(ROUTE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
+	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT) \
+	  $(if $(filter 1,$(ECO_PASS)),eco-pass)
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_eco.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
 $(TOP_BUILD)/abstract.sha: $(TOP_BUILD)/6_final.odb FORCE
@@ -90,9 +91,16 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_route.log $(OPENROAD_RUN) flow/route.tcl
 	@cat $(TOP_BUILD)/reports/5_route.txt
 
+# ECO_PASS=1 takes the routed database as it is, without the repair stage,
+# for views and sign-off of the best routed top while the repair stage cannot
+# finish; the stage's stamp records the setting.
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.sha
-	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl
-	@cat $(TOP_BUILD)/reports/5_eco.txt
+	@if [ "$(ECO_PASS)" = 1 ]; then \
+	  cp $(TOP_BUILD)/5_route.odb $@ && echo "5_eco: ECO_PASS=1, the routed database taken without repair" \
+	    | tee $(TOP_BUILD)/reports/5_eco.txt; \
+	else \
+	  $(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl && cat $(TOP_BUILD)/reports/5_eco.txt; \
+	fi
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/6_finish.log $(OPENROAD_RUN) flow/finish.tcl
