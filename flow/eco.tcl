@@ -105,25 +105,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Record the access point that the routing stage chose for each signal pin
-# The router's pin access picks one pattern for each run of abutting cells,
-# so a new cell in a row can move the access points of cells that it does
-# not touch, and a kept wire then ends off its pin's access point.
-proc access_points {block} {
-  set points {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set preferred [$iterm getPrefAccessPoints]
-      dict set points [$inst getName]/[[$iterm getMTerm] getName] \
-        [expr {[llength $preferred] ? [[lindex $preferred 0] getPoint] : "none"}]
-    }
-  }
-  return $points
-}
-set access_before [access_points $block]
 set locked {}
 
 # Repair hold, then setup, on the extracted wires, routing on the layers of
@@ -288,32 +269,6 @@ dict for {name net} $changed {
   free_net $net
 }
 note "5_eco: [dict size $changed] nets freed for routing, $neighbours of them beside new or resized cells"
-
-# Free the nets whose pins' access points moved
-# The routing stage's database names an access point for every signal pin
-# (pin access on it again changes none). Pin access now runs on the changed
-# rows, and a net with a pin whose access point moved or went is freed. A
-# routing attempt of the repair (at bc7e0e1) stopped in its third pass with
-# DRT-1231 on the D pin of the flop u_merge.bank_depth[433].
-pin_access
-set moved 0
-set lost {}
-dict for {key point} [access_points $block] {
-  if {$point eq "none"} {
-    lappend lost $key
-  }
-  if {![dict exists $access_before $key] || [dict get $access_before $key] eq $point} continue
-  set slash [string last / $key]
-  set iterm [[$block findInst [string range $key 0 [expr {$slash - 1}]]] findITerm [string range $key [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
-  if {![dict exists $changed [$net getName]]} {
-    dict set changed [$net getName] $net
-    free_net $net
-    incr moved
-  }
-}
-note "5_eco: [llength $lost] signal pins without an access point after pin access[expr {[llength $lost] ? ": [join [lrange $lost 0 9] {, }]" : ""}]"
-note "5_eco: $moved more nets freed whose pins' access points moved"
 
 # Route the changed nets again
 # Where the router still finds a pin without an access point (DRT-1231), that

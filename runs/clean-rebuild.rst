@@ -176,4 +176,21 @@ cell in a row can move the access points of cells that it does not touch,
 and a kept wire then ends off its pin's point. The stage now records each
 signal pin's access point before the repair, runs pin access after it,
 frees the nets whose points moved and names any pin left without one; and
-its retry reads the router's log for the pin's name.
+its retry reads the router's log for the pin's name (e06c753).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Commit
+     - Change
+     - Result
+   * - e06c753 (14 threads)
+     - pin access after the repair, compared with the routing stage's access points; the retry reads the router's log
+     - the same 164 leaves, 221 hold buffers, setup repair and 6,100 freed nets; the comparison found 0 pins without an access point and 0 moved points, so it freed no net. Detailed routing took another course than at bc7e0e1 with the same nets: 22,523 markers after the first pass (38.1 min; 13,724 at bc7e0e1) and 12,230 at 60% of the second (33 min). At that pace the stage would have ended about 3 h 15 min after it began, too late for views and sign-off before this work had to land, so it was stopped at 1 h 32 min. The explicit pin access is the only change before routing, so it is the likely cause of the different course; it found nothing and was taken out again, keeping the retry that reads the log
+
+On each run the repair stage's routing costs about what a full detailed
+route of the top costs (two to three hours on 14 threads), so one run of it
+has to start at the beginning of a working session. The views and the
+sign-off below were made instead from the routed database without repair
+(``ECO_PASS=1``, 2968315).
