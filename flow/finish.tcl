@@ -23,6 +23,25 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Give each net that bears a port's name without being the port's net a
+# name of its own
+# Buffering a port moves the port onto a new net and leaves the old one,
+# now internal, with the port's name. The Verilog writer names nets by their
+# names, so the netlist joins the two and drives the port twice. Sign-off's
+# structure check found it on the top's nine scan_out ports, whose old nets
+# run from each chain's tile to the next flop.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name [$bterm getName]_internal
+    if {[$block findNet $name] ne "NULL" || ![$net rename $name]} {
+      utl::error FLW 60 "net [$bterm getName] could not be renamed to $name"
+    }
+    note "6_final: internal net [$bterm getName] renamed $name (the port is on [[$bterm getNet] getName])"
+  }
+}
+
 # Write the final database and netlist
 # Both are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
