@@ -189,6 +189,12 @@ dict for {leaf item} $leaf_needs {
   incr skewed
 }
 note "5_eco: $skewed leaves clocked later"
+
+# Repair slew and capacitance on the extracted wires
+# Sign-off of the routed top without this stage (b6afbb4) found 40 pins over
+# the 320 ps slew limit at SS, most on the placement's BUFx3 repeaters of the
+# tiles' load data, whose routed wires are longer than their estimates.
+repair_design
 repair_timing -hold -hold_margin 4
 repair_timing -setup -repair_tns 100
 

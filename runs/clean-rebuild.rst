@@ -194,3 +194,101 @@ route of the top costs (two to three hours on 14 threads), so one run of it
 has to start at the beginning of a working session. The views and the
 sign-off below were made instead from the routed database without repair
 (``ECO_PASS=1``, 2968315).
+
+Top: views and sign-off without the repair stage
+------------------------------------------------
+
+Runs: ``ECO_PASS=1 THREADS=14 make views`` (finishing, GDS, abstract at three
+corners, about 12 minutes), then ``signoff run signoff/kickapoo_rti.toml -j
+10 --record``, ``ECO_PASS=1 make handoff`` and ``ECO_PASS=1 make -k
+own-checks`` on the rebuilt top routed at f8f5653, taken as it is. Logs:
+``build/kickapoo_rti/logs/6_finish.log``, ``build/signoff/kickapoo_rti``,
+``build/checks``.
+
+The first sign-off run on these views (commit 2968315) failed ``structure``::
+
+   FAIL  structure    6 of 7 items passed
+         fail drivers: 9 nets with drivers that can fight not listed under
+         [[allow]] what = "drivers": scan_out[0], scan_out[1], ... and 4 more
+
+The database was right: each ``scan_out[k]`` port sits on its buffered net
+(``scan_out[0]5935`` and so on), and the port's old net, still named
+``scan_out[k]``, runs from chain k's tile to the next top flop. The Verilog
+writer names nets by their names, so the netlist joined the two and drove
+each port from the tile and from the port buffer; the own ``scan-shift``
+check had read the same short as chains that fork at the tile. The
+finishing stage now renames such a net ``<port>_internal`` before it writes
+anything (b6afbb4); the tile has none, and its views came out byte for
+byte the same. That run was stopped, and the one below was made on the
+rebuilt views.
+
+.. list-table:: Sign-off of the top at b6afbb4 (routing f8f5653, no repair stage)
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Check
+     - Result
+     - Finding
+   * - lock, size, placement, bench, design, structure, crossings, grid, coverage, parasitics, gatesim, corners, mutants, macros, power, lvs, ir, exceptions, constrained, sdc, routing
+     - pass
+     - structure passes with the renamed nets; gate-level bench 24 of 24; mutants pass (survivor: a tile root gate's test enable stuck at 1); LVS with the SRAMs as black boxes and the tiles traced to their pins
+   * - equiv
+     - pass but for its pending row
+     - the restitched chains keep each tile's ``scan_in[0]`` on the RTL's driver; the check asks for the row ``kickapoo_rti:equiv`` to go, and it went
+   * - rtl
+     - pass but for its pending row
+     - the row ``kickapoo_rti:rtl`` went likewise; 9 of 36,116 compare points (the setup lane's ``bias_carry`` bits) rest on 20,000 random cycles rather than a proof, as the check's note says
+   * - electrical
+     - open
+     - 40 pins over the 320 ps slew limit at SS, worst 370.4 ps at ``place10343/Y``, a BUFx3 placement repeater of ``tile_load_data[110]``; most of the 40 are those repeaters, whose routed wires to the tiles are longer than their placement estimates; 5 pins at FF, worst 321.9 ps
+   * - slack
+     - open
+     - setup -10.3 ps at SS, ``ray_valid`` to ``u_intake.u_frame_queue.count[0]`` (9 endpoints, -41.3 ps in all); hold -12.7 ps at FF (12 endpoints, scan inputs of the intake's ray registers), -1.8 ps at SS and -1.1 ps at TT (the hit writer's scan inputs)
+   * - clocks
+     - open
+     - port skew 71.1 ps at SS against 47.15 ps (63.5 TT, 57.6 FF): the intake's frame-queue registers on the intake gate's leaves at 507.6 ps against the port registers' mean of 436.5 ps, 107 of 666 over; clock slew 116.7 ps against 60 ps at TT on 10 clock pins of the ungated registers beside the tiles (``tile_load_valid[4]`` worst)
+
+The own checks on the same views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figure
+   * - floorplan-final
+     - fail
+     - every item passes at both levels (top: 45.5% of the free rows at the floorplan, no channel over 10 um, 447 pins on their edges, 14 macros facing the logic, 9 chains hold all 11,195 scan flops, supply pins on M9) but ``repeaters``: 6 of 160 repeaters more than 20 um from their tile pins, farthest 24.2 um (``tile_clock_enable[0]``, ``tile_clock_enable[4]``, ``tile_load_valid[0]``)
+   * - scan-shift
+     - pass
+     - tile 4 chains of 393 to 394 flops, 1,575 of 1,575; top 9 chains of 137 to 2,958 flops, 23,795 of 23,795 shifted
+   * - xstate
+     - pass
+     - control outputs known in every sample at both levels
+   * - flat-sta
+     - fail
+     - setup -38.5 ps at SS func (54 endpoints, -711.2 ps: ``ray_valid`` and ``clu_valid`` into the intake's frame-queue and ray counters, and the intake gate's leaf enables at -20.5 ps), TT +74.9, FF +128.0; hold -1.8 ps SS, -1.1 ps TT, -12.7 ps FF (11 endpoints), both modes; nothing inside a tile
+   * - clock-tree
+     - fail
+     - clk at SS 432.9 to 560.9 ps (mean 503.4), 127.9 ps of skew; TT 322.7 to 422.4 ps, 99.7 ps; FF 262.8 to 350.3 ps, 87.5 ps. Tile pins 253.4 to 273.7 ps at SS (limit 336), 28.6 ps of skew inside each tile. The latest flops are ``u_tile_0``'s: pin 273.7 ps plus 287.1 ps inside the tile, flat, where the tile's slow view gives at most 258.8 ps; the earliest is ``u_merge.slot_stage[2]``
+   * - vt-share
+     - pass
+     - SLVT 0.12% of 268,535 cells over all levels
+   * - power-ratio
+     - see below
+     - 
+
+The skew is now set by the tiles, not by the intake gate's leaves: flat
+timing puts each tile's flops about 28 ps later inside the tile than the
+tile's slow view (287.1 against 258.8 ps). Why was not examined: the
+check's late derate of 5% would account for about 13 ps of it, and the edge
+that the top gives the tile's clock pin may account for the rest. The repair stage's skew
+step took the window's end from the view, so it aimed at 96 ps against a
+window about 13 ps too short. The next run of it should take the tile's
+insertion at the slew that the top gives its pin.
+
+The slew misses at SS are a class of their own: the placement's BUFx3
+repeaters of the tiles' load data, whose routed wires are longer than the
+placement estimated. The repair stage now runs ``repair_design`` on the
+extracted wires before hold and setup repair; it has not run yet.

@@ -9,26 +9,24 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the rebuilt top after detailed routing, before its repair
-stage (drawn from `5_route.odb` of the routing run at f8f5653 with
-`flow/picture.tcl` and `flow/picture.py`; cells named by their unit are
-coloured, the rest grey; see [runs](runs/runs.rst)). The last finished top,
-of commit bd17802, is in `runs/kickapoo_rti_final.png`.
+The picture is the rebuilt top after detailed routing (drawn from
+`5_route.odb` of the routing run at f8f5653 with `flow/picture.tcl` and
+`flow/picture.py`; cells named by their unit are coloured, the rest grey;
+see [runs](runs/runs.rst)). Its final database is that routing with fill
+added.
 
 Both levels were rebuilt from an empty build folder. `rti_tile` is signed
-off from that build (SIGNOFF PASS, and PASS with `--release`, at 46542c0).
-The top is not signed off: its last full sign-off run (bd17802) found the
-misses listed below and in `signoff/pending`. Its clock tree is built to a
-plan of its own (`flow/clock_tree_top.tcl`), with the intake gate moved to
-the leaves of its tree so that its enable, fed from the ray and cluster
-ports, meets setup. The rebuilt top is routed (f8f5653, 0 router
-markers). On its extracted wires it reads -8.3 ps of setup at SS, -12.7 ps
-of hold at FF, and its flops are clocked at 432.9 to 548.0 ps at SS, 115.1
-ps of skew with the tiles' flops inside that window. The repair stage that
-moves the early leaves later and mends hold and setup on the routed
-database has been written and started, but has not finished a run, so the
-rebuilt top has no final database, views or sign-off yet
-([clean-rebuild](runs/clean-rebuild.rst)).
+off from that build (SIGNOFF PASS at 46542c0 and again at 4d27402 on the
+same databases). The top is not signed off. Its views and its sign-off come
+from the routed database taken without the repair stage (`ECO_PASS=1`,
+commit b6afbb4), because that stage's detailed routing costs as much as a
+full route and has not finished a run. On that database the top passes
+every sign-off check but electrical (40 pins over the slew limit at SS),
+slack (setup -10.3 ps at SS, hold -12.7 ps at FF) and clocks (port skew
+71.1 ps against 47 ps, clock slew at TT), and its own clock-tree check
+measures 432.9 to 560.9 ps of insertion and 127.9 ps of skew at SS
+([clean-rebuild](runs/clean-rebuild.rst), "Top: views and sign-off without
+the repair stage"). The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,26 +37,26 @@ rebuilt top has no final database, views or sign-off yet
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: a tile root gate's test enable, which the idle clock-gate unit test catches) | aa3c8d7, CI (`signoff run --only ...,mutants`) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 21 checks pass; equiv, rtl, electrical, slack, clocks open (structure and crossings pass since) | bd17802, [top-signoff](runs/top-signoff.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top -193.4 ps (328 endpoints) at its last sign-off; -8.3 ps on the extracted wires of the rebuilt top before repair | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log of the repair run at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -158.2 ps (FF) at its last sign-off; -12.7 ps (FF) and -1.8 ps (SS) on the extracted wires of the rebuilt top before repair | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 752.8 ps at SS (flat, routed) at the last sign-off; 548.0 ps on the extracted wires of the rebuilt top (top flops; tile flops at most about 532 ps by the tile view) | bd17802, own `clock-tree`, [top-signoff](runs/top-signoff.rst); f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 296.6 ps at SS (flat, routed) at the last sign-off; 115.1 ps on the extracted wires of the rebuilt top before repair (432.9 ps at one feeder leaf's merge flops to 548.0 ps at the intake gate's leaves) | bd17802, own `clock-tree`; f8f5653 routing, `5_eco` log at 1756541, [clean-rebuild](runs/clean-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 253.1 to 273.4 ps on the extracted wires of the rebuilt top / 212 to 259 ps (tile view), 25.4 ps (tree stage), 28.6 ps on its extracted wires | f8f5653 routing, `5_eco` log at 1756541; 46542c0, [clean-rebuild](runs/clean-rebuild.rst); `5_eco` log of the tile at bc7e0e1 |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | not signed off: electrical, slack and clocks open; equiv and rtl pass (their pending rows removed after this run); the other checks pass | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top -10.3 ps (9 endpoints, input ports into the intake), flat -38.5 ps (54 endpoints) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` on the same views |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -1.8 ps (SS), -1.1 ps (TT), -12.7 ps (FF), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 560.9 ps at SS (flat, routed, tile flops included), 422.4 ps TT, 350.3 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 127.9 ps at SS (432.9 ps at one feeder leaf's merge flops to 560.9 ps in `u_tile_0`), 99.7 ps TT, 87.5 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 253.4 to 273.7 ps at SS / 282.0 to 287.1 ps and 28.6 ps inside each tile (flat) | b6afbb4 views, own `clock-tree` |
 | Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | 4.32 um, 8.64 um for the ring | bd17802, own `floorplan-final` on the final top |
+| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um) | b6afbb4 views, own `floorplan-final` |
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.14% over all levels | bd17802, own `vt-share` |
+| SLVT share | at most 32% of cells | 0.12% of 268,535 cells over all levels | b6afbb4 views, own `vt-share` |
 | Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
 | Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.37% | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
 | DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Scan chains, shifted | every flop on one chain | 23,699 of 23,699 over 9 top chains, 1,575 over 4 in the tile | bd17802, own `scan-shift` |
-| Control outputs after reset | never unknown | known in every sample | bd17802, own `xstate` |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | b6afbb4 views, own `scan-shift` |
+| Control outputs after reset | never unknown | known in every sample | b6afbb4 views, own `xstate` |
 
 The open items are listed in `signoff/pending`.
 
