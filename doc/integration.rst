@@ -15,13 +15,12 @@ behind them in the Kickapoo-RTI plan.
 
 Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
-folder). The top is not. Its only full sign-off, at bd17802, failed, and its
-clock tree has since been rebuilt and measured at the clock-tree stage of a
-clean rebuild (ded331c), on placement estimates. That rebuild's top has not
-finished routing. Where the final routed top has no figure yet, the tables
-give the latest figure that a run record holds, with its run and stage, and
-the item is listed under Open items. Treat such figures as estimates until
-the final run replaces them.
+folder). The top is not. Its final views come from the rebuilt top's
+routed database taken without the repair stage (commit b6afbb4, routing of
+f8f5653), and its sign-off on them leaves electrical, slack and clocks open
+(record Top: views and sign-off without the repair stage). Where a figure
+comes from an older run, it says so; the open items are listed under Open
+items.
 
 Hand-off views
 --------------
@@ -252,66 +251,65 @@ balanced so that the tile flops' mean meets the top's. The limits are 595
 ps of insertion from the pin to any flop, tiles included, and 100 ps of
 skew across the hierarchy, at SS.
 
-The figures below are the latest for the top's current tree. They
-come from the clock-tree stage's report after repair at ded331c, in the
-clean rebuild (record Top clock tree), on placement estimates, and are not
-the final layout's. The flow builds at SS and FF, so no TT figure exists
-yet.
+The figures below are the own ``clock-tree`` check's on the final views of
+the rebuilt top (commit b6afbb4: routing of f8f5653 taken without the repair
+stage), with both levels' netlists and extracted parasitics, clocks
+propagated, late arrivals with the SDC's derates. "All flops" counts the
+top's flops and every tile's (23,658).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 12 12 18 28
+   :widths: 9 20 10 10 17 34
 
    * - Corner
-     - Top flops (ps)
+     - All flops (ps)
      - Mean (ps)
      - Skew (ps)
      - Tile pins (ps)
-     - Tile flops (ps)
+     - Inside each tile (ps)
    * - SS
-     - 460.4 to 562.3
-     - 500.3
-     - 101.9
-     - 280.1 to 294.0
-     - 492.4 to 552.8, with the tile view's 212.3 to 258.8 ps inside
+     - 432.9 to 560.9
+     - 503.4
+     - 127.9
+     - 253.4 to 273.7
+     - insertion 282.0 to 287.1, skew 28.6
    * - TT
-     - not measured
-     - 
-     - 
-     - 
-     - 
+     - 322.7 to 422.4
+     - 375.9
+     - 99.7
+     - 195.6 to 213.1
+     - insertion 205.4 to 209.4, skew 26.9
    * - FF
-     - 278.9 to 350.3
-     - 303.6
-     - 71.4
-     - not reported
-     - not reported
+     - 262.8 to 350.3
+     - 305.4
+     - 87.5
+     - 163.6 to 180.1
+     - insertion 162.3 to 165.0, skew 25.2
 
-At SS this gives 562.3 ps of insertion and 101.9 ps of skew across the
-hierarchy, since the tile flops fall inside the top's window; one early
-feeder flop puts the skew 1.9 ps over the limit. Routed (f8f5653) and read
-on extracted wires by the repair stage before it repairs anything, the top's
-flops lie at 432.9 to 548.0 ps at SS and the tile pins at 253.1 to 273.4
-ps, so with the tile view's 258.8 ps the tile flops stay inside the window:
-115.1 ps of skew, which the repair stage is to bring under the limit by
-clocking the early leaves later; it has not finished a run yet, so these
-are not the final layout's figures either. The last
-routed top (bd17802) had an earlier tree, since replaced, and its own
-``clock-tree`` check measured 456.1 to 752.8 ps and 296.6 ps of skew at SS.
+At SS the insertion (560.9 ps) is within the 595 ps limit, but the skew
+across the hierarchy is 127.9 ps against 100 ps: the earliest flops are the
+merge unit's ``slot_stage`` on one feeder leaf, the latest ``u_tile_0``'s.
+This is open (``signoff/pending``, ``clock_tree``). The repair stage that is
+to clock the early leaves later has not finished a run on the top. The SRAMs'
+clock pins lie 25 to 50 ps before the flops' mean at SS (453.1 to 478.3 ps).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(500.3 ps at SS and 303.6 ps at FF in the table above), so that your flops
+(503.4 ps at SS, 375.9 ps at TT and 305.4 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At bd17802 the hit writer's port registers were 62 ps out.
+corner. At b6afbb4 sign-off found 107 of the 666 port registers out, by up
+to 71.1 ps at SS: the intake's frame-queue registers on the intake gate's
+leaves at 507.6 ps against the port registers' mean of 436.5 ps. This is
+open (``kickapoo_rti:clocks``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops were clocked at 159.4 to 176.0 ps (mean 171.8 ps, skew 16.6 ps)
-at SS and 92.8 to 98.9 ps at FF, after the tree stage's repair at ded331c.
+137 flops are clocked at 152.8 to 171.4 ps (mean 166.5 ps, skew 18.6 ps)
+at SS, 111.8 to 123.3 ps at TT and 89.6 to 97.8 ps at FF (own
+``clock-tree`` check at b6afbb4).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~

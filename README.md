@@ -60,6 +60,37 @@ the repair stage"). The open items are listed in `signoff/pending`.
 
 The open items are listed in `signoff/pending`.
 
+## Release 1.0
+
+Release 1.0 has not been made: the top is not signed off. The figures above
+for the top come from commit b6afbb4 (its views built from the routing of
+f8f5653 without the repair stage, `ECO_PASS=1`), and those for the tile
+from 46542c0 and 4d27402, whose tile databases are the same. The build
+folder that made them was started empty at the clean rebuild and brought
+up stage by stage as the flow changed; one `make signoff` run from a clean
+checkout, end to end, has not been made on any commit since, so no figure
+here comes from such a run.
+
+Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release`: RELEASE_TILE).
+
+Open, with the best figure and its cause (`signoff/pending`):
+
+- `kickapoo_rti` setup -10.3 ps at SS (-38.5 ps flat), the input ports
+  `ray_valid` and `clu_valid` into the intake's counters and the intake
+  gate's leaf enables; hold -12.7 ps at FF on scan inputs. The repair stage
+  that mends them on the routed database has not finished a run: its
+  detailed routing costs as much as a full route of the top.
+- Clock skew across the hierarchy 127.9 ps at SS against 100 ps, and port
+  skew 71.1 ps against 47 ps: the early feeder leaves against the tiles'
+  flops and the intake gate's late leaves; clock slew at TT on 10 clock
+  pins of the ungated registers beside the tiles.
+- 40 pins over the slew limit at SS, on the placement's repeaters of the
+  tiles' load data; the repair stage now repairs slew, not yet run.
+- 6 of 160 tile repeaters more than 20 um from their tile pins.
+- Starting utilization of the top 45.4% against 46%, set by the frozen
+  outline's row step.
+- `signoff run --release` on `kickapoo_rti`: RELEASE_TOP.
+
 ## RTL freeze
 
 The RTL is frozen at commit 59b0e50: nothing in `rtl/` has changed since,
