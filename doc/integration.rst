@@ -76,7 +76,7 @@ with the layout runs.
    * - Die
      - 212.976 x 340.740 um (1.600:1, long side north-south),
        72,569.4 um2
-     - Plan, section Floorplan, and the area from sign-off at bd17802
+     - Plan, section Floorplan, and the area from sign-off at b6afbb4
    * - Core
      - 208.656 x 336.420 um, 2.16 um inside the die edge
      - Floorplan at 84a6edd
@@ -94,7 +94,8 @@ with the layout runs.
    * - Channels between tiles
      - 4.32 um, and 8.64 um between ``u_tile_1`` and ``u_tile_2`` for the
        ring's pins
-     - Own ``floorplan-final`` check at bd17802
+     - Plan, section Floorplan; own ``floorplan-final`` check at b6afbb4
+       (no channel over 10 um)
 
 The top routes signals on M1 to M7, with M7 also over the tiles, and uses
 M8 and M9 for power. The tiles route on M1 to M6 and have their 274 signal
@@ -145,7 +146,7 @@ and third tile rows. The exact pin positions are in the LEF.
      - 100
 
 The own ``floorplan-final`` check found all 447 pins on their edges on the
-routed top of bd17802. Every data port is buffered at its pin by the
+final views of b6afbb4. Every data port is buffered at its pin by the
 placement script. The supply pins are described under Power.
 
 Power
@@ -224,13 +225,13 @@ the tile and 2% in the top, because their drops add. For the analysis each
      - Sign-off at 46542c0 (record Clean rebuild of both levels)
    * - ``kickapoo_rti``
      - 2.0%
-     - 1.37% over the M9 pins
-     - Sign-off at bd17802 (record Top to GDS and sign-off), not the final
-       layout
+     - 1.36% (9.5 mV) over the M9 pins
+     - Sign-off at b6afbb4 (record Clean rebuild of both levels, section Top:
+       views and sign-off without the repair stage)
 
-Power on the bench's workload at TT is 145.59 mW for the top with its tiles
-(sign-off at bd17802, not the final layout) and 10.164 mW for each tile
-(sign-off at 46542c0).
+Power on the bench's workload at TT is 146.59 mW for the top with its tiles
+(sign-off at b6afbb4; the SRAMs count with the figures above, so it is an
+estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
 ------
@@ -350,9 +351,13 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power was 1.387 mW against 117.961 mW at full load
-(1.18%, limit 15%, TT), measured by the own ``power-ratio`` check at
-bd17802, not the final layout. The idle clock-gate unit test (``make
+Idle standard-cell power is 1.550 mW against 118.602 mW at full load
+(1.31%, limit 15%, TT, both levels flat with extracted parasitics and
+propagated clocks), measured by the own ``power-ratio`` check on the final
+views of b6afbb4. Of the idle power, the clock takes 1.163 mW, sequential
+cells 0.222 mW, combinational cells 0.165 mW, and leakage is 0.259 mW; the
+SRAMs (17.9 mW by their models) are left out, as the limit counts standard
+cells only. The idle clock-gate unit test (``make
 test-idle-clock``) checks that the four unit gates and the eight tile root
 gates stay off while the block idles after reset and after a workload, and
 that forcing any one test enable high fails it.
@@ -408,7 +413,7 @@ During a core reset and for a few cycles after it, ``clu_ready``,
 ``ray_ready`` and ``hit_valid`` are low. The own ``xstate`` check, with
 every flop starting unknown, found ``clu_ready``, ``ray_ready``,
 ``hit_valid`` and ``ring_out_valid`` known in all 1,617 samples after
-reset (bd17802, not the final layout).
+reset (final views of b6afbb4).
 
 Port budgets
 ------------
@@ -488,8 +493,12 @@ enable missed setup by 131.1 ps. The gate is now built as copies at the
 leaves of that tree, whose enables meet setup. At the clean rebuild's tree
 stage (ded331c) 17 paths from ``ray_valid`` into the frame queue still
 missed by up to 37.0 ps; on global routes the worst path of the top read
--11.8 ps. Until the routed top is signed off, the cluster and ray input
-budgets are not confirmed.
+-11.8 ps. On the routed top (sign-off at b6afbb4, without the repair
+stage) ``ray_valid`` into ``u_intake.u_frame_queue.count[0]`` misses by 10.3
+ps at SS, and flat timing finds 54 endpoints from ``ray_valid`` and
+``clu_valid`` missing by up to 38.5 ps, the intake gate's leaf enables by up
+to 20.5 ps. The cluster and ray input budgets are therefore not met as the
+SDC states them; this is open.
 
 Scan
 ----
@@ -513,17 +522,15 @@ tile, and leaves at ``scan_out[k]``. Chain 8 holds the ring-domain flops on
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
-     - Tile k's 1,575 flops (four chains of 393 to 394 at bd17802) and
-       about an eighth of the top's core flops, split by place
+     - 2,957 to 2,958 flops: tile k's 1,575 (four chains of 393 to 394)
+       and about an eighth of the top's core flops, split by place
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 137 flops (bd17802)
+     - 137 flops
 
-The own ``scan-shift`` check at bd17802 shifted 23,699 of 23,699 flops over
-nine chains of 137 to 2,946 flops. That layout still had the old chain
-order, with the top's flops ahead of the tiles', so the lengths of chains 0
-to 7 in the final layout are to be measured again.
+The own ``scan-shift`` check on the final views of b6afbb4 shifted 23,795
+of 23,795 flops over nine chains of 137 to 2,958 flops.
 
 Shift both ``clk`` and ``ring_clk`` at 10 ns (100 MHz), with ``scan_en``
 held high. In shift mode every port has 3 ns of the 10 ns cycle on either
@@ -575,10 +582,9 @@ The macros have only a typical timing view, which the flow reads at every
 corner. The SDC therefore derates their cells by 10% early and late (0.90
 and 1.10) instead of the 5% of the standard cells, and every timing figure
 that passes through an SRAM is an estimate. Their inputs need about 50 ps
-of hold. At bd17802 the worst setup paths of the flat timing ended at the
-vertex SRAMs' write data (328 endpoints). At ded331c the SRAMs' clock pins
-were at 488.9 to 508.8 ps at SS, after the tree stage's repair (clean
-rebuild).
+of hold. On the final views of b6afbb4 no SRAM path is among the ten worst
+setup endpoints of flat timing at SS, and the SRAMs' clock pins are at 453.1 to 478.3 ps at SS, 25
+to 50 ps before the flops' mean (own ``clock-tree`` check).
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
 them as black boxes. Their share of the IR drop rests on the fixed draws
@@ -590,35 +596,27 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top has not been routed and signed off with its current tree. Its only
-  full sign-off (bd17802) failed ``equiv``, ``rtl``, ``electrical``,
-  ``slack`` and ``clocks``, with 21 checks passing (``structure`` and
-  ``crossings`` have passed since). Every figure that this note gives from
-  bd17802 or ded331c is to be replaced by the final run's.
-- The clock tree was measured only at the clock-tree stage (ded331c), on
-  placement estimates. The own ``clock-tree`` check on a routed top, the TT
-  figures, the FF tile pins and flops and the port-register spread (at most
-  47 ps) are still to come.
-- The cluster and ray input budgets are not yet confirmed (see Port
-  budgets).
-- Flat timing of both levels missed setup by 193.4 ps at SS and hold by
-  158.2 ps at FF at bd17802. In the clean rebuild hold met on global routes
-  (+4.1 ps at FF, after 6,974 hold buffers at the tree stage and 2,412 more
-  on global routes), not yet on a routed top.
-- For the equivalence and RTL checks, the tiles' ``scan_in[0]`` are stitched
-  as the RTL wires them since 84a6edd, and 9 setup-lane ``bias_carry``
-  registers were left undecided at bd17802. Neither is confirmed by
-  sign-off.
-- The ``electrical`` check found 592 pins over the slew limit at SS at
-  bd17802, from a tie cell with 303 loads (repaired at the floorplan since
-  84a6edd) and leaves of the old ungated clock tree. The ``clocks`` check
-  found 575 ps of clock slew at ``tile_reset_n[4]`` and the port skew given
-  under Clocks.
-- IR drop, power, idle power, the four-state check and the scan chain
-  lengths of the top are from bd17802, whose DRC run covered 154 of 770
-  windows.
-- No run record names a run that wrote the top's LEF and Liberty views. They
-  are written from the final layout by ``make abstract-top``.
+- The top is not signed off. Its final views are the routing of f8f5653
+  taken without the repair stage (b6afbb4), because that stage has not
+  finished a run on the top. Sign-off on them leaves ``electrical``,
+  ``slack`` and ``clocks`` open; every other check passes (``equiv`` and
+  ``rtl`` included, with the tiles' ``scan_in[0]`` on the RTL's drivers;
+  9 setup-lane ``bias_carry`` compare points rest on 20,000 random cycles
+  rather than a proof).
+- Setup misses by 10.3 ps at SS in sign-off and by 38.5 ps in flat timing
+  of both levels, on paths from ``ray_valid`` and ``clu_valid`` into the
+  intake (see Port budgets: these inputs' budgets are not met as the SDC
+  states them). Hold misses by 12.7 ps at FF, 1.8 ps at SS and 1.1 ps at
+  TT, on scan inputs of top flops.
+- Clock skew across the hierarchy is 127.9 ps at SS against 100 ps, and
+  107 of 666 port registers lie up to 71.1 ps from the mean against 47 ps
+  (see Clocks). Ten clock pins of the ungated registers beside the tiles
+  see 116.7 ps of clock slew at TT against 60 ps.
+- 40 pins are over the 320 ps slew limit at SS, most of them the
+  placement's repeaters of the tiles' load data; 6 of the 160 repeaters by
+  the tiles stand more than 20 um from their tile pins.
+- The top's DRC run covered 154 of the die's 770 windows, with no judged
+  marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is
   an estimate and their layout must be supplied at integration.
 - The committed scripts no longer give exactly the signed-off tile database,

@@ -248,6 +248,18 @@ rebuilt views.
      - open
      - port skew 71.1 ps at SS against 47.15 ps (63.5 TT, 57.6 FF): the intake's frame-queue registers on the intake gate's leaves at 507.6 ps against the port registers' mean of 436.5 ps, 107 of 666 over; clock slew 116.7 ps against 60 ps at TT on 10 clock pins of the ungated registers beside the tiles (``tile_load_valid[4]`` worst)
 
+The run ended::
+
+   SIGNOFF FAIL kickapoo_rti (not signed off): 24 passed; failed: equiv, rtl;
+   open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+with 146.59 mW on the workload at TT (the tiles at their own 10.16 mW),
+1.36% static IR drop over the M9 pins, DRC on 154 of 770 windows with no
+judged marker, 0 router violations and 655,244 um of wire. The tile's
+``signoff run --release`` at the same commit passed (SIGNOFF PASS, 28
+checks).
+
 The own checks on the same views:
 
 .. list-table::
@@ -276,8 +288,8 @@ The own checks on the same views:
      - pass
      - SLVT 0.12% of 268,535 cells over all levels
    * - power-ratio
-     - see below
-     - 
+     - pass
+     - idle 1.550 mW over full load 118.602 mW of standard cells = 1.31% (limit 15%), TT, both levels flat with extracted parasitics and propagated clocks, 100% of 886,075 pins annotated. Full load: sequential 26.692, combinational 69.885, clock 22.030, leakage 0.183 mW. Idle: clock 1.163 (the trunk to the gates, the intake's whole tree, the ungated flops and the SRAMs' clock pins), sequential 0.222, combinational 0.165, leakage 0.259 mW. The SRAMs (17.9 mW) are left out. The report gives the clock as one group, not split into tree and gates, and does not split the levels
 
 The skew is now set by the tiles, not by the intake gate's leaves: flat
 timing puts each tile's flops about 28 ps later inside the tile than the

@@ -141,6 +141,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - not run (0 router markers)
      - 
+   * - `clean-rebuild`_
+     - b6afbb4
+     - ``kickapoo_rti``
+     - sign-off (routing of f8f5653 without the repair stage)
+     - -10.3
+     - -41.3
+     - -12.7 (FF)
+     - 0
+     - 0
+     - 11,907
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,

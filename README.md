@@ -34,11 +34,11 @@ the repair stage"). The open items are listed in `signoff/pending`.
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: a tile root gate's test enable, which the idle clock-gate unit test catches) | aa3c8d7, CI (`signoff run --only ...,mutants`) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | not signed off: electrical, slack and clocks open; equiv and rtl pass (their pending rows removed after this run); the other checks pass | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 24 checks pass; electrical, slack and clocks open; equiv and rtl failed only on their pending rows, which nothing failed under and which were then removed | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top -10.3 ps (9 endpoints, input ports into the intake), flat -38.5 ps (54 endpoints) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` on the same views |
 | Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -1.8 ps (SS), -1.1 ps (TT), -12.7 ps (FF), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` |
 | Clock insertion delay, block pin to any flop | at most 595 ps | 560.9 ps at SS (flat, routed, tile flops included), 422.4 ps TT, 350.3 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
@@ -51,10 +51,10 @@ the repair stage"). The open items are listed in `signoff/pending`.
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.12% of 268,535 cells over all levels | b6afbb4 views, own `vt-share` |
-| Idle power over full load | at most 15% | 1.18% (1.387 over 117.961 mW, TT) | bd17802, own `power-ratio` |
-| Power on the workload (TT) | | tile 10.164 mW; top 145.59 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.37% | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
+| Idle power over full load | at most 15% | 1.31% (1.550 over 118.602 mW of standard cells, TT, both levels flat with extracted parasitics) | b6afbb4 views, own `power-ratio`, [clean-rebuild](runs/clean-rebuild.rst) |
+| Power on the workload (TT) | | tile 10.164 mW; top 146.59 mW with the tiles (clock 7.04 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.5 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes; 0 router violations, 655,244 um of wire) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | b6afbb4 views, own `scan-shift` |
 | Control outputs after reset | never unknown | known in every sample | b6afbb4 views, own `xstate` |
 
@@ -71,7 +71,12 @@ up stage by stage as the flow changed; one `make signoff` run from a clean
 checkout, end to end, has not been made on any commit since, so no figure
 here comes from such a run.
 
-Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release`: RELEASE_TILE).
+Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release` at b6afbb4:
+SIGNOFF PASS, 28 checks, on the tile databases of 46542c0).
+The top's sign-off run at b6afbb4 ended `SIGNOFF FAIL kickapoo_rti (not
+signed off): 24 passed; failed: equiv, rtl; open: slack, clocks,
+electrical`; equiv and rtl failed only because nothing failed under their
+pending rows any more, and the rows were removed (confirming run: CONFIRM).
 
 Open, with the best figure and its cause (`signoff/pending`):
 
@@ -89,7 +94,8 @@ Open, with the best figure and its cause (`signoff/pending`):
 - 6 of 160 tile repeaters more than 20 um from their tile pins.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
-- `signoff run --release` on `kickapoo_rti`: RELEASE_TOP.
+- `signoff run --release` was not run on `kickapoo_rti`: its bars allow
+  nothing open, and three checks are open.
 
 ## RTL freeze
 
