@@ -237,7 +237,7 @@ rebuilt views.
      - the restitched chains keep each tile's ``scan_in[0]`` on the RTL's driver; the check asks for the row ``kickapoo_rti:equiv`` to go, and it went
    * - rtl
      - pass but for its pending row
-     - the row ``kickapoo_rti:rtl`` went likewise; 9 of 36,116 compare points (the setup lane's ``bias_carry`` bits) rest on 20,000 random cycles rather than a proof, as the check's note says
+     - the row ``kickapoo_rti:rtl`` went likewise; 9 of 36,116 compare points (the setup lane's ``bias_carry`` bits) rest on 20,000 random cycles rather than a proof, as the check's note says. After the removal, ``--only equiv,rtl`` on the same views (``build/signoff/top_equiv_rtl``) passed both: equiv 6 of 6, rtl 7 of 7
    * - electrical
      - open
      - 40 pins over the 320 ps slew limit at SS, worst 370.4 ps at ``place10343/Y``, a BUFx3 placement repeater of ``tile_load_data[110]``; most of the 40 are those repeaters, whose routed wires to the tiles are longer than their placement estimates; 5 pins at FF, worst 321.9 ps

@@ -44,7 +44,7 @@ the repair stage"). The open items are listed in `signoff/pending`.
 | Clock insertion delay, block pin to any flop | at most 595 ps | 560.9 ps at SS (flat, routed, tile flops included), 422.4 ps TT, 350.3 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
 | Clock skew across the hierarchy | at most 100 ps | 127.9 ps at SS (432.9 ps at one feeder leaf's merge flops to 560.9 ps in `u_tile_0`), 99.7 ps TT, 87.5 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
 | Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 253.4 to 273.7 ps at SS / 282.0 to 287.1 ps and 28.6 ps inside each tile (flat) | b6afbb4 views, own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 269,058 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); bd17802, own `vt-share` |
+| Total cells | about 234,000 | 244,336 at synthesis; 235,745 logic cells over all levels by sign-off's count; 268,535 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); b6afbb4 sign-off and own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
 | Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um) | b6afbb4 views, own `floorplan-final` |
@@ -76,7 +76,7 @@ SIGNOFF PASS, 28 checks, on the tile databases of 46542c0).
 The top's sign-off run at b6afbb4 ended `SIGNOFF FAIL kickapoo_rti (not
 signed off): 24 passed; failed: equiv, rtl; open: slack, clocks,
 electrical`; equiv and rtl failed only because nothing failed under their
-pending rows any more, and the rows were removed (confirming run: CONFIRM).
+pending rows any more, and the rows were removed (confirming run `signoff run ... --only equiv,rtl` on the same views, after the removal: equiv 6 of 6, rtl 7 of 7 pass).
 
 Open, with the best figure and its cause (`signoff/pending`):
 
