@@ -606,8 +606,9 @@ these are the ones that matter.
 - Setup misses by 10.3 ps at SS in sign-off and by 38.5 ps in flat timing
   of both levels, on paths from ``ray_valid`` and ``clu_valid`` into the
   intake (see Port budgets: these inputs' budgets are not met as the SDC
-  states them). Hold misses by 12.7 ps at FF, 1.8 ps at SS and 1.1 ps at
-  TT, on scan inputs of top flops.
+  states them). Hold misses by 12.7 ps at FF (12 endpoints, among them
+  ``ray_data[125]`` into the frame queue by 3.7 ps), 1.8 ps at SS and 1.1
+  ps at TT, inside the top.
 - Clock skew across the hierarchy is 127.9 ps at SS against 100 ps, and
   107 of 666 port registers lie up to 71.1 ps from the mean against 47 ps
   (see Clocks). Ten clock pins of the ungated registers beside the tiles

@@ -243,7 +243,7 @@ rebuilt views.
      - 40 pins over the 320 ps slew limit at SS, worst 370.4 ps at ``place10343/Y``, a BUFx3 placement repeater of ``tile_load_data[110]``; most of the 40 are those repeaters, whose routed wires to the tiles are longer than their placement estimates; 5 pins at FF, worst 321.9 ps
    * - slack
      - open
-     - setup -10.3 ps at SS, ``ray_valid`` to ``u_intake.u_frame_queue.count[0]`` (9 endpoints, -41.3 ps in all); hold -12.7 ps at FF (12 endpoints, scan inputs of the intake's ray registers), -1.8 ps at SS and -1.1 ps at TT (the hit writer's scan inputs)
+     - setup -10.3 ps at SS, ``ray_valid`` to ``u_intake.u_frame_queue.count[0]`` (9 endpoints, -41.3 ps in all); hold -12.7 ps at FF (12 endpoints: worst from ``u_setup.g_lane[0].u_lane.depth_sum[26]`` into the scan input of ``u_intake.u_ray_intake.upper_entry[43]``, then the vertex SRAM's address from setup's fetch and ``ray_data[125]`` into the frame queue's tags), -1.8 ps at SS and -1.1 ps at TT (worst on the hit writer's scan inputs)
    * - clocks
      - open
      - port skew 71.1 ps at SS against 47.15 ps (63.5 TT, 57.6 FF): the intake's frame-queue registers on the intake gate's leaves at 507.6 ps against the port registers' mean of 436.5 ps, 107 of 666 over; clock slew 116.7 ps against 60 ps at TT on 10 clock pins of the ungated registers beside the tiles (``tile_load_valid[4]`` worst)

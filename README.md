@@ -82,7 +82,9 @@ Open, with the best figure and its cause (`signoff/pending`):
 
 - `kickapoo_rti` setup -10.3 ps at SS (-38.5 ps flat), the input ports
   `ray_valid` and `clu_valid` into the intake's counters and the intake
-  gate's leaf enables; hold -12.7 ps at FF on scan inputs. The repair stage
+  gate's leaf enables; hold -12.7 ps at FF (12 endpoints: setup's flops into the intake's
+  ray registers' scan inputs, the vertex SRAM's address, `ray_data` into
+  the frame queue). The repair stage
   that mends them on the routed database has not finished a run: its
   detailed routing costs as much as a full route of the top.
 - Clock skew across the hierarchy 127.9 ps at SS against 100 ps, and port
