@@ -63,6 +63,12 @@ if {$level eq "kickapoo_rti"} {
           $text -> tile_inside]} {
     utl::error FLW 57 "no max_clock_tree_path in $::env(BLOCK_LIBS_SS)"
   }
+  # Flat timing puts the tiles' flops later than the view's largest insertion:
+  # the own clock-tree check on the top's b6afbb4 views read 282.0 to 287.1 ps
+  # from the tile's clk pin to its flops at SS, against 258.8 ps in the view,
+  # since the top's tree reaches the pin with a slower slew than the view
+  # assumes. The window's late end takes the flat figure.
+  set tile_inside [expr {$tile_inside + 28.3}]
 }
 proc clock_window {stage} {
   global tile_inside arrivals window_end
@@ -84,15 +90,35 @@ proc clock_window {stage} {
 }
 set skew [clock_window 5_eco_before]
 
-# Pass a database that meets timing and skew through unchanged
-set met [expr {[sta::worst_slack -corner ss -max] >= 0 && $skew <= $skew_limit}]
+# Register clock pins over the clock slew limit (the top alone: the tile's
+# sign-off passes its clock slew)
+set clock_slew_limit 75.0
+proc slow_clock_pins {} {
+  global clock_slew_limit level
+  set slow {}
+  if {$level ne "kickapoo_rti"} {
+    return $slow
+  }
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![flop $inst]} continue
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      lappend slow [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $slow
+}
+
+# Pass a database that meets timing, skew and clock slew through unchanged
+set met [expr {[sta::worst_slack -corner ss -max] >= 0 && $skew <= $skew_limit &&
+  [llength [slow_clock_pins]] == 0}]
 foreach corner $::env(CORNERS) {
   if {[sta::worst_slack -corner $corner -min] < 0} {
     set met 0
   }
 }
 if {$met} {
-  note "5_eco: timing and skew met on extracted wires, nothing to repair"
+  note "5_eco: timing, skew and clock slew met on extracted wires, nothing to repair"
   close $summary
   file copy -force $build/5_route.odb $build/5_eco.odb
   file mtime $build/5_eco.odb [clock seconds]
@@ -116,6 +142,66 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set_cell_limits
+
+# Clock pins over the slew limit get a buffer beside them
+# Sign-off of the routed top without this stage (b6afbb4) found 10 register
+# clock pins over its 60 ps clock slew limit at TT: flops on the tree's
+# split buffers that sit between sinks 35 to 70 um apart (tile_load_valid[1]
+# and [4], [7] and tile_load_data[73]), and six flops of the cluster intake
+# 90 um from their leaf gate. On the extracted wires those read 88 to 170 ps
+# at SS, every other register clock pin under 72 ps. Each register whose clock
+# slew at SS exceeds 75 ps gets a buffer: the pins of one net within 15 um of
+# each other share one, placed at their centre.
+set groups {}
+foreach iterm [slow_clock_pins] {
+  dict lappend groups [[$iterm getNet] getName] $iterm
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slew_buffers 0
+dict for {net_name iterms} $groups {
+  set clusters {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cx cy members
+      if {abs($cx - $x) + abs($cy - $y) <= 15 * $dbu} {
+        lset clusters $i [list $cx $cy [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $iterm]]
+    }
+  }
+  set net [$block findNet $net_name]
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set xs [lmap iterm $members {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $members {lindex [$iterm getAvgXY] 2}]
+    set name clock_slew_$slew_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_clk]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    incr slew_buffers
+  }
+  note [format "5_eco: %d clock pins on %s over %.0f ps at ss get %d buffers" \
+    [llength $iterms] $net_name $clock_slew_limit [llength $clusters]]
+}
+note "5_eco: $slew_buffers buffers for clock slew"
+if {$slew_buffers} {
+  clock_window 5_eco_clock_slew
+}
 
 # Clock leaves later where input-port setup or the skew needs it
 # Input budgets count from the flops' mean clock, so a capture flop on an
