@@ -29,6 +29,11 @@ SRAM_MODELS = [f"tests/models/{name}.sv" for name in SRAMS]
 SDC = "constraints/kickapoo_rti.sdc"
 SCOPE = f"TOP/{BENCH_TOP}/dut"
 CELL_GROUPS = ["Sequential", "Combinational", "Clock", "Pad"]
+LEVELS = ["top", "tile"]
+SPLIT_GROUPS = ["clock_tree", "clock_gate", "sequential", "combinational", "macro"]
+SPLIT_TITLES = {"clock_tree": "Clock tree", "clock_gate": "Clock gates",
+                "sequential": "Sequential", "combinational": "Combinational"}
+LEVEL_TITLES = {"top": "top", "tile": f"{TILE_COUNT} tiles"}
 
 SIM_MAIN = "checks/power_sim.cpp"
 STA_SCRIPT = "checks/power_report.tcl"
@@ -251,7 +256,8 @@ SAIF_NET = re.compile(r"^(\s*\((\S+) \(T0 \d+\) \(T1 \d+\) \(TZ 0\) \(TX 0\) \(T
 
 
 # Subtract the probe's counts, which are the first dump's false toggles
-def correct_saif(raw, probe, corrected):
+# A self-test may silence the nets that the pattern matches, as a bad input
+def correct_saif(raw, probe, corrected, silence=None):
     nets = 0
     removed = 0
     with open(raw) as traced, open(probe) as first, open(corrected, "w") as out:
@@ -271,6 +277,8 @@ def correct_saif(raw, probe, corrected):
                 raise CheckError(f"{raw} line {number}: toggle counts do not fit the probe")
             removed += false_toggles
             nets += 1
+            if silence and re.search(silence, match.group(2)):
+                toggles = 0
             out.write(f"{match.group(1)}{toggles}{match.group(4)}")
         if traced.readline() or first.readline():
             raise CheckError(f"{raw} and {probe} differ in length")
@@ -284,8 +292,8 @@ def correct_saif(raw, probe, corrected):
 # Run OpenSTA on one activity file and read its reports
 def power(name, saif, netlists, parasitics, scope, out, threads):
     files = {key: out / f"{name}_{key}" for key in
-             ["result.txt", "power.txt", "power.json", "srams.json", "annotation.txt",
-              "unannotated.txt", "parasitics.txt"]}
+             ["result.txt", "power.txt", "power.json", "srams.json", "split.json",
+              "annotation.txt", "unannotated.txt", "parasitics.txt"]}
     env = dict(os.environ)
     env.update({
         "POWER_LIBS": " ".join(str(lib) for lib in
@@ -305,6 +313,7 @@ def power(name, saif, netlists, parasitics, scope, out, threads):
         "POWER_TEXT_REPORT": str(files["power.txt"]),
         "POWER_DESIGN_JSON": str(files["power.json"]),
         "POWER_SRAM_JSON": str(files["srams.json"]),
+        "POWER_SPLIT_JSON": str(files["split.json"]),
         "POWER_ANNOTATION_REPORT": str(files["annotation.txt"]),
         "POWER_UNANNOTATED_REPORT": str(files["unannotated.txt"]),
         "POWER_PARASITICS_REPORT": str(files["parasitics.txt"]),
@@ -324,6 +333,28 @@ def power(name, saif, netlists, parasitics, scope, out, threads):
     if abs(design["Macro"]["total"] - sram_total) > 1e-6 * max(total, 1e-9):
         raise CheckError(f"{name}: the Macro group ({design['Macro']['total']:.6g} W) is not "
                          f"the SRAMs' power ({sram_total:.6g} W)")
+
+    # Check the split by group and level against report_power's groups
+    # Each group's sum may differ by 0.1% of the group: on the top's b6afbb4
+    # views the split's combinational leakage in idle came 0.08 uW (0.05%)
+    # under report_power's, from cells that the split does not reach and that
+    # were not identified; a cell put in the wrong group moves far more.
+    split = json.loads(require(files["split.json"], "power split").read_text())
+    if set(split) != set(LEVELS) or any(set(split[level]) != set(SPLIT_GROUPS) for level in LEVELS):
+        raise CheckError(f"{files['split.json']} does not give every group at every level")
+    sums = {
+        "Clock": ["clock_tree", "clock_gate"],
+        "Sequential": ["sequential"],
+        "Combinational": ["combinational"],
+        "Macro": ["macro"],
+    }
+    for group, parts in sums.items():
+        for kind in ["internal", "switching", "leakage", "total"]:
+            added = sum(split[level][part][kind] for level in LEVELS for part in parts)
+            if abs(added - design[group][kind]) > max(1e-3 * abs(design[group][kind]),
+                                                      1e-6 * max(total, 1e-9)):
+                raise CheckError(f"{name}: the split's {group} {kind} power ({added:.6g} W) is "
+                                 f"not report_power's ({design[group][kind]:.6g} W)")
 
     # Count the annotated pins
     counts = {}
@@ -350,6 +381,7 @@ def power(name, saif, netlists, parasitics, scope, out, threads):
     return {
         "seconds": seconds,
         "groups": design,
+        "split": split,
         "sram_w": sram_total,
         "cells_w": total - sram_total,
         "annotated": annotated,
@@ -433,8 +465,11 @@ def check(args):
             raise CheckError(f"the traced {test} run moved its window, see {logs[name]}")
         probe = Path(f"{raws[name]}.probe")
         saifs[name] = out / f"{name}.saif"
+        silence = args.silence_idle_clock if name == "idle" else None
         nets, removed = correct_saif(require(raws[name], "SAIF"), require(probe, "probe"),
-                                     saifs[name])
+                                     saifs[name], silence)
+        if silence:
+            say(f"{name}: nets matching {silence} silenced (a self-test's bad input)")
         raws[name].unlink()
         probe.unlink()
         say(f"{name}: {nets} traced nets, {removed} false first toggles removed")
@@ -489,6 +524,35 @@ def check(args):
         row("Drivers with part RC", [result["drivers"]["partially unannotated"]
                                      for result in both], "14d"),
         "",
+        "By level and group: dynamic power (internal and switching) of each group, and",
+        "the leakage of all the level's standard cells",
+        f"{'':32}{'full load':>14}{'idle':>14}",
+    ]
+    entries = {}
+    for level in LEVELS:
+        for group in SPLIT_TITLES:
+            entries[f"{SPLIT_TITLES[group]}, {LEVEL_TITLES[level]}"] = [
+                (result["split"][level][group]["internal"]
+                 + result["split"][level][group]["switching"]) * 1e3 for result in both]
+        entries[f"Leakage, {LEVEL_TITLES[level]}"] = [
+            sum(result["split"][level][group]["leakage"] for group in SPLIT_TITLES) * 1e3
+            for result in both]
+        entries[f"Standard cells, {LEVEL_TITLES[level]}"] = [
+            sum(result["split"][level][group]["total"] for group in SPLIT_TITLES) * 1e3
+            for result in both]
+    for title, values in entries.items():
+        report.append(f"{title + ' (mW)':32}" + "".join(f"{value:14.3f}" for value in values))
+    tree_switching = [sum(result["split"][level]["clock_tree"]["switching"] for level in LEVELS)
+                      * 1e3 for result in both]
+    parts = {title: values[1] for title, values in entries.items()
+             if not title.startswith("Standard cells")}
+    dominant = max(parts, key=parts.get)
+    report += [
+        f"{'Clock tree, switching (mW)':32}" + "".join(f"{value:14.3f}" for value in tree_switching),
+        "",
+        f"Idle is dominated by: {dominant}, {parts[dominant]:.3f} mW of "
+        f"{idle['cells_w'] * 1e3:.3f} mW ({parts[dominant] / (idle['cells_w'] * 1e3) * 100:.1f}%)",
+        "",
         f"Ratio {ratio * 100:.2f}% against a limit of {args.limit:g}%, annotated share "
         f"{share * 100:.2f}% against at least {args.min_annotated:g}%",
         f"Run time {time.time() - start:.0f} s (bench build {build_seconds:.0f} s, OpenSTA "
@@ -499,6 +563,9 @@ def check(args):
     misses = []
     if ratio * 100 > args.limit:
         misses.append(f"idle is {ratio * 100:.2f}% of full load, above {args.limit:g}%")
+    for window, value in zip(["full load", "idle"], tree_switching):
+        if value <= 0:
+            misses.append(f"the clock tree's own switching is missing from the {window} figure")
     if share * 100 < args.min_annotated:
         misses.append(f"only {share * 100:.2f}% of pins annotated, below {args.min_annotated:g}%")
     figure = (f"idle {idle['cells_w'] * 1e3:.3f} mW / full load {full['cells_w'] * 1e3:.3f} mW "
@@ -524,6 +591,8 @@ def selftest(args):
         "tight_limit": (["--limit", "0.01"], "above 0.01%"),
         "wrong_scope": (["--scope", f"TOP/{BENCH_TOP}/no_such_instance"],
                         "pins annotated, below"),
+        "stopped_clock": (["--silence-idle-clock", r"(?i)clk|clock"],
+                          "clock tree's own switching is missing from the idle figure"),
     }
 
     def attempt(name):
@@ -537,7 +606,8 @@ def selftest(args):
         return status, lines[-1] if lines else ""
 
     say(f"selftest: {', '.join(cases)}, each expected to FAIL")
-    with concurrent.futures.ThreadPoolExecutor(len(cases)) as pool:
+    # Two cases at a time, since each runs two OpenSTA sessions of the flat top
+    with concurrent.futures.ThreadPoolExecutor(2) as pool:
         outcomes = dict(zip(cases, pool.map(attempt, cases)))
     report = []
     wrong = []
@@ -549,8 +619,8 @@ def selftest(args):
     print("\n".join(report), flush=True)
     if wrong:
         return report, f"FAIL {CHECK}-selftest: {'; '.join(wrong)}"
-    return report, (f"PASS {CHECK}-selftest: a 0.01% limit and a SAIF scope that matches no pin "
-                    "both gave FAIL")
+    return report, (f"PASS {CHECK}-selftest: a 0.01% limit, a SAIF scope that matches no pin "
+                    "and an idle SAIF whose clock nets do not toggle each gave FAIL")
 
 
 def main():
@@ -567,6 +637,8 @@ def main():
     parser.add_argument("--scope", default=SCOPE, help="SAIF scope of the design")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--silence-idle-clock", default=None,
+                        help="self-test only: zero the idle toggles of nets matching this")
     args = parser.parse_args()
     args.threads = max(1, args.threads)
 

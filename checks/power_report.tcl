@@ -61,6 +61,57 @@ if {[llength $srams] == 0} {
 }
 report_power -instances $srams -format json -digits 6 > $::env(POWER_SRAM_JSON)
 
+# Split the standard cells' power by group and level
+# The groups follow report_power's: a cell with an output in the clock
+# network counts as clock, and is split here into clock gates (ICG cells) and
+# the clock tree (every other such cell); then sequential cells, then the
+# rest. Levels: the tiles' cells (under a tile instance) and the top's own.
+# The caller checks that the split adds up to report_power's groups.
+set scene [sta::cmd_scene]
+set split {}
+foreach level {top tile} {
+  foreach group {clock_tree clock_gate sequential combinational macro} {
+    dict set split $level $group {0.0 0.0 0.0 0.0}
+  }
+}
+set sram_names $::env(POWER_SRAMS)
+foreach inst [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  set ref [get_property $inst ref_name]
+  set level [expr {[string first / [get_full_name $inst]] >= 0 ? "tile" : "top"}]
+  if {$ref in $sram_names} {
+    set group macro
+  } elseif {[string match ICG* $ref]} {
+    set group clock_gate
+  } else {
+    set group ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        set group clock_tree
+        break
+      }
+    }
+    if {$group eq ""} {
+      set group [expr {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $ref] ? "sequential" : "combinational"}]
+    }
+  }
+  set sums [dict get $split $level $group]
+  set values [sta::instance_power $inst $scene]
+  dict set split $level $group [lmap a $sums b $values {expr {$a + $b}}]
+}
+set handle [open $::env(POWER_SPLIT_JSON) w]
+set levels {}
+dict for {level groups} $split {
+  set entries {}
+  dict for {group values} $groups {
+    lassign $values internal switching leakage total
+    lappend entries [format {"%s": {"internal": %.9e, "switching": %.9e, "leakage": %.9e, "total": %.9e}} \
+      $group $internal $switching $leakage $total]
+  }
+  lappend levels "\"$level\": {[join $entries ", "]}"
+}
+puts $handle "{[join $levels ", "]}"
+close $handle
+
 set handle [open $result w]
 puts $handle "srams [llength $srams]"
 puts $handle "tiles [llength $tiles]"
