@@ -97,6 +97,8 @@ modes = ["func"]
 from = ["u_ring.u_bridge.core_in_reset"]
 reason = "the core's reset state reaches the ring node through a two-flop synchronizer, so that the node answers its own requests while the core is in reset"
 
-[[retimed]]
-registers = ["load_valid*", "u_feeder.ray_batch*", "u_feeder.ray_cluster_id*", "u_hit_writer.draining", "u_hit_writer.read_bank", "u_hit_writer.record_last", "u_setup.u_output.*"]
-reason = "synthesis merges registers that always hold equal values (the feeder's copies of the batch fields, setup's output copies, the load-valid repeaters) and splits single-bit registers into named bits, so these RTL registers have no namesake in the netlist"
+# No [[retimed]] entry: synthesis keeps the RTL's register copies (the repeaters
+# beside the tiles, setup's output copies, the feeder's batch fields), and the
+# rtl check passed with the former entry removed (11,259 of 11,268 registers
+# proved; the 9 setup-lane bias_carry registers rest on 20,000 random cycles;
+# 0 differences in 64 random runs).
