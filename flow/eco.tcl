@@ -297,74 +297,38 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Free the wires of every net on a cell that is new or resized
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-
-# Free the nets of the cells beside them too
-# A new cell beside a routed one can take the access points of its pins, and
-# the router then stops with DRT-1231 on a net that was not touched. Every
-# cell within 0.3 um of a new or resized one (its row neighbours and the
-# cells of the rows above and below) gets its signal nets freed. A margin of
-# 2 um freed 24,733 nets for 392 new and resized cells on the routed top, and
-# the router's first pass then found 23,540 markers and took as long as the
-# full routing; the retries below take what a narrower margin leaves.
-set bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set margin [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  set box [$inst getBBox]
-  for {set i [expr {([$box xMin] - $margin) / $bin - 1}]} {$i <= ([$box xMax] + $margin) / $bin} {incr i} {
-    for {set j [expr {([$box yMin] - $margin) / $bin - 1}]} {$j <= ([$box yMax] + $margin) / $bin} {incr j} {
-      if {![dict exists $bins "$i $j"]} continue
-      foreach other [dict get $bins "$i $j"] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
-            [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
-            dict set changed [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
+# Free the wires of every signal net, and route the whole top again from
+# the global routes
+# Freeing only the nets of new or resized cells and of their neighbours left
+# the router with a mix of kept and new wires: on the top, with 6,100 and
+# with 12,242 nets freed, each attempt cost a full detailed route (two
+# passes of about 45 and 52 minutes on 14 threads) and stopped in its third
+# pass with DRT-1231 on a u_merge.bank_depth flop's pin (bc7e0e1, 941c0fa
+# twice, on three different pins), since a new cell in a row changes the
+# access pattern of the cells beside it. The routing stage, which routes
+# every net from its guide, converged to 0 markers on the same placement in
+# 2 hours 9 minutes, so the repair now does the same.
 proc free_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-dict for {name net} $changed {
-  free_net $net
+set freed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+    free_net $net
+    incr freed
+  }
 }
-note "5_eco: [dict size $changed] nets freed for routing, $neighbours of them beside new or resized cells"
+note "5_eco: $freed signal nets freed for routing"
 
-# Route the changed nets again
+# Route again
 # Where the router still finds a pin without an access point (DRT-1231), that
 # pin's net is freed too and the routing runs again, at most four times.
+# Pin access on the repaired placement, then the global routes of the
+# changed nets, as the routing stage does
+pin_access
 global_route -end_incremental -verbose -allow_congestion
 global_connect
 # The router's message names the pin ("Pin <instance>/<pin> does not have

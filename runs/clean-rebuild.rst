@@ -304,3 +304,119 @@ The slew misses at SS are a class of their own: the placement's BUFx3
 repeaters of the tiles' load data, whose routed wires are longer than the
 placement estimated. The repair stage now runs ``repair_design`` on the
 extracted wires before hold and setup repair; it has not run yet.
+
+Top: repair with clock-slew buffers and the tiles' flat insertion
+-----------------------------------------------------------------
+
+Run: ``THREADS=14 make eco-top`` at 941c0fa (the stage's script as committed
+there; the tile's stage passed its database through unchanged: WNS +98.0 ps,
+hold +18.4 ps SS and +5.8 ps FF, skew 28.6 ps). Two changes since the runs
+above, both from the b6afbb4 sign-off and own checks:
+
+- Register clock pins over 75 ps of slew at SS on the extracted wires get a
+  buffer beside them (one for the pins of a net within 15 um of each other).
+  A script on the b6afbb4 database with sign-off's SS parasitics (not
+  committed) found 10 such pins, the same 10 that sign-off's clock slew
+  check had over 60 ps at TT: ``tile_load_valid[1]`` and ``[4]`` at 168 and
+  170 ps on one split buffer (``split_100_0``, a BUFx2 midway between
+  flops 70 um apart), ``tile_load_valid[7]`` and ``tile_load_data[73]`` at
+  103 and 105 ps on ``split_99_0``, and six flops of the cluster intake at
+  88 ps, 90 um from their leaf gate ``u_intake_gate.u_cell_leaf_3``. Every
+  other register clock pin read under 72 ps at SS.
+- The skew step's window end takes the tiles' flat insertion: the tile
+  view's 258.8 ps plus the 28.3 ps that the own clock-tree check found
+  flat on the b6afbb4 views.
+
+The stage's report (``build/kickapoo_rti/reports/5_eco.txt``)::
+
+   5_eco_before: WNS -8.3 ps at ss
+   5_eco_before: worst hold -1.8 ps at ss
+   5_eco_before: worst hold -12.7 ps at ff
+   5_eco_before: clk at flops 432.9 to 560.5 ps at ss, skew 127.6 ps
+   5_eco: 2 clock pins on split_99_0_clk over 75 ps at ss get 2 buffers
+   5_eco: 2 clock pins on split_100_0_clk over 75 ps at ss get 2 buffers
+   5_eco: 6 clock pins on clknet_2_1__leaf_intake_clk_regs over 75 ps at ss get 1 buffers
+   5_eco: 429 leaves clocked later
+   5_eco: 12242 nets freed for routing, 10643 of them beside new or resized cells
+
+With the window's end at 560.5 ps the skew step moved 429 leaves (164 at
+bc7e0e1) by one or two BUFx2; 10 leaves could not move, since their flops
+launch with less slack than the delay needed (worst
+``u_intake_gate.u_cell_leaf_2``: 15.6 ps needed, 11.0 ps of launch slack).
+``repair_design`` found 26 slew misses on the estimates and inserted 4
+buffers; hold repair inserted 453 buffers for 426 endpoints (estimate +4.0
+ps); setup repair took the estimate from -8.3 ps to +0.5 ps with 4 resized
+cells and 3 pin swaps.
+
+Detailed routing, attempt by attempt (14 threads; markers after each pass
+and the pass's time)::
+
+   attempt 1  pass 0  19,647  44.9 min
+              pass 1   1,701  51.9 min
+              pass 2  stopped at 30%: [ERROR DRT-1231] Pin
+                      u_merge.bank_depth\[433\]$_DFFE_PP_/D does not have access point
+   attempt 2  (that pin's net freed; the router began from the kept routes,
+              1,543 markers, and rerouted the die again)
+              pass 0  21,202  43.7 min
+              pass 1   3,244  53.1 min
+              pass 2  stopped at about 60%: [ERROR DRT-1231] Pin
+                      u_merge.bank_depth\[1166\]$_DFFE_PP_/SI does not have access point
+   attempt 3  (that net freed too) stopped by hand in its first pass, since
+              it could not end before this work had to land
+
+The retry read the pin's name from the router's log and freed its net, as
+it should (e06c753). The first pin also stopped the bc7e0e1 run, whose
+repair added other cells (164 leaves moved, 221 hold buffers). The flop
+sits in a dense row of the merge unit at (88.614, 42.660) um on the routed
+database, 0.108 um and 0.054 um from its row neighbours (a script on
+``5_route.odb``, not committed); why its pins lose their access points in
+the third pass was not found. Each attempt cost a full detailed route of
+the top, and every attempt so far has stopped in a third pass on a
+``u_merge.bank_depth`` flop's pin. The repair was not finished, so this run
+gave no views, no sign-off and no own check.
+
+Next change, committed after this run and not yet run: the stage frees the
+wires of every signal net and routes the whole top again from its global
+routes after pin access, as the routing stage does, which converged to 0
+markers on the same placement in 2 hours 9 minutes on 14 threads. A run of
+the stage costs that much either way.
+
+Own power-ratio check with the split by level and group
+-------------------------------------------------------
+
+``make power-ratio POWER_THREADS=4`` at 75524ad's check (the split added at
+5206998) on the b6afbb4 views, ``build/checks/power/ratio/report.txt``::
+
+                                        full load          idle
+   Clock tree, top (mW)                     6.696         1.102
+   Clock gates, top (mW)                    0.328         0.032
+   Sequential, top (mW)                     6.954         0.154
+   Combinational, top (mW)                 14.231         0.000
+   Leakage, top (mW)                        0.078         0.098
+   Standard cells, top (mW)                28.288         1.386
+   Clock tree, 8 tiles (mW)                14.607         0.000
+   Clock gates, 8 tiles (mW)                0.380         0.003
+   Sequential, 8 tiles (mW)                19.673         0.000
+   Combinational, 8 tiles (mW)             55.555         0.000
+   Leakage, 8 tiles (mW)                    0.105         0.161
+   Standard cells, 8 tiles (mW)            90.320         0.164
+   Clock tree, switching (mW)               8.933         0.535
+
+   Idle is dominated by: Clock tree, top, 1.102 mW of 1.550 mW (71.1%)
+   PASS power-ratio: idle 1.550 mW / full load 118.602 mW = 1.31% (limit 15%), 100.00% of pins annotated
+
+Idle is the top's own clock tree (the trunk to the unit gates and the
+tiles' root gates, the ungated registers beside the tiles and the SRAMs'
+clock pins); the tiles' trees do not switch in idle, their root gates
+being off. The clock tree's switching is in both figures (8.933 and 0.535
+mW).
+
+``make power-ratio-selftest`` on the same views: FAIL. The cases
+``tight_limit`` and ``wrong_scope`` failed as they must; the new case
+``stopped_clock``, which zeroes the toggles of every net named like a clock
+in the idle SAIF, passed (idle 1.530 mW, 1.29%). OpenSTA takes the clock
+network's activity from the clock's definition, not from the SAIF, so that
+input does not take the tree's switching out of the idle figure, and the
+check's test that the tree's switching is in both figures has not been seen
+to fail. The case stays in, as a listed miss, until a bad input that does
+take it out is found.
