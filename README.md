@@ -20,7 +20,9 @@ off from that build (SIGNOFF PASS at 46542c0 and again at 4d27402 on the
 same databases). The top is not signed off. Its views and its sign-off come
 from the routed database taken without the repair stage (`ECO_PASS=1`,
 commit b6afbb4), because that stage's detailed routing costs as much as a
-full route and has not finished a run. On that database the top passes
+full route and has not finished a run (its latest run, at 941c0fa, stopped
+twice in the router's third pass on a pin without an access point; the stage
+now routes the whole top again from its global routes, not yet run). On that database the top passes
 every sign-off check but electrical (40 pins over the slew limit at SS),
 slack (setup -10.3 ps at SS, hold -12.7 ps at FF) and clocks (port skew
 71.1 ps against 47 ps, clock slew at TT), and its own clock-tree check
@@ -51,7 +53,7 @@ the repair stage"). The open items are listed in `signoff/pending`.
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.12% of 268,535 cells over all levels | b6afbb4 views, own `vt-share` |
-| Idle power over full load | at most 15% | 1.31% (1.550 over 118.602 mW of standard cells, TT, both levels flat with extracted parasitics) | b6afbb4 views, own `power-ratio`, [clean-rebuild](runs/clean-rebuild.rst) |
+| Idle power over full load | at most 15% | 1.31% (1.550 over 118.602 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.102 mW), the tiles' trees do not switch in idle; the check's self-test fails on its new stopped-clock case (a listed miss) | b6afbb4 views, own `power-ratio` at 5206998, [clean-rebuild](runs/clean-rebuild.rst) |
 | Power on the workload (TT) | | tile 10.164 mW; top 146.59 mW with the tiles (clock 7.04 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.5 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes; 0 router violations, 655,244 um of wire) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
