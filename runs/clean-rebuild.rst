@@ -420,3 +420,13 @@ input does not take the tree's switching out of the idle figure, and the
 check's test that the tree's switching is in both figures has not been seen
 to fail. The case stays in, as a listed miss, until a bad input that does
 take it out is found.
+
+Top sign-off configuration without ``[[retimed]]``
+--------------------------------------------------
+
+``signoff run <configuration without the [[retimed]] entry> --only rtl -j 2``
+on the b6afbb4 netlist (a scratch copy of ``signoff/kickapoo_rti.toml``,
+not committed; 397 s): rtl passed, 11,259 of 11,268 registers' next states
+proved, the 9 setup-lane ``bias_carry`` registers on 20,000 random cycles,
+0 differences in 64 random runs of 20,000 cycles. The entry was removed
+(75524ad); no register lacks a namesake in the netlist.
