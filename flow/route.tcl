@@ -44,7 +44,11 @@ set overflow [route_globally ""]
 
 # Repair on the global routes
 # Extracted wires read slower than global routes, so slew and capacitance
-# keep a tenth of their limits in hand. Hold at the fast corner read 3 ps
+# keep a tenth of their limits in hand, and a third of the slew limit at the
+# top: sign-off of the top routed at f8f5653 found 40 pins up to 370.4 ps
+# against the 320 ps limit at SS after a repair with a tenth in hand, most
+# on the placement's repeaters of the tiles' load data, whose routed wires
+# read about 1.3 times their global-route estimate. Hold at the fast corner read 3 ps
 # worse on the tile's extracted wires than on its global routes, so it is
 # repaired here with 10 ps in hand.
 # A design that is far from closure skips this repair, which is slow on
@@ -54,7 +58,7 @@ set_cell_limits
 set setup_before [sta::worst_slack -corner ss -max]
 set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
 if {$setup_before > -100 && $hold_before > -100} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin [dict get {rti_tile 10 kickapoo_rti 30} $level] -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
