@@ -15,6 +15,47 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
+# Cut items {key x y ...} into runs along one axis (1 for x, 2 for y), each
+# spanning at most span from its first item
+proc axis_runs {items axis span} {
+  set runs {}
+  set run {}
+  foreach item [lsort -integer -index $axis $items] {
+    if {[llength $run] && [lindex $item $axis] - [lindex $run 0 $axis] > $span} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $item
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Group items {key x y ...} so that each group spans at most span in x and y
+proc location_groups {items span} {
+  set groups {}
+  foreach run [axis_runs $items 1 $span] {
+    lappend groups {*}[axis_runs $run 2 $span]
+  }
+  return $groups
+}
+
+# Remove a buffer, joining its loads to its input net
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Tell whether a net clocks any flop
 proc net_reaches_flops {net} {
   foreach iterm [$net getITerms] {
@@ -164,16 +205,7 @@ foreach gate [$block getInsts] {
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {max($span_x, $span_y) <= 60 * $dbu} continue
   set axis [expr {$span_y > $span_x ? 2 : 1}]
-  set groups {}
-  set group {}
-  foreach sink [lsort -integer -index $axis $sinks] {
-    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > 40 * $dbu} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
+  set groups [axis_runs $sinks $axis [expr {40 * $dbu}]]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_[incr copies]]
     foreach pin {CLK ENA SE} {
@@ -303,16 +335,7 @@ proc clock_port_of {net} {
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf* [$inst getName]] || [clock_port_of [[$inst findITerm A] getNet]] ne "clk"} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  remove_buffer $inst
   incr removed
 }
 puts "removed $removed delay buffers"
@@ -324,8 +347,11 @@ puts "removed $removed delay buffers"
 # gate's setup. The gate becomes a buffer, and the intake's flops are gated
 # at the leaves instead, by copies on the same enable and test enable. A
 # leaf buffer that drives flops alone is replaced by a copy. Flops on a fine
-# gate's net or beside other loads move behind a copy of their own, which
-# the unit balancing below allows for.
+# gate's net or beside other loads move behind copies of their own, which
+# the unit balancing below allows for: one copy for each group of them within
+# 30 um, since one copy at the mean of flops 180 um apart clocked six
+# cluster-intake flops 90 um away with 88 ps of slew at SS on the routed
+# top of f8f5653.
 proc clock_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -378,17 +404,18 @@ while {[llength $pending]} {
     lappend leaf_buffers $driver
     continue
   }
-  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
-  set copy [intake_copy [mean $xs] [mean $ys] $net]
-  set output [odb::dbNet_create $block [$copy getName]_gclk]
-  $output setSigType CLOCK
-  [$copy findITerm GCLK] connect $output
-  foreach iterm $flops {
-    $iterm disconnect
-    $iterm connect $output
+  set located [lmap iterm $flops {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+  foreach group [location_groups $located [expr {30 * $dbu}]] {
+    set copy [intake_copy [mean [lmap item $group {lindex $item 1}]] [mean [lmap item $group {lindex $item 2}]] $net]
+    set output [odb::dbNet_create $block [$copy getName]_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $output
+    }
+    incr added_stages
   }
-  incr added_stages
 }
 foreach buffer $leaf_buffers {
   set input [[$buffer findITerm A] getNet]
@@ -461,20 +488,6 @@ proc leaf_net {net} {
 # delay that still pushes a flop past it, as on a leaf or a group whose flops
 # lie far apart, is taken out again in the next round, and that leaf is left
 # as it is.
-proc remove_buffer {name} {
-  global block
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
 set leaf_cap 580.0
 set frozen {}
 set delays {}
@@ -487,7 +500,7 @@ for {set round 0} {$round < 12} {incr round} {
     lassign $delay cell key flops
     set late [tcl::mathfunc::max {*}[lmap flop $flops {dict get $arrivals $flop}]]
     if {$late > $leaf_cap + 5} {
-      remove_buffer $cell
+      remove_buffer [$block findInst $cell]
       dict set frozen $key 1
       incr removed_now
     }
@@ -529,23 +542,28 @@ for {set round 0} {$round < 12} {incr round} {
     incr added
   }
 
-  # Flops beside other loads of a tree net move behind a delay cell of their own
+  # Flops beside other loads of a tree net move behind delay cells of their
+  # own, one for each group of them within 20 um: one BUFx2 at the mean of
+  # flops 70 um apart (tile_load_valid[1] and [4]) gave them 168 and 170 ps
+  # of clock slew at SS on the routed top of f8f5653.
   dict for {name items} $mixed {
     if {[dict exists $frozen $name]} continue
     set early [expr {min([mean [lmap item $items {lindex $item 1}]], \
       $leaf_cap - [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]])}]
     if {$early < 8} continue
     set master [expr {$early > 150 ? "HB4xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-    set iterms [lmap item $items {lindex $item 0}]
-    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-    set net [add_buffer split_${added}_$round $master [mean $xs] [mean $ys] [$block findNet $name]]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
+    set located [lmap item $items {list $item {*}[lrange [[lindex $item 0] getAvgXY] 1 2]}]
+    foreach group [location_groups $located [expr {20 * $dbu}]] {
+      set split split_${added}_$round
+      set net [add_buffer $split $master [mean [lmap entry $group {lindex $entry 1}]] \
+        [mean [lmap entry $group {lindex $entry 2}]] [$block findNet $name]]
+      foreach entry $group {
+        [lindex $entry 0 0] disconnect
+        [lindex $entry 0 0] connect $net
+      }
+      lappend delays [list $split $name [lmap entry $group {lindex $entry 0 3}]]
+      incr added
     }
-    lappend delays [list split_${added}_$round $name [lmap item $items {lindex $item 3}]]
-    incr added
   }
   puts [format "leaf round %d: top flops at %.1f to %.1f ps, mean %.1f ps, %d leaves delayed, %d delays taken out" \
     $round [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
@@ -656,8 +674,14 @@ proc clock_offset {} {
     [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
 }
 
+# Flat timing puts the tiles' flops later than the view's insertion: the own
+# clock-tree check on the top's b6afbb4 views read 282.0 to 287.1 ps from the
+# tile's clk pin to its flops at SS, against 258.8 ps in the view, since the
+# top's trunk reaches the pin with a slower slew than the view assumes. The
+# repair stage's skew window takes the same 28.3 ps.
+set tile_flat_offset 28.3
 lassign [tile_insertion] tile_min tile_max
-set tile_insertion_mean [expr {($tile_min + $tile_max) / 2}]
+set tile_insertion_mean [expr {($tile_min + $tile_max) / 2 + $tile_flat_offset}]
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     set reference [get_full_name $pin]
