@@ -48,9 +48,11 @@ set overflow [route_globally ""]
 # top: sign-off of the top routed at f8f5653 found 40 pins up to 370.4 ps
 # against the 320 ps limit at SS after a repair with a tenth in hand, most
 # on the placement's repeaters of the tiles' load data, whose routed wires
-# read about 1.3 times their global-route estimate. Hold at the fast corner read 3 ps
-# worse on the tile's extracted wires than on its global routes, so it is
-# repaired here with 10 ps in hand.
+# read about 1.3 times their global-route estimate. Hold at the fast corner
+# read 3 ps worse on the tile's extracted wires than on its global routes, so
+# it is repaired here with 10 ps in hand; at the top, whose routed database of
+# f8f5653 read -12.7 ps at FF in sign-off after +4.1 ps on its global routes,
+# with 25 ps.
 # A design that is far from closure skips this repair, which is slow on
 # global routes and cannot close it there.
 estimate_parasitics -global_routing
@@ -60,7 +62,7 @@ set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_
 if {$setup_before > -100 && $hold_before > -100} {
   repair_design -slew_margin [dict get {rti_tile 10 kickapoo_rti 30} $level] -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin [dict get {rti_tile 10 kickapoo_rti 25} $level]
   detailed_placement
   global_connect
 
