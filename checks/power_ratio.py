@@ -256,10 +256,13 @@ SAIF_NET = re.compile(r"^(\s*\((\S+) \(T0 \d+\) \(T1 \d+\) \(TZ 0\) \(TX 0\) \(T
 
 
 # Subtract the probe's counts, which are the first dump's false toggles
-# A self-test may silence the nets that the pattern matches, as a bad input
+# A self-test may silence the nets that the pattern matches, as a bad input.
+# Also give the most toggles of any net named clk, since OpenSTA takes the
+# clock network's activity from the clock's definition, not from the SAIF.
 def correct_saif(raw, probe, corrected, silence=None):
     nets = 0
     removed = 0
+    clock_toggles = 0
     with open(raw) as traced, open(probe) as first, open(corrected, "w") as out:
         for number, (line, probe_line) in enumerate(zip(traced, first), 1):
             match = SAIF_NET.match(line)
@@ -279,12 +282,14 @@ def correct_saif(raw, probe, corrected, silence=None):
             nets += 1
             if silence and re.search(silence, match.group(2)):
                 toggles = 0
+            if match.group(2) == "clk":
+                clock_toggles = max(clock_toggles, toggles)
             out.write(f"{match.group(1)}{toggles}{match.group(4)}")
         if traced.readline() or first.readline():
             raise CheckError(f"{raw} and {probe} differ in length")
     if nets == 0:
         raise CheckError(f"{raw} holds no net")
-    return nets, removed
+    return nets, removed, clock_toggles
 
 
 # Power
@@ -460,19 +465,21 @@ def check(args):
 
     # Check that tracing left the windows alone, and correct the counts
     saifs = {}
+    clock_toggles = {}
     for name, (test, _, _, expected) in runs.items():
         if figures(logs[name], list(expected)) != expected:
             raise CheckError(f"the traced {test} run moved its window, see {logs[name]}")
         probe = Path(f"{raws[name]}.probe")
         saifs[name] = out / f"{name}.saif"
         silence = args.silence_idle_clock if name == "idle" else None
-        nets, removed = correct_saif(require(raws[name], "SAIF"), require(probe, "probe"),
-                                     saifs[name], silence)
+        nets, removed, clock_toggles[name] = correct_saif(
+            require(raws[name], "SAIF"), require(probe, "probe"), saifs[name], silence)
         if silence:
             say(f"{name}: nets matching {silence} silenced (a self-test's bad input)")
         raws[name].unlink()
         probe.unlink()
-        say(f"{name}: {nets} traced nets, {removed} false first toggles removed")
+        say(f"{name}: {nets} traced nets, {removed} false first toggles removed, "
+            f"clk toggles {clock_toggles[name]}")
     say(f"traced in {time.time() - step:.0f} s")
 
     # Run OpenSTA on both windows
@@ -549,6 +556,7 @@ def check(args):
     dominant = max(parts, key=parts.get)
     report += [
         f"{'Clock tree, switching (mW)':32}" + "".join(f"{value:14.3f}" for value in tree_switching),
+        f"{'SAIF toggles of clk':32}" + "".join(f"{clock_toggles[name]:14d}" for name in runs),
         "",
         f"Idle is dominated by: {dominant}, {parts[dominant]:.3f} mW of "
         f"{idle['cells_w'] * 1e3:.3f} mW ({parts[dominant] / (idle['cells_w'] * 1e3) * 100:.1f}%)",
@@ -566,6 +574,15 @@ def check(args):
     for window, value in zip(["full load", "idle"], tree_switching):
         if value <= 0:
             misses.append(f"the clock tree's own switching is missing from the {window} figure")
+    # The tree's switching is OpenSTA's, from the clock's definition: it stands
+    # only where the simulation ran the clock in the window as at full load.
+    if clock_toggles["full"] <= 0:
+        misses.append("the clock tree's own switching is missing from the full load figure: "
+                      "no net named clk toggles in its SAIF")
+    elif clock_toggles["idle"] < 0.9 * clock_toggles["full"]:
+        misses.append("the clock tree's own switching is missing from the idle figure: its "
+                      f"SAIF's clk toggles {clock_toggles['idle']} times against "
+                      f"{clock_toggles['full']} at full load")
     if share * 100 < args.min_annotated:
         misses.append(f"only {share * 100:.2f}% of pins annotated, below {args.min_annotated:g}%")
     figure = (f"idle {idle['cells_w'] * 1e3:.3f} mW / full load {full['cells_w'] * 1e3:.3f} mW "
