@@ -1,11 +1,15 @@
 # Timing repair on the routed database
+# The script runs a second time in a session of its own, with ECO_STEP set to
+# swap, for the threshold-voltage swaps below.
 source [file dirname [info script]]/platform.tcl
+set eco_script [file normalize [info script]]
+set swap_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"}]
 
 read_libraries $::env(CORNERS)
 read_db $build/5_route.odb
 set_wire_models
 set block [ord::get_db_block]
-set summary [open $build/reports/5_eco.txt w]
+set summary [open $build/reports/[expr {$swap_step ? "5_eco_swap.txt" : "5_eco.txt"}] w]
 proc note {text} {
   global summary
   puts $text
@@ -24,7 +28,13 @@ proc extract {database spef} {
     read_spef -corner $corner $spef
   }
 }
-extract $build/5_route.odb $build/5_route.spef
+if {$swap_step} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/5_route.spef
+  }
+} else {
+  extract $build/5_route.odb $build/5_route.spef
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -34,7 +44,7 @@ proc note_timing {stage} {
     note [format "%s: worst hold %.1f ps at %s" $stage [sta::worst_slack -corner $corner -min] $corner]
   }
 }
-note_timing 5_eco_before
+note_timing [expr {$swap_step ? "5_eco_swap_before" : "5_eco_before"}]
 
 # Clock arrivals across the hierarchy at the slow corner
 # A flop's latest rising clk arrival (the worst over the corners, which is the
@@ -88,7 +98,7 @@ proc clock_window {stage} {
     [expr {$window_end - $earliest}]]
   return [expr {$window_end - $earliest}]
 }
-set skew [clock_window 5_eco_before]
+set skew [clock_window [expr {$swap_step ? "5_eco_swap_before" : "5_eco_before"}]]
 
 # Register clock pins over the clock slew limit (the top alone: the tile's
 # sign-off passes its clock slew)
@@ -109,16 +119,29 @@ proc slow_clock_pins {} {
   return $slow
 }
 
-# Pass a database that meets timing, skew and clock slew through unchanged
-set met [expr {[sta::worst_slack -corner ss -max] >= 0 && $skew <= $skew_limit &&
-  [llength [slow_clock_pins]] == 0}]
-foreach corner $::env(CORNERS) {
-  if {[sta::worst_slack -corner $corner -min] < 0} {
-    set met 0
+# Tell whether setup, hold, skew and clock slew are met and no slew or
+# capacitance limit is broken (the constraints set no fanout limit, and
+# OpenSTA's fanout count crashed on the tile's routed database)
+proc timing_met {skew} {
+  global skew_limit
+  set met [expr {[sta::worst_slack -corner ss -max] >= 0 && $skew <= $skew_limit &&
+    [llength [slow_clock_pins]] == 0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < 0} {
+      set met 0
+    }
   }
+  return $met
 }
-if {$met} {
-  note "5_eco: timing, skew and clock slew met on extracted wires, nothing to repair"
+if {!$swap_step} {
+  note [format "5_eco: %d slew and %d capacitance misses" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# Pass a database that meets all of it through unchanged
+if {!$swap_step && [timing_met $skew]} {
+  note "5_eco: timing, skew, clock slew and the electrical limits met on extracted wires, nothing to repair"
   close $summary
   file copy -force $build/5_route.odb $build/5_eco.odb
   file mtime $build/5_eco.odb [clock seconds]
@@ -131,17 +154,169 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-set locked {}
+# Swap threshold voltages first, on the routed wires
+# A cell's LVT, RVT and SLVT variants have the same outline and pins in the
+# kit's LEF (only their implant layers differ), so a swap keeps every routed
+# wire. Setup paths take faster variants (the resizer with its Vt-swap move
+# alone), and the cells of hold paths slower ones, the launching flops
+# included, where the cell's setup slack keeps 30 ps; both aim 3 ps past
+# zero, and setup is swapped once more after hold. A slower cell whose setup
+# slack at any of its pins then falls under 10 ps is swapped back. The swaps run
+# in a session of their own, which writes the database only where they meet
+# everything above; otherwise this session repairs the routed database as
+# it came.
+proc vt_variant {master step} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order] || [lindex $order $index] ni $::env(REPAIR_VT)} {
+    return ""
+  }
+  set variant [[ord::get_db] findMaster $base[lindex $order $index]]
+  return [expr {$variant eq "NULL" ? "" : $variant}]
+}
+# The worst setup slack at a cell's signal pins, its inputs included, since
+# a flop's setup time moves with its Vt
+proc cell_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isOutputSignal] || [$iterm isInputSignal]) && [$iterm getNet] ne "NULL" &&
+        ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      set worst [expr {min($worst, [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max])}]
+    }
+  }
+  return $worst
+}
+proc swap_for_hold {setup_floor hold_margin} {
+  global block
+  set swapped 0
+  set reverted 0
+  set kept {}
+  for {set round 0} {$round < 3} {incr round} {
+    # OpenSTA does not follow a swapped master on its own: the delays are
+    # invalidated after each set of swaps. The paths' pins are read before
+    # any other query, which frees the paths.
+    sta::delays_invalid
+    set pins {}
+    foreach corner $::env(CORNERS) {
+      foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                      -endpoint_path_count 1 -corner $corner] {
+        foreach point [lrange [get_property $path points] 0 end-1] {
+          lappend pins [get_property $point pin]
+        }
+      }
+    }
+    set cells {}
+    foreach pin [lsort -unique $pins] {
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      if {[get_property $pin slack_max] < $setup_floor} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $kept [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set variant [vt_variant [$inst getMaster] 1]
+      if {$variant ne ""} {
+        dict set cells [$inst getName] [list [$inst getMaster] $variant]
+      }
+    }
+    if {![dict size $cells]} break
+    dict for {name masters} $cells {
+      [$block findInst $name] swapMaster [lindex $masters 1]
+    }
+    sta::delays_invalid
+    dict for {name masters} $cells {
+      set inst [$block findInst $name]
+      if {[cell_setup_slack $inst] < 10} {
+        $inst swapMaster [lindex $masters 0]
+        incr reverted
+      } else {
+        incr swapped
+      }
+      dict set kept $name 1
+    }
+  }
+  sta::delays_invalid
+  return [list $swapped $reverted]
+}
+proc check_swaps_only {} {
+  global before block
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      utl::error FLW 58 "the Vt swaps added $name"
+    }
+    lassign [dict get $before $name] location master
+    set now [[$inst getMaster] getName]
+    if {[$inst getLocation] ne $location ||
+        [regsub {_(SL|L|R)$} $now ""] ne [regsub {_(SL|L|R)$} $master ""]} {
+      utl::error FLW 59 "the Vt swaps moved or resized $name ($master to $now)"
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    utl::error FLW 60 "the Vt swaps removed cells"
+  }
+}
+proc count_changed_masters {} {
+  global before block
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 1]} {
+      incr changed
+    }
+  }
+  return $changed
+}
 
-# Repair hold, then setup, on the extracted wires, routing on the layers of
-# the routing stage
-# The resizer estimates only the nets that it creates or changes, from
-# their global routes. Hold keeps a small margin for that estimate.
+# The global router follows every change from here on (a cell swapped
+# without it crashed the router's callback). It routes on the layers of the
+# routing stage; the resizer estimates only the nets that it creates or
+# changes, from their global routes.
 set top_layer [dict get {rti_tile M6 kickapoo_rti M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set_cell_limits
+
+proc swap_for_setup {} {
+  repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  sta::delays_invalid
+}
+if {$swap_step} {
+  swap_for_setup
+  lassign [swap_for_hold 30.0 3.0] hold_swaps hold_reverted
+  swap_for_setup
+  check_swaps_only
+  note [format "5_eco: %d cells swapped to another Vt (%d slower for hold, %d more swapped back)" \
+    [count_changed_masters] $hold_swaps $hold_reverted]
+  note_timing 5_eco_vt_swap
+  set skew [clock_window 5_eco_vt_swap]
+  if {[timing_met $skew]} {
+    note "5_eco: met after the Vt swaps, the routed wires kept"
+    write_db $build/5_eco.odb
+    extract $build/5_eco.odb $build/5_eco.spef
+    note_timing 5_eco_after
+    clock_window 5_eco_after
+  } else {
+    note "5_eco: not met after the Vt swaps; the repair goes on from the routed database"
+  }
+  close $summary
+  exit
+}
+file delete $build/5_eco.odb
+exec env ECO_STEP=swap [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+set handle [open $build/reports/5_eco_swap.txt]
+foreach line [split [string trimright [read $handle]] "\n"] {
+  puts $summary $line
+}
+close $handle
+if {[file exists $build/5_eco.odb]} {
+  close $summary
+  exit
+}
+
+set locked {}
+
 
 # Clock pins over the slew limit get a buffer beside them
 # Sign-off of the routed top without this stage (b6afbb4) found 10 register
@@ -285,9 +460,16 @@ repair_timing -hold -hold_margin 4
 repair_timing -setup -repair_tns 100
 
 # Legalize the new and resized cells alone
-# Every other cell is locked, so that no routed net moves.
+# Every cell that keeps its outline, unchanged or swapped to another Vt, is
+# locked, so that no routed net moves.
+proc same_outline {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] &&
+    [regsub {_(SL|L|R)$} [[$inst getMaster] getName] ""] eq [regsub {_(SL|L|R)$} [lindex [dict get $before $name] 1] ""]}]
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[same_outline $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
