@@ -483,7 +483,9 @@ proc leaf_net {net} {
 
 # Balance the leaves: delay each leaf buffer whose flops are early
 # A leaf is a tree buffer or a clock gate that drives flops alone. Its flops
-# are raised to within 20 ps of the top's mean at the start, and no leaf's
+# are raised to within 10 ps of the top's mean at the start (20 ps left the
+# top's flops 93 ps apart on this stage's first run at fb9fa08, nearly the
+# whole skew limit), and no leaf's
 # latest flop is pushed past 580 ps, 15 ps inside the insertion limit. A
 # delay that still pushes a flop past it, as on a leaf or a group whose flops
 # lie far apart, is taken out again in the next round, and that leaf is left
@@ -513,7 +515,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   set top_mean [mean [dict values $arrivals]]
   if {$round == 0} {
-    set leaf_target [expr {$top_mean - 20}]
+    set leaf_target [expr {$top_mean - 10}]
   }
   set leaves {}
   set mixed {}
@@ -644,11 +646,16 @@ proc tile_insertion {} {
 }
 
 # Delay whichever side is early by buffers at its root
-# Tile flops are clocked at the pin's arrival plus the tile's insertion delay,
-# and their mean should meet the top's flops' mean. The early side's loads of
-# its root net move behind one buffer a step. The top is delayed only when
-# the tiles are more than 30 ps late, because its latest flops set the
-# insertion delay.
+# Tile flops are clocked at the pin's arrival plus the time inside the tile,
+# and the window from the earliest to the latest flop of both levels should
+# be as short as it can be, so the middle of the tiles' flops should meet the
+# middle of the top's. The early side's loads of its root net move behind one
+# buffer a step, while the middles lie more than 12 ps apart and that side's
+# latest flop stays within 580 ps, 15 ps inside the insertion limit. Meeting
+# the means instead, as before, left the top's flops 93 ps apart around a
+# mean 58 ps below their latest on this stage's first run at fb9fa08: the
+# tiles' flops stood 45 ps after that mean, three root delays followed, and
+# the top's latest flop reached 612.7 ps.
 proc delay_loads {name net keep x y} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -664,49 +671,57 @@ proc delay_loads {name net keep x y} {
 }
 
 # The top's flops all move with a delay at its root, so one of them, the
-# reference, tracks their mean.
+# reference, tracks them.
 proc clock_offset {} {
-  global tile_clocks tile_insertion_mean top_mean reference reference_arrival
+  global tile_clocks tile_early_inside tile_late_inside top_mean top_min top_max reference reference_arrival
   set pins [lmap iterm $tile_clocks {slow_arrival [[$iterm getInst] getName]/clk}]
-  set arrival [slow_arrival $reference]
-  set mean [expr {$top_mean + $arrival - $reference_arrival}]
-  return [list [expr {$mean - [mean $pins] - $tile_insertion_mean}] $mean \
-    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+  set shift [expr {[slow_arrival $reference] - $reference_arrival}]
+  set top_first [expr {$top_min + $shift}]
+  set top_last [expr {$top_max + $shift}]
+  set tile_first [expr {[tcl::mathfunc::min {*}$pins] + $tile_early_inside}]
+  set tile_last [expr {[tcl::mathfunc::max {*}$pins] + $tile_late_inside}]
+  return [list [expr {($top_first + $top_last - $tile_first - $tile_last) / 2}] [expr {$top_mean + $shift}] \
+    $top_first $top_last $tile_first $tile_last [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
 }
 
-# Flat timing puts the tiles' flops later than the view's insertion: the own
-# clock-tree check on the top's b6afbb4 views read 282.0 to 287.1 ps from the
-# tile's clk pin to its flops at SS, against 258.8 ps in the view, since the
-# top's trunk reaches the pin with a slower slew than the view assumes. The
-# repair stage's skew window takes the same 28.3 ps.
+# Time inside the tile
+# Flat timing of the top's b6afbb4 views read 282.0 to 287.1 ps from a
+# tile's clk pin to its latest flop at SS, against 258.8 ps in the tile's view
+# (its largest insertion), since the top's trunk reaches the pin with a
+# slower slew than the view assumes, and 28.6 ps from each tile's earliest
+# flop to its latest. The repair stage's skew window takes the same 28.3 ps.
 set tile_flat_offset 28.3
+set tile_inside_skew 28.6
 lassign [tile_insertion] tile_min tile_max
-set tile_insertion_mean [expr {($tile_min + $tile_max) / 2 + $tile_flat_offset}]
+set tile_late_inside [expr {$tile_max + $tile_flat_offset}]
+set tile_early_inside [expr {$tile_late_inside - $tile_inside_skew}]
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     set reference [get_full_name $pin]
     break
   }
 }
+lassign [top_flop_mean] top_mean top_min top_max
 set reference_arrival [slow_arrival $reference]
-lassign [clock_offset] offset mean tile_first tile_last
-puts [format "tile flops %.1f ps from the top's on average, %.1f to %.1f ps inside the tile" \
-  [expr {-$offset}] $tile_min $tile_max]
 set step 0
-while {($offset > 12 || $offset < -30) && $step < 16} {
-  if {$offset > 0} {
+while {1} {
+  lassign [clock_offset] offset mean top_first top_last tile_first tile_last pin_first pin_last
+  puts [format "root step %d: top flops at %.1f to %.1f ps, tile pins at %.1f to %.1f ps, tile flops at %.1f to %.1f ps (flat), middles %.1f ps apart" \
+    $step $top_first $top_last $pin_first $pin_last $tile_first $tile_last $offset]
+  if {$step >= 16} break
+  if {$offset > 12 && $tile_last + 16 <= $leaf_cap} {
     set net [[[$block findInst tile_clock_root] findITerm Y] getNet]
     delay_loads tile_clock_delay_$step $net {} $port_x $port_y
-  } else {
+  } elseif {$offset < -12 && $top_last + 16 <= $leaf_cap} {
     delay_loads top_clock_delay_$step $clock_net {tile_clock_root} $port_x $port_y
+  } else {
+    break
   }
   estimate_parasitics -placement
-  lassign [clock_offset] offset mean tile_first tile_last
   incr step
 }
 set top_mean $mean
-puts [format "after %d root delays: tile pins at %.1f to %.1f ps, top flops at %.1f ps on average, offset %.1f ps" \
-  $step $tile_first $tile_last $top_mean $offset]
+puts [format "after %d root delays: top flops at %.1f ps on average" $step $top_mean]
 
 # Run a delay line from a trunk net to a group of clock pins
 proc add_sink_line {name iterms source x0 y0} {
