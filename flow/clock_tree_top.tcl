@@ -651,7 +651,11 @@ proc tile_insertion {} {
 # be as short as it can be, so the middle of the tiles' flops should meet the
 # middle of the top's. The early side's loads of its root net move behind one
 # buffer a step, while the middles lie more than 12 ps apart and that side's
-# latest flop stays within 580 ps, 15 ps inside the insertion limit. Meeting
+# latest flop stays within 580 ps, 15 ps inside the insertion limit. A step
+# that does not shorten the window by 2 ps is taken out again, and the
+# balance ends there: on this stage's second run at 8d242f8, a BUFx4 ahead of
+# the tiles' trunk moved them by 47 ps, past the top's window, and left the
+# window as long at a later insertion. Meeting
 # the means instead, as before, left the top's flops 93 ps apart around a
 # mean 58 ps below their latest on this stage's first run at fb9fa08: the
 # tiles' flops stood 45 ps after that mean, three root delays followed, and
@@ -703,23 +707,39 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 lassign [top_flop_mean] top_mean top_min top_max
 set reference_arrival [slow_arrival $reference]
+proc window_of {state} {
+  lassign $state offset mean top_first top_last tile_first tile_last
+  return [expr {max($top_last, $tile_last) - min($top_first, $tile_first)}]
+}
 set step 0
+set state [clock_offset]
 while {1} {
-  lassign [clock_offset] offset mean top_first top_last tile_first tile_last pin_first pin_last
-  puts [format "root step %d: top flops at %.1f to %.1f ps, tile pins at %.1f to %.1f ps, tile flops at %.1f to %.1f ps (flat), middles %.1f ps apart" \
-    $step $top_first $top_last $pin_first $pin_last $tile_first $tile_last $offset]
+  lassign $state offset mean top_first top_last tile_first tile_last pin_first pin_last
+  puts [format "root step %d: top flops at %.1f to %.1f ps, tile pins at %.1f to %.1f ps, tile flops at %.1f to %.1f ps (flat), middles %.1f ps apart, window %.1f ps" \
+    $step $top_first $top_last $pin_first $pin_last $tile_first $tile_last $offset [window_of $state]]
   if {$step >= 16} break
   if {$offset > 12 && $tile_last + 16 <= $leaf_cap} {
     set net [[[$block findInst tile_clock_root] findITerm Y] getNet]
-    delay_loads tile_clock_delay_$step $net {} $port_x $port_y
+    set delay tile_clock_delay_$step
+    delay_loads $delay $net {} $port_x $port_y
   } elseif {$offset < -12 && $top_last + 16 <= $leaf_cap} {
-    delay_loads top_clock_delay_$step $clock_net {tile_clock_root} $port_x $port_y
+    set delay top_clock_delay_$step
+    delay_loads $delay $clock_net {tile_clock_root} $port_x $port_y
   } else {
     break
   }
   estimate_parasitics -placement
+  set next [clock_offset]
+  if {[window_of $next] > [window_of $state] - 2} {
+    remove_buffer [$block findInst $delay]
+    estimate_parasitics -placement
+    puts [format "root step %d: %s taken out again, the window would be %.1f ps" $step $delay [window_of $next]]
+    break
+  }
+  set state $next
   incr step
 }
+lassign $state offset mean
 set top_mean $mean
 puts [format "after %d root delays: top flops at %.1f ps on average" $step $top_mean]
 
