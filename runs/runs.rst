@@ -151,6 +151,26 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,907
+   * - `second-rebuild`_
+     - 8d242f8
+     - ``rti_tile``
+     - sign-off (tile rebuilt on a new machine)
+     - +98.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 2,750
+   * - `second-rebuild`_
+     - 9c88906
+     - ``kickapoo_rti``
+     - clock tree (attempt 19)
+     - -39.6
+     - -238.6
+     - +2.7 (FF)
+     - 
+     - 
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -174,7 +194,9 @@ the same way from each level's ``6_final.odb``, with fill cells left out.
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
-``flow/clock_picture.py`` in the clean rebuild at commit ded331c),
+``flow/clock_picture.py`` in the second clean rebuild at commit 9c88906),
+``kickapoo_rti_clock_tree_ded331c.png`` the same stage's picture in the
+first clean rebuild at commit ded331c,
 ``kickapoo_rti_clock_tree_d408f9d.png`` the same stage's picture at commit
 d408f9d, and
 ``kickapoo_rti_clock_tree_bd17802.png`` the same drawing of the bd17802
@@ -191,3 +213,4 @@ squares.
 .. _tile-rebuild: tile-rebuild.rst
 .. _top-clock-tree: top-clock-tree.rst
 .. _clean-rebuild: clean-rebuild.rst
+.. _second-rebuild: second-rebuild.rst

@@ -309,5 +309,109 @@ capture flop's leaf is clocked about 450 ps and its clock carries the early
 derate, so 17 input paths miss by up to 37 ps. The repair stage on the
 routed database now clocks such leaves later (d210ea1).
 
+.. image:: kickapoo_rti_clock_tree_ded331c.png
+   :width: 260
+
+Rebuild on a new machine: attempts 17 to 19
+-------------------------------------------
+
+The build folder was lost with the machine, so the top's tree stage ran
+again from the same placement scripts (``THREADS=14 make -j2 -k signoff``,
+`second-rebuild`_). Three changes came first, from the routed top of
+f8f5653 and its sign-off at b6afbb4 (commit fb9fa08):
+
+- split buffers and intake-gate copies serve groups of flops within 20 and
+  30 um, since one cell at the mean of flops 70 to 180 um apart gave ten
+  register clock pins 88 to 170 ps of clock slew at SS after routing;
+- the balance between the levels adds the 28.3 ps by which flat timing puts
+  the tiles' flops after the tile view's insertion;
+- the delay-buffer removal and the leaf balance share one procedure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 42 42
+
+   * - Attempt
+     - Commit
+     - Change
+     - Result at the tree stage (SS)
+   * - 17
+     - fb9fa08
+     - the three changes above; the levels still balanced by their means
+     - top flops 464.5 to 557.5 ps (mean 499.7) after leaf balancing; the
+       tiles' flops 45.0 ps after that mean, so three delays went ahead of
+       the top: 509.6 to 612.7 ps, 103.1 ps of skew, insertion over 595 ps;
+       stopped during the stage's repair
+   * - 18
+     - 8d242f8
+     - the levels balanced by the middles of their windows (the tiles' flops
+       at their pin plus 258.5 to 287.1 ps, from flat timing of the b6afbb4
+       views), no side pushed past 580 ps; leaves raised to within 10 ps of
+       the mean instead of 20
+     - top flops 470.2 to 557.5 ps after leaf balancing; one delay ahead of
+       the top (window 98.6 to 87.4 ps), then one ahead of the tiles'
+       trunk, which moved them 47 ps, past the top's flops, for no shorter
+       window; after repair: top flops 491.7 to 584.1 ps (92.4 ps), tile
+       pins 290.6 to 304.4 ps, so the tiles' flops reach about 591 ps;
+       7,174 hold buffers, setup -39.5 ps; stopped at the routing stage's
+       start
+   * - 19
+     - 9c88906
+     - a root delay that does not shorten the window by 2 ps is taken out
+       and the balance ends
+     - one delay ahead of the top; the trunk's delay taken out again; after
+       repair: top flops 491.8 to 584.2 ps (92.4 ps), tile pins 243.8 to
+       257.6 ps, so the tiles' flops lie at about 502 to 545 ps (flat
+       estimate) inside the top's window; 7,149 hold buffers, setup
+       -39.6 ps; routed
+
+Attempt 17's balance printed::
+
+   top flops at 464.5 to 557.5 ps, mean 499.7 ps at ss
+   tile clock pins at 278.2 to 286.5 ps at ss
+   tile flops 45.0 ps from the top's on average, 212.3 to 258.8 ps inside the tile
+   after 3 root delays: tile pins at 288.1 to 296.3 ps, top flops at 547.1 ps on average, offset -7.5 ps
+   4_cts_tree: 11058 flops at ss clk, insertion 509.6 to 612.7 ps (mean 550.3), skew 103.1 ps, over the 595/100 ps budget
+
+The top's own flops spread over 93 ps around a mean 58 ps below their
+latest, so meeting the means put the top's latest flop far past the tiles'.
+Attempt 18's balance::
+
+   root step 0: top flops at 475.0 to 562.3 ps, tile pins at 278.2 to 286.5 ps, tile flops at 536.7 to 573.6 ps (flat), middles -36.5 ps apart
+   root step 1: top flops at 496.7 to 584.1 ps, tile pins at 241.6 to 249.9 ps, tile flops at 500.1 to 537.0 ps (flat), middles 21.8 ps apart
+   root step 2: top flops at 496.7 to 584.1 ps, tile pins at 288.1 to 296.3 ps, tile flops at 546.6 to 583.4 ps (flat), middles -24.6 ps apart
+
+The delay ahead of the top also took the top's thousands of clock loads off
+the port's net, so the tiles' trunk came 37 ps earlier; the delay ahead of
+the trunk then moved the tiles 47 ps. The stage's report after repair::
+
+   4_cts: 11058 flops at ss clk, insertion 491.7 to 584.1 ps (mean 523.3), skew 92.4 ps, within the 595/100 ps budget
+   4_cts: u_tile_0/clk at ss clk 302.2 ps, within 336 ps
+   4_cts: worst hold 6.3 ps at ss
+   4_cts: worst hold 2.7 ps at ff
+   4_cts: 1761 tree buffers, 7174 hold buffers
+   4_cts: WNS -39.5 ps, TNS -238.1 ps at ss
+
+Attempt 19's balance and the stage's report after repair::
+
+   root step 0: top flops at 475.0 to 562.3 ps, tile pins at 278.2 to 286.5 ps, tile flops at 536.7 to 573.6 ps (flat), middles -36.5 ps apart, window 98.6 ps
+   root step 1: top flops at 496.7 to 584.1 ps, tile pins at 241.6 to 249.9 ps, tile flops at 500.1 to 537.0 ps (flat), middles 21.8 ps apart, window 87.3 ps
+   root step 1: tile_clock_delay_1 taken out again, the window would be 87.3 ps
+   4_cts: 11058 flops at ss clk, insertion 491.8 to 584.2 ps (mean 523.4), skew 92.4 ps, within the 595/100 ps budget
+   4_cts: u_tile_0/clk at ss clk 255.4 ps, within 336 ps
+   4_cts: worst hold 6.3 ps at ss
+   4_cts: worst hold 2.7 ps at ff
+   4_cts: 1761 tree buffers, 7149 hold buffers
+   4_cts: WNS -39.6 ps, TNS -238.6 ps at ss
+
+The window across both levels is now set by the top's own flops, 92.4 ps
+apart on placement estimates: the leaf balance leaves flops beside other
+loads on tree nets and leaves whose latest flop would pass 580 ps, and the
+root delay that met the tiles moved every top flop by 21.8 ps. The insertion
+delay, 584.2 ps at the top's latest flop, is 10.8 ps inside the limit. The
+routed figures are in `second-rebuild`_.
+
 .. image:: kickapoo_rti_clock_tree.png
    :width: 260
+
+.. _second-rebuild: second-rebuild.rst
