@@ -50,9 +50,12 @@ set overflow [route_globally ""]
 # on the placement's repeaters of the tiles' load data, whose routed wires
 # read about 1.3 times their global-route estimate. Hold at the fast corner
 # read 3 ps worse on the tile's extracted wires than on its global routes, so
-# it is repaired here with 10 ps in hand; at the top, whose routed database of
+# it is repaired here with 10 ps in hand. The top's routed database of
 # f8f5653 read -12.7 ps at FF in sign-off after +4.1 ps on its global routes,
-# with 25 ps.
+# but on 12 endpoints only; 25 ps in hand at the top (cec79b8) met 13,065
+# endpoints under it on the global routes of the second clean rebuild's
+# tree, and the repair had not ended after 50 minutes, so the few misses
+# are left to the repair stage.
 # A design that is far from closure skips this repair, which is slow on
 # global routes and cannot close it there.
 estimate_parasitics -global_routing
@@ -62,7 +65,7 @@ set hold_before [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_
 if {$setup_before > -100 && $hold_before > -100} {
   repair_design -slew_margin [dict get {rti_tile 10 kickapoo_rti 30} $level] -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin [dict get {rti_tile 10 kickapoo_rti 25} $level]
+  repair_timing -hold -hold_margin 10
   detailed_placement
   global_connect
 
@@ -91,6 +94,14 @@ note "5_route: $antennas antenna violations on global routes"
 if {$overflow > 0} {
   close $summary
   utl::error FLW 41 "global routing left $overflow overflow, see $build/reports/5_route_congestion.rpt"
+}
+
+# Stop here to judge a placement or tree on its global routes, when asked
+# (ROUTE_GLOBAL_ONLY=1, outside make): the database goes to 5_global_route.odb.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY) eq "1"} {
+  close $summary
+  write_db $build/5_global_route.odb
+  exit
 }
 
 # Route in detail
