@@ -56,6 +56,19 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Clock a group of sinks {iterm x y ...} from a clock gate's output, on a
+# net of the gate's own
+proc gate_sinks {gate group} {
+  global block
+  set net [odb::dbNet_create $block [$gate getName]_gclk]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+}
+
 # Tell whether a net clocks any flop
 proc net_reaches_flops {net} {
   foreach iterm [$net getITerms] {
@@ -211,13 +224,7 @@ foreach gate [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block [$copy getName]_gclk]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $net
-    }
+    gate_sinks $copy $group
     $copy setLocation [expr {round([mean [lmap sink $group {lindex $sink 1}]])}] \
       [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
     $copy setPlacementStatus PLACED
@@ -407,13 +414,7 @@ while {[llength $pending]} {
   set located [lmap iterm $flops {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
   foreach group [location_groups $located [expr {30 * $dbu}]] {
     set copy [intake_copy [mean [lmap item $group {lindex $item 1}]] [mean [lmap item $group {lindex $item 2}]] $net]
-    set output [odb::dbNet_create $block [$copy getName]_gclk]
-    $output setSigType CLOCK
-    [$copy findITerm GCLK] connect $output
-    foreach item $group {
-      [lindex $item 0] disconnect
-      [lindex $item 0] connect $output
-    }
+    gate_sinks $copy $group
     incr added_stages
   }
 }
