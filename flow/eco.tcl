@@ -479,56 +479,106 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Free the wires of every signal net, and route the whole top again from
-# the global routes
+# Free the wires of the changed cells' nets, or of every signal net
 # Freeing only the nets of new or resized cells and of their neighbours left
 # the router with a mix of kept and new wires: on the top, with 6,100 and
-# with 12,242 nets freed, each attempt cost a full detailed route (two
-# passes of about 45 and 52 minutes on 14 threads) and stopped in its third
-# pass with DRT-1231 on a u_merge.bank_depth flop's pin (bc7e0e1, 941c0fa
-# twice, on three different pins), since a new cell in a row changes the
-# access pattern of the cells beside it. The routing stage, which routes
-# every net from its guide, converged to 0 markers on the same placement in
-# 2 hours 9 minutes, so the repair now does the same.
+# with 12,242 nets freed (about 400 and 900 new or resized cells), each
+# attempt cost a full detailed route (two passes of about 45 and 52 minutes
+# on 14 threads) and stopped in its third pass with DRT-1231 on a
+# u_merge.bank_depth flop's pin (bc7e0e1, 941c0fa twice, on three different
+# pins), since a new cell in a row changes the access pattern of the cells
+# beside it. The routing stage, which routes every net from its guide,
+# converged to 0 markers on the same placement in 2 hours 9 minutes. So a
+# repair of more than 200 new or resized cells routes every signal net
+# again, with pin access, as the routing stage does; a smaller one frees
+# only the nets on those cells.
 proc free_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set freed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-    free_net $net
-    incr freed
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if {![same_outline $inst]} {
+    lappend changed_cells $inst
   }
 }
-note "5_eco: $freed signal nets freed for routing"
+set full_route [expr {[llength $changed_cells] > 200}]
+set freed {}
+if {$full_route} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set freed [$net getName] $net
+    }
+  }
+} else {
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $freed {
+  free_net $net
+}
+note [format "5_eco: %d new or resized cells; %d signal nets freed for routing, %s" \
+  [llength $changed_cells] [dict size $freed] [expr {$full_route ? "all of them" : "those on the changed cells"}]]
 
 # Route again
 # Where the router still finds a pin without an access point (DRT-1231), that
 # pin's net is freed too and the routing runs again, at most four times.
-# Pin access on the repaired placement, then the global routes of the
-# changed nets, as the routing stage does
-pin_access
+# Pin access on the repaired placement where every net is routed again, then
+# the global routes of the freed nets
+if {$full_route} {
+  pin_access
+}
 global_route -end_incremental -verbose -allow_congestion
 global_connect
 # The router's message names the pin ("Pin <instance>/<pin> does not have
 # access point"); the error that it raises gives only its number, so the
 # log of the attempt is read.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 4 || ![regexp -line {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
-    utl::error FLW 55 "detailed routing of the repair failed: $message"
+proc route_in_detail {} {
+  global block build
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp -line {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+      utl::error FLW 55 "detailed routing of the repair failed: $message"
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    note "5_eco: routing attempt $attempt stopped at $inst_name/$pin_name without an access point; its net is freed"
+    free_net [$iterm getNet]
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  note "5_eco: routing attempt $attempt stopped at $inst_name/$pin_name without an access point; its net is freed"
-  free_net [$iterm getNet]
 }
-note "5_eco: [drt::detailed_route_num_drvs] DRC violations after detailed routing"
+route_in_detail
+
+# Route every signal net again where routing the changed cells' nets alone
+# left markers: on a copy of the tile's routed database, 854 hold buffers
+# routed that way left 197 markers that the router's later passes did not
+# mend (the threshold of 200 cells was raised for that trial).
+if {[drt::detailed_route_num_drvs] > 0 && !$full_route} {
+  note "5_eco: [drt::detailed_route_num_drvs] DRC violations after routing the changed cells' nets; every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      free_net $net
+    }
+  }
+  pin_access
+  route_in_detail
+}
+set violations [drt::detailed_route_num_drvs]
+note "5_eco: $violations DRC violations after detailed routing"
+if {$violations > 0} {
+  write_db $build/5_eco_unclean.odb
+  close $summary
+  utl::error FLW 61 "the repair's detailed routing left $violations DRC violations, see $build/5_eco_unclean.odb"
+}
 set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
 note "5_eco: $antennas antenna violations"
 
