@@ -171,6 +171,16 @@ the stage's own report in ``build/<level>/reports``.
      - 
      - 
      - 
+   * - `second-rebuild`_
+     - dabe8e3
+     - ``kickapoo_rti``
+     - global route (attempt 19's tree)
+     - -10.2
+     - not reported
+     - +3.3 (FF)
+     - 0
+     - not run
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,

@@ -104,4 +104,109 @@ against the first clean rebuild's tree (ded331c): top flops 460.4 to 562.3 ps
 hold buffers, -37.0 ps. The routing stage started on this tree at 18:18 on
 14 threads.
 
+Top: routing with 25 ps of hold in hand, stopped
+------------------------------------------------
+
+The routing stage at cec79b8 (14 threads) routed the tree globally without
+overflow and repaired slew (411 misses: 135 cells resized, 249 buffers) and
+setup (178 endpoints, to -6.6 ps at ``u_intake.u_frame_queue.count[0]``) on
+the global routes. The hold repair with 25 ps in hand then found 13,071
+endpoints, worst -23.0 ps at FF, and had printed no iteration past the
+first after 50 minutes on one thread; it was stopped, since the stage could
+not end before this work had to land. A count on the tree database's own
+global routes, before any repair (a scratch script, not committed), gave
+the endpoints under each hold slack::
+
+   slack under      0     5      10     15      20      25 ps
+   SS               1     2      10     26     140     712
+   FF              75   402   2,411  5,046  10,514  13,065
+   worst hold -8.5 ps at SS, -23.0 ps at FF; setup -63.9 ps at SS
+
+The routed top of f8f5653 had missed hold after a 10 ps margin on 12
+endpoints only, so the margin went back to 10 ps (dabe8e3) and those few
+misses stay with the repair stage. The same commit lets the stage stop
+after its global routes (``ROUTE_GLOBAL_ONLY=1``), to judge a tree there.
+
+Top: global routes of the tree with 10 ps of hold in hand
+---------------------------------------------------------
+
+The routing stage at dabe8e3, stopped at its global routes by hand
+(``ROUTE_GLOBAL_ONLY=1``, 10 threads, 77 minutes, most of it in the hold
+repair on one thread), on attempt 19's tree::
+
+   5_route: global route overflow 0
+   5_route: global route overflow 0 after repair
+   5_route: WNS -10.2 ps at ss on global routes
+   5_route: worst hold 10.6 ps at ss on global routes
+   5_route: worst hold 3.3 ps at ff on global routes
+   5_route: 0 antenna violations on global routes
+   [INFO RSZ-0032] Inserted 2449 hold buffers.
+
+against the first clean rebuild's -11.8 ps, +7.2 ps at SS, +4.1 ps at FF
+and 2,412 hold buffers on the tree of ded331c. The worst setup paths are
+``u_hit_writer.read_bank`` into ``u_hit_writer.hit_data[33]`` (-10.2 ps)
+and ``ray_valid`` into the enable of ``u_intake_gate.u_cell_leaf_3``
+(-9.6 ps). The database is ``build/kickapoo_rti/5_global_route.odb``;
+detailed routing was not started, since it could not end before this work
+had to land.
+
+Repair stage: routing a small repair's nets alone
+-------------------------------------------------
+
+A repair of up to 200 new or resized cells now frees only the nets on
+those cells (a larger one still routes every signal net again). It was
+tried on the copy of the tile's routed database with 14 ps more hold
+uncertainty (-8.2 ps at FF), with the threshold raised to 2,000 in the
+scratch copy so that the path ran:
+
+- the Vt swaps took hold from -8.2 to -2.1 ps at FF (782 cells), not met,
+  so the repair went on from the routed database: 854 hold buffers, 1,687
+  nets freed;
+- detailed routing: 1,748 markers, then 243, then ``DRT-1231`` on
+  ``depth_exponent5[1]/SI`` in the third pass, as on the top; the retry
+  freed that net and routed again: 1,940, 425, 369, and the later passes
+  stayed at 197 markers (16 minutes on 5 threads);
+- timing after: setup +97.0 ps, hold +1.4 ps at FF, skew 29.2 ps.
+
+The stage wrote that database with 197 markers and only noted them. It now
+routes every signal net again where the changed nets alone leave markers,
+and stops with ``FLW-0061`` (writing ``5_eco_unclean.odb``) where any are
+left at the end. The same trial at the committed script (af04bed's, with
+the threshold again raised in the scratch copy) went that way::
+
+   5_eco: 197 DRC violations after routing the changed cells' nets; every signal net is routed again
+   [INFO DRT-0199]   Number of violations = 4099.
+   [INFO DRT-0199]   Number of violations = 283.
+   [INFO DRT-0199]   Number of violations = 187.
+   [INFO DRT-0199]   Number of violations = 0.
+   5_eco: 0 DRC violations after detailed routing
+   5_eco_after: WNS 85.7 ps at ss
+   5_eco_after: worst hold 1.9 ps at ff
+   5_eco_after: clk at flops 256.7 to 285.9 ps at ss, skew 29.2 ps
+
+The full route took 14.6 minutes on 5 threads. Whether a repair of up to
+200 cells routes clean on its own nets has not been tried; the retry and the
+full route stand behind it.
+
+Power-ratio self-test with the clock's toggles
+----------------------------------------------
+
+OpenSTA takes the clock network's activity from the clock's definition, so
+the self-test's ``stopped_clock`` case, an idle SAIF whose clock-named nets
+do not toggle, passed on the b6afbb4 views. The check now counts the toggles
+of the nets named ``clk`` in each window's SAIF and misses where idle's are
+under nine tenths of full load's (7c2ed2c). With no final top in this
+rebuild, the self-test ran on a development input: ``make
+power-ratio-selftest POWER_TOP_NETLIST=build/kickapoo_rti/4_cts.odb
+POWER_TOP_SPEF=none POWER_TILE_SPEF=none POWER_THREADS=8
+POWER_OUT=build/checks/power-dev`` (the tree stage's top, the tile's final
+netlist, no parasitics, ideal clocks)::
+
+   stopped_clock: status 1, FAIL power-ratio: idle 1.307 mW / full load 104.438 mW = 1.25% (limit 15%), 100.00% of pins annotated [development run, no parasitics, ideal clocks]; the clock tree's own switching is missing from the idle figure: its SAIF's clk toggles 0 times against 7679 at full load
+   PASS power-ratio-selftest: a 0.01% limit, a SAIF scope that matches no pin and an idle SAIF whose clock nets do not toggle each gave FAIL
+
+The figures of a development run are not the block's: the ratio on the
+final views, with extracted parasitics and propagated clocks, waits for the
+routed top.
+
 .. _top-clock-tree: top-clock-tree.rst

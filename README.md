@@ -15,20 +15,28 @@ The picture is the rebuilt top after detailed routing (drawn from
 see [runs](runs/runs.rst)). Its final database is that routing with fill
 added.
 
-Both levels were rebuilt from an empty build folder. `rti_tile` is signed
-off from that build (SIGNOFF PASS at 46542c0 and again at 4d27402 on the
-same databases). The top is not signed off. Its views and its sign-off come
-from the routed database taken without the repair stage (`ECO_PASS=1`,
-commit b6afbb4), because that stage's detailed routing costs as much as a
-full route and has not finished a run (its latest run, at 941c0fa, stopped
-twice in the router's third pass on a pin without an access point; the stage
-now routes the whole top again from its global routes, not yet run). On that database the top passes
-every sign-off check but electrical (40 pins over the slew limit at SS),
-slack (setup -10.3 ps at SS, hold -12.7 ps at FF) and clocks (port skew
-71.1 ps against 47 ps, clock slew at TT), and its own clock-tree check
-measures 432.9 to 560.9 ps of insertion and 127.9 ps of skew at SS
-([clean-rebuild](runs/clean-rebuild.rst), "Top: views and sign-off without
-the repair stage"). The open items are listed in `signoff/pending`.
+Both levels were rebuilt from an empty build folder twice, the second time
+on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
+signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
+first, at 8d242f8 on the second, with the same figures). The top is not
+signed off. Its latest sign-off figures come from the first rebuild's
+routed database taken without the repair stage (`ECO_PASS=1`, commit
+b6afbb4): there the top passes every sign-off check but electrical (40 pins
+over the slew limit at SS), slack (setup -10.3 ps at SS, hold -12.7 ps at
+FF) and clocks (port skew 71.1 ps against 47 ps, clock slew at TT), and its
+own clock-tree check measures 432.9 to 560.9 ps of insertion and 127.9 ps of
+skew at SS ([clean-rebuild](runs/clean-rebuild.rst), "Top: views and
+sign-off without the repair stage"). The second rebuild changes the flow at
+each of those causes: the tree splits its buffers by location and balances
+the levels by the middles of their windows (491.8 to 584.2 ps, 92.4 ps of
+skew at the tree stage, against 101.9 ps before; [top-clock-tree](runs/top-clock-tree.rst),
+attempts 17 to 19), the routing stage keeps a third of the slew limit and
+25 ps of hold in hand at the top, and the repair stage first tries
+threshold-voltage swaps that keep every routed wire. The second rebuild's
+top has not been routed in detail: on its global routes it reads -10.2 ps
+of setup and +3.3 ps of hold at FF with no overflow (dabe8e3,
+[second-rebuild](runs/second-rebuild.rst)).
+The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,12 +47,12 @@ the repair stage"). The open items are listed in `signoff/pending`.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 24 checks pass; electrical, slack and clocks open; equiv and rtl failed only on their pending rows, which nothing failed under and which were then removed | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top -10.3 ps (9 endpoints, input ports into the intake), flat -38.5 ps (54 endpoints) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` on the same views |
 | Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -1.8 ps (SS), -1.1 ps (TT), -12.7 ps (FF), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 560.9 ps at SS (flat, routed, tile flops included), 422.4 ps TT, 350.3 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 127.9 ps at SS (432.9 ps at one feeder leaf's merge flops to 560.9 ps in `u_tile_0`), 99.7 ps TT, 87.5 ps FF | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 560.9 ps at SS (flat, routed, tile flops included), 422.4 ps TT, 350.3 ps FF; second rebuild's tree stage: 584.2 ps at SS (top flops, placement estimates, not yet routed) | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst); 9c88906 tree stage, [top-clock-tree](runs/top-clock-tree.rst) attempt 19 |
+| Clock skew across the hierarchy | at most 100 ps | 127.9 ps at SS (432.9 ps at one feeder leaf's merge flops to 560.9 ps in `u_tile_0`), 99.7 ps TT, 87.5 ps FF; second rebuild's tree stage: 92.4 ps at SS among the top's flops, the tiles' flops inside that window by the flat estimate (placement estimates, not yet routed) | b6afbb4 views, own `clock-tree`, [clean-rebuild](runs/clean-rebuild.rst); 9c88906 tree stage, [top-clock-tree](runs/top-clock-tree.rst) attempt 19 |
 | Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 253.4 to 273.7 ps at SS / 282.0 to 287.1 ps and 28.6 ps inside each tile (flat) | b6afbb4 views, own `clock-tree` |
 | Total cells | about 234,000 | 244,336 at synthesis; 235,745 logic cells over all levels by sign-off's count; 268,535 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); b6afbb4 sign-off and own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
@@ -53,7 +61,7 @@ the repair stage"). The open items are listed in `signoff/pending`.
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.12% of 268,535 cells over all levels | b6afbb4 views, own `vt-share` |
-| Idle power over full load | at most 15% | 1.31% (1.550 over 118.602 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.102 mW), the tiles' trees do not switch in idle; the check's self-test fails on its new stopped-clock case (a listed miss) | b6afbb4 views, own `power-ratio` at 5206998, [clean-rebuild](runs/clean-rebuild.rst) |
+| Idle power over full load | at most 15% | 1.31% (1.550 over 118.602 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.102 mW), the tiles' trees do not switch in idle; the check's self-test failed there on its stopped-clock case (a listed miss); since the check counts the clock's toggles in each SAIF (7c2ed2c), its self-test passes on a development input (the tree stage's top, no parasitics), not yet on final views | b6afbb4 views, own `power-ratio` at 5206998, [clean-rebuild](runs/clean-rebuild.rst); self-test at 7c2ed2c, [second-rebuild](runs/second-rebuild.rst) |
 | Power on the workload (TT) | | tile 10.164 mW; top 146.59 mW with the tiles (clock 7.04 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.5 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | DRC, LVS | no marker | pass and pass at both levels (tile: 36 of 56 windows; top: 154 of 770 windows, SRAMs as black boxes; 0 router violations, 655,244 um of wire) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
@@ -69,9 +77,12 @@ for the top come from commit b6afbb4 (its views built from the routing of
 f8f5653 without the repair stage, `ECO_PASS=1`), and those for the tile
 from 46542c0 and 4d27402, whose tile databases are the same. The build
 folder that made them was started empty at the clean rebuild and brought
-up stage by stage as the flow changed; one `make signoff` run from a clean
-checkout, end to end, has not been made on any commit since, so no figure
-here comes from such a run.
+up stage by stage as the flow changed. The second clean rebuild, on a new
+machine, also started from an empty build folder and went through the tile
+and the top's tree stage (the tile's sign-off at 8d242f8 gave the same
+figures); its top has not been routed. One `make signoff` run from a clean
+checkout, end to end, has not been made on any commit, so no figure here
+comes from such a run.
 
 Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release` at b6afbb4:
 SIGNOFF PASS, 28 checks, on the tile databases of 46542c0).
