@@ -35,6 +35,13 @@ unchanged)::
    figures: ... synth_cells=21101 die_area_um2=4851.6 cell_area_um2=2750 wire_length_um=76429 power_mw=10.164 period_ns=0.943 setup_slack_ns=0.098003 hold_slack_ns=0.005794 ...
    SIGNOFF PASS rti_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+The routing stage's script changed again at dabe8e3 (the top's hold
+margin), so make routed the tile again (583 s); its routed and final
+databases differ from the earlier ones in their bytes, its reports and its
+LEF and Liberty views do not. ``signoff run signoff/rti_tile.toml -j 4
+--record`` on those databases, at fbc35bd, gave the same figures and
+``SIGNOFF PASS rti_tile: 27 passed``.
+
 Top
 ---
 
@@ -101,8 +108,10 @@ The tree stage's third run (attempt 19, 9c88906), after its repair::
 
 against the first clean rebuild's tree (ded331c): top flops 460.4 to 562.3 ps
 (101.9 ps of skew with the tiles' flops, on the view's insertion), 6,974
-hold buffers, -37.0 ps. The routing stage started on this tree at 18:18 on
-14 threads.
+hold buffers, -37.0 ps. The stage ran once more at ba7e0e4, whose change to
+the tree script only moves six repeated lines into a procedure, and gave
+the same figures line for line; ``build/kickapoo_rti/4_cts.odb`` is that
+run's.
 
 Top: routing with 25 ps of hold in hand, stopped
 ------------------------------------------------
@@ -146,9 +155,9 @@ against the first clean rebuild's -11.8 ps, +7.2 ps at SS, +4.1 ps at FF
 and 2,412 hold buffers on the tree of ded331c. The worst setup paths are
 ``u_hit_writer.read_bank`` into ``u_hit_writer.hit_data[33]`` (-10.2 ps)
 and ``ray_valid`` into the enable of ``u_intake_gate.u_cell_leaf_3``
-(-9.6 ps). The database is ``build/kickapoo_rti/5_global_route.odb``;
-detailed routing was not started, since it could not end before this work
-had to land.
+(-9.6 ps). The database is ``build/kickapoo_rti/5_global_route.odb``
+(from the tree database of 9c88906); detailed routing was not started,
+since it could not end before this work had to land.
 
 Repair stage: routing a small repair's nets alone
 -------------------------------------------------
@@ -208,5 +217,12 @@ netlist, no parasitics, ideal clocks)::
 The figures of a development run are not the block's: the ratio on the
 final views, with extracted parasitics and propagated clocks, waits for the
 routed top.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of fbc35bd, with an empty HOME and
+``THREADS=8``, passed (``make test: every check passed``) in about ten
+minutes, beside the tile's sign-off and the top's tree stage.
 
 .. _top-clock-tree: top-clock-tree.rst

@@ -18,7 +18,7 @@ added.
 Both levels were rebuilt from an empty build folder twice, the second time
 on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
 signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
-first, at 8d242f8 on the second, with the same figures). The top is not
+first, at 8d242f8 and fbc35bd on the second, with the same figures). The top is not
 signed off. Its latest sign-off figures come from the first rebuild's
 routed database taken without the repair stage (`ECO_PASS=1`, commit
 b6afbb4): there the top passes every sign-off check but electrical (40 pins
@@ -47,7 +47,7 @@ The open items are listed in `signoff/pending`.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 24 checks pass; electrical, slack and clocks open; equiv and rtl failed only on their pending rows, which nothing failed under and which were then removed | b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top -10.3 ps (9 endpoints, input ports into the intake), flat -38.5 ps (54 endpoints) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` on the same views |
 | Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -1.8 ps (SS), -1.1 ps (TT), -12.7 ps (FF), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); b6afbb4 sign-off (routing f8f5653, no repair stage), [clean-rebuild](runs/clean-rebuild.rst); own `flat-sta` |
