@@ -15,11 +15,13 @@ behind them in the Kickapoo-RTI plan.
 
 Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
-folder). The top is not. Its final views come from the rebuilt top's
-routed database taken without the repair stage (commit b6afbb4, routing of
-f8f5653), and its sign-off on them leaves electrical, slack and clocks open
-(record Top: views and sign-off without the repair stage). Where a figure
-comes from an older run, it says so; the open items are listed under Open
+folder, and again at 8d242f8 and fbc35bd on a second one). The top is not.
+Its latest final views come from the second rebuild's routed database taken
+without the repair stage (commit 1bfbe16), and its sign-off on them leaves
+electrical, slack and clocks open (record Second clean rebuild, section Top:
+views and sign-off without the repair stage). Figures from the first
+rebuild's views (commit b6afbb4, record Clean rebuild of both levels) say
+so where they have not been updated; the open items are listed under Open
 items.
 
 Hand-off views
@@ -226,11 +228,11 @@ the tile and 2% in the top, because their drops add. For the analysis each
    * - ``kickapoo_rti``
      - 2.0%
      - 1.36% (9.5 mV) over the M9 pins
-     - Sign-off at b6afbb4 (record Clean rebuild of both levels, section Top:
-       views and sign-off without the repair stage)
+     - Sign-off at 1bfbe16 (record Second clean rebuild, section Top: views
+       and sign-off without the repair stage); the same at b6afbb4
 
-Power on the bench's workload at TT is 146.59 mW for the top with its tiles
-(sign-off at b6afbb4; the SRAMs count with the figures above, so it is an
+Power on the bench's workload at TT is 146.72 mW for the top with its tiles
+(sign-off at 1bfbe16; the SRAMs count with the figures above, so it is an
 estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
@@ -253,8 +255,8 @@ ps of insertion from the pin to any flop, tiles included, and 100 ps of
 skew across the hierarchy, at SS.
 
 The figures below are the own ``clock-tree`` check's on the final views of
-the rebuilt top (commit b6afbb4: routing of f8f5653 taken without the repair
-stage), with both levels' netlists and extracted parasitics, clocks
+the second rebuild's top (commit 1bfbe16: its routing taken without the
+repair stage), with both levels' netlists and extracted parasitics, clocks
 propagated, late arrivals with the SDC's derates. "All flops" counts the
 top's flops and every tile's (23,658).
 
@@ -269,48 +271,49 @@ top's flops and every tile's (23,658).
      - Tile pins (ps)
      - Inside each tile (ps)
    * - SS
-     - 432.9 to 560.9
-     - 503.4
-     - 127.9
-     - 253.4 to 273.7
-     - insertion 282.0 to 287.1, skew 28.6
+     - 471.2 to 576.4
+     - 511.9
+     - 105.3
+     - 238.9 to 259.0
+     - insertion 281.8 to 287.1, skew 28.6
    * - TT
-     - 322.7 to 422.4
-     - 375.9
-     - 99.7
-     - 195.6 to 213.1
-     - insertion 205.4 to 209.4, skew 26.9
+     - 355.2 to 442.8
+     - 386.8
+     - 87.6
+     - 191.2 to 210.7
+     - insertion 205.3 to 209.6, skew 26.9
    * - FF
-     - 262.8 to 350.3
-     - 305.4
-     - 87.5
-     - 163.6 to 180.1
-     - insertion 162.3 to 165.0, skew 25.2
+     - 291.2 to 367.7
+     - 316.8
+     - 76.5
+     - 164.2 to 183.1
+     - insertion 162.2 to 165.2, skew 25.2
 
-At SS the insertion (560.9 ps) is within the 595 ps limit, but the skew
-across the hierarchy is 127.9 ps against 100 ps: the earliest flops are the
-merge unit's ``slot_stage`` on one feeder leaf, the latest ``u_tile_0``'s.
-This is open (``signoff/pending``, ``clock_tree``). The repair stage that is
-to clock the early leaves later has not finished a run on the top. The SRAMs'
-clock pins lie 25 to 50 ps before the flops' mean at SS (453.1 to 478.3 ps).
+At SS the insertion (576.4 ps) is within the 595 ps limit, but the skew
+across the hierarchy is 105.3 ps against 100 ps: the earliest flop is the
+feeder's ``ray_slot[3]``, the latest the intake's frame-queue register
+``tags[30]``, whose write gate is fed from a leaf buffer 141 um away. The
+tiles' flops lie inside that window (at most 546.1 ps). This is open
+(``signoff/pending``, ``clock_tree``). The SRAMs' clock pins lie 13.1 ps
+before to 21.0 ps after the flops' mean at SS (498.8 to 532.9 ps).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(503.4 ps at SS, 375.9 ps at TT and 305.4 ps at FF in the table above), so that your flops
+(511.9 ps at SS, 386.8 ps at TT and 316.8 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At b6afbb4 sign-off found 107 of the 666 port registers out, by up
-to 71.1 ps at SS: the intake's frame-queue registers on the intake gate's
-leaves at 507.6 ps against the port registers' mean of 436.5 ps. This is
-open (``kickapoo_rti:clocks``).
+corner. At 1bfbe16 sign-off found 107 of the 666 port registers out, by up
+to 62.7 ps at SS (55.2 ps at TT, 49.9 ps at FF): the intake's frame-queue
+registers, ``tags[30]`` at 534.3 ps against the registers' mean of 471.7
+ps. This is open (``kickapoo_rti:clocks``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops are clocked at 152.8 to 171.4 ps (mean 166.5 ps, skew 18.6 ps)
-at SS, 111.8 to 123.3 ps at TT and 89.6 to 97.8 ps at FF (own
-``clock-tree`` check at b6afbb4).
+137 flops are clocked at 151.5 to 169.6 ps (mean 164.9 ps, skew 18.1 ps)
+at SS, 111.1 to 122.0 ps at TT and 89.1 to 96.8 ps at FF (own
+``clock-tree`` check at 1bfbe16).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -351,11 +354,12 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power is 1.550 mW against 118.602 mW at full load
-(1.31%, limit 15%, TT, both levels flat with extracted parasitics and
+Idle standard-cell power is 1.593 mW against 118.733 mW at full load
+(1.34%, limit 15%, TT, both levels flat with extracted parasitics and
 propagated clocks), measured by the own ``power-ratio`` check on the final
-views of b6afbb4. Of the idle power, the clock takes 1.163 mW, sequential
-cells 0.222 mW, combinational cells 0.165 mW, and leakage is 0.259 mW; the
+views of 1bfbe16. Of the idle power, the clock takes 1.206 mW (the top's
+tree 1.145 mW), sequential cells 0.222 mW, combinational cells 0.166 mW,
+and leakage is 0.260 mW; the
 SRAMs (17.9 mW by their models) are left out, as the limit counts standard
 cells only. The idle clock-gate unit test (``make
 test-idle-clock``) checks that the four unit gates and the eight tile root
@@ -596,33 +600,33 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top is not signed off. Its final views are the routing of f8f5653
-  taken without the repair stage (b6afbb4), because that stage has not
-  finished a run on the top. Sign-off on them leaves ``electrical``,
-  ``slack`` and ``clocks`` open; every other check passes (``equiv`` and
+- The top is not signed off. Its latest final views are the second
+  rebuild's routing taken without the repair stage (1bfbe16), because that
+  stage has not finished a run on the top. Sign-off on them leaves
+  ``electrical``, ``slack`` and ``clocks`` open; every other check passes (``equiv`` and
   ``rtl`` included, with the tiles' ``scan_in[0]`` on the RTL's drivers;
   9 setup-lane ``bias_carry`` compare points rest on 20,000 random cycles
   rather than a proof).
-- Setup misses by 10.3 ps at SS in sign-off and by 38.5 ps in flat timing
-  of both levels, on paths from ``ray_valid`` and ``clu_valid`` into the
-  intake (see Port budgets: these inputs' budgets are not met as the SDC
-  states them). Hold misses by 12.7 ps at FF (12 endpoints, among them
-  ``ray_data[125]`` into the frame queue by 3.7 ps), 1.8 ps at SS and 1.1
-  ps at TT, inside the top.
-- Clock skew across the hierarchy is 127.9 ps at SS against 100 ps, and
-  107 of 666 port registers lie up to 71.1 ps from the mean against 47 ps
-  (see Clocks). Ten clock pins of the ungated registers beside the tiles
-  see 116.7 ps of clock slew at TT against 60 ps.
-- 40 pins are over the 320 ps slew limit at SS, most of them the
-  placement's repeaters of the tiles' load data; 6 of the 160 repeaters by
-  the tiles stand more than 20 um from their tile pins.
+- Setup misses by 31.2 ps at SS in sign-off and in flat timing of both
+  levels (1bfbe16), inside the top on the hit writer's bank select into its
+  output registers, and on the path from ``ray_valid`` into the intake's
+  frame queue (see Port budgets: that input's budget is not met as the SDC
+  states it). Hold misses by 7.1 ps at SS, 5.7 ps at TT and 6.6 ps at FF,
+  on scan inputs inside the top.
+- Clock skew across the hierarchy is 105.3 ps at SS against 100 ps, and
+  107 of 666 port registers lie up to 62.7 ps from the mean against 47 ps
+  (see Clocks). Six clock pins on one intake leaf see 115.9 ps of clock
+  slew at TT against 60 ps.
+- 9 pins are over the 320 ps slew limit at SS (worst 353 ps), placement
+  repeaters on their routed wires; 6 of the 160 repeaters by the tiles
+  stand more than 20 um from their tile pins.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is
   an estimate and their layout must be supplied at integration.
-- The committed scripts no longer give exactly the signed-off tile database,
-  so the next clean rebuild routes the tile again, and the tile's sign-off
-  is to be run again on it.
+- The tile's databases were routed again at dabe8e3 (a change to the
+  routing stage that concerns the top), and the tile was signed off again
+  on them at fbc35bd with the same figures.
 - The top's starting utilization is 45.4% of its free rows against the
   plan's 46%, which the frozen outline keeps.
 

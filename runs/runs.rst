@@ -181,6 +181,26 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - not run
      - 
+   * - `second-rebuild`_
+     - 1bfbe16
+     - ``kickapoo_rti``
+     - route (attempt 19's tree)
+     - -10.2 (global routes)
+     - not reported
+     - +3.3 (FF, global routes)
+     - 0
+     - 0 router markers
+     - 
+   * - `second-rebuild`_
+     - 1bfbe16
+     - ``kickapoo_rti``
+     - sign-off (routed, no repair stage)
+     - -31.2
+     - -454.2
+     - -7.1 (SS), -6.6 (FF)
+     - 0
+     - 0
+     - 11,970
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -199,8 +219,10 @@ pins)::
 ``rti_tile_final.png`` (the signed-off clean rebuild, 46542c0) and
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
-``kickapoo_rti_route.png`` is drawn the same way from the rebuilt top's
-``5_route.odb`` (routing at f8f5653), before its repair stage.
+``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
+``5_route.odb`` (routing at 1bfbe16 on attempt 19's tree), before its repair
+stage, and ``kickapoo_rti_route_f8f5653.png`` from the first rebuild's
+(routing at f8f5653).
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by

@@ -225,4 +225,195 @@ Continuous integration
 ``THREADS=8``, passed (``make test: every check passed``) in about ten
 minutes, beside the tile's sign-off and the top's tree stage.
 
+Top: routing in detail
+----------------------
+
+``THREADS=14 make eco-top`` at 1bfbe16 (routing script unchanged since
+dabe8e3) routed attempt 19's tree in 9,341 s (2 h 36 min). Its global routes
+and their repair gave the same figures as the run stopped at its global
+routes (overflow 0; 411 slew misses, 249 buffers; 2,413 hold endpoints,
+2,449 hold buffers; -10.2 ps at SS, +10.6 ps at SS and +3.3 ps at FF for
+hold). Detailed routing took 64 minutes (peak 34.8 GB), against 2 h 9 min
+for the first rebuild's tree::
+
+   [INFO DRT-0199]   Number of violations = 22453.
+   [INFO DRT-0199]   Number of violations = 2227.
+   [INFO DRT-0199]   Number of violations = 1263.
+   [INFO DRT-0199]   Number of violations = 53.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   5_route: 0 DRC violations after detailed routing
+   Total wire length = 655491 um.
+
+``kickapoo_rti_route.png`` is now drawn from this ``5_route.odb``; the
+first rebuild's routed top (f8f5653) is kept as
+``kickapoo_rti_route_f8f5653.png``.
+
+Top: repair stage on the routed tree, stopped
+---------------------------------------------
+
+The same make went on to the repair stage (``flow/eco.tcl`` at 1bfbe16).
+On the extracted wires, before any repair::
+
+   5_eco_before: WNS -31.2 ps at ss
+   5_eco_before: worst hold -7.1 ps at ss
+   5_eco_before: worst hold -6.6 ps at ff
+   5_eco_before: clk at flops 471.2 to 576.4 ps at ss, skew 105.3 ps
+   5_eco: 9 slew and 0 capacitance misses
+
+The worst setup path is ``u_hit_writer.read_bank`` into
+``u_hit_writer.hit_data[32]`` (-31.2 ps; -10.2 ps on global routes): the
+launching register sits on a leaf behind four ``BUFx2`` delay stages (517.5
+ps), the capturing one on an earlier leaf of a gate copy (451.0 ps), and
+the fan-out buffer ``place8680`` (61 loads) reads 143.0 ps on its routed
+wires.
+
+The threshold-voltage swaps in their own session (153 cells: 42 faster for
+setup, 111 slower for hold, none swapped back) gave::
+
+   5_eco_vt_swap: WNS -12.1 ps at ss
+   5_eco_vt_swap: worst hold 3.2 ps at ss
+   5_eco_vt_swap: worst hold 1.6 ps at ff
+   5_eco_vt_swap: clk at flops 471.2 to 576.4 ps at ss, skew 105.3 ps
+
+Setup (``ray_valid`` into ``u_intake.u_frame_queue.count[0]``), the skew
+and the slew misses stayed, so the stage went on from the routed database:
+one buffer for six clock pins over 75 ps on the intake's leaf, 43 leaves
+clocked one ``BUFx2`` later for skew, one slew buffer, 144 hold buffers,
+and a setup repair that ended at -8.2 ps on its estimate, on
+``count[0]`` alone. That path cannot be mended there::
+
+   5_eco: u_intake_gate.u_cell_leaf_2 needs 22.1 ps later for input-port setup, but its flops launch with 13.4 ps and its latest lies 80.1 ps before the window's end
+
+Its input delay counts from the mean arrival (about 548 ps on global
+routes), while the frame queue's leaf clocks at about 460 ps, and the path
+crosses the spine from the ``ray_valid`` port (75.6 ps on one wire at
+``place8112``).
+
+The 195 new or resized cells freed 355 signal nets. Routing them did not
+converge in the time left:
+
+- first attempt: 1,955 markers, then 1,262, then ``DRT-1231`` (no access
+  point) at ``u_intake.u_frame_queue.origins[180]/D``, with two more pins
+  named, none on a freed net;
+- second attempt, with that net freed too: 3,219, then 2,525, and 2,522
+  half-way through the third pass, 72 minutes after the stage began.
+
+The stage was stopped there (by hand), since its full reroute would have
+come next and could not end before this work had to land; its log is not
+kept in the build folder, which the later runs rewrote. The first rebuild's
+repair stage had stopped the same way (`clean-rebuild`_).
+
+Top: views and sign-off without the repair stage
+------------------------------------------------
+
+With the repair stage stopped, ``ECO_PASS=1 THREADS=14 make views`` took the
+routed database as it is (fill, extraction, GDS and the three timing views,
+6 minutes), and the top was signed off on it at 1bfbe16 with ``signoff run
+signoff/kickapoo_rti.toml -j 9 --record`` (28 minutes), beside ``ECO_PASS=1
+make -k own-checks STA_THREADS=3 POWER_THREADS=3``::
+
+   SIGNOFF OPEN kickapoo_rti (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/SS: 9 pins over; worst place10154/Y 0.353 ns (at most 0.32), broadcast_v[0][3]$_DFF_P_/D 0.3482 ns (at most 0.32)
+   fail setup/func/SS: -0.031243 ns (at least 0), u_hit_writer.read_bank$_SDFFE_PN0P_/QN to u_hit_writer.hit_data[32]$_SDFFCE_PN0P_/D; 35 of 25002 endpoints miss, by 0.4542 ns in all
+   fail hold/func/SS: -0.007065 ns (at least 0), u_merge.bound_stage[52]$_DFF_P_/QN to u_hit_writer.hit_data[30]$_SDFFCE_PN0P_/SI; 1 of 24960 endpoints miss, by 0.007065 ns in all
+   fail hold/func/TT: -0.005701 ns (at least 0), u_merge.bound_stage[52]$_DFF_P_/QN to u_hit_writer.hit_data[30]$_SDFFCE_PN0P_/SI; 1 of 24960 endpoints miss, by 0.005701 ns in all
+   fail hold/func/FF: -0.006607 ns (at least 0), u_setup.g_lane[0].u_lane.plane_product[64]$_DFFE_PP_/QN to tile_reset_n[6]$_DFF_P_/SI; 39 of 24960 endpoints miss, by 0.09738 ns in all
+   fail port_skew/func/SS/clk: 0.062675 ns (at most 0.04715), u_intake.u_frame_queue.tags[30]$_DFFE_PP_/CLK at 0.5343, mean 0.4717; 107 of 666 port registers over
+   fail port_skew/func/TT/clk: 0.055248 ns (at most 0.04715), u_intake.u_frame_queue.tags[30]$_DFFE_PP_/CLK at 0.4112, mean 0.3559; 107 of 666 port registers over
+   fail port_skew/func/FF/clk: 0.049919 ns (at most 0.04715), u_intake.u_frame_queue.tags[30]$_DFFE_PP_/CLK at 0.3417, mean 0.2918; 64 of 666 port registers over
+   fail slew/func/TT: 115.94 ps (at most 60), u_intake.u_cluster_intake.staged_bank$_DFF_P_/CLK; 6 of 11195 pins over
+
+(the shift mode's lines repeat the func mode's). Every other check passed:
+DRC, LVS, routing, IR (9.5 mV, 1.36%), power (146.72 mW at TT with the
+tiles), equivalence, rtl, mutants (96.7%, 100% in control), gate-level
+simulation, coverage and the rest. The own checks on the same views::
+
+   FAIL repeaters: 160 repeaters, 6 more than 20 um from their tile pins, farthest 24.2 um
+   PASS scan-shift: rti_tile 4 chains of 393 to 394 flops, 1575/1575 covered; kickapoo_rti 9 chains of 137 to 2958 flops, 23795/23795 covered
+   PASS xstate: rti_tile cand_valid known in all 500 samples; kickapoo_rti clu_ready, ray_ready, hit_valid, ring_out_valid known in all 1617 samples
+   FAIL flat-sta: setup slack -31.2 ps at ss func (limit 0); hold slack -7.1 ps at ss func (limit 0), ss shift (limit 0); hold slack -5.7 ps at tt func (limit 0), tt shift (limit 0); hold slack -6.5 ps at ff func (limit 0), ff shift (limit 0)
+   FAIL clock-tree: clk skew 105.3 ps at ss (limit 100)
+   PASS vt-share: SLVT 0.12% of 269074 cells over all levels (limit 32%), top 0.35%, tile 0.00%
+   PASS power-ratio: idle 1.593 mW / full load 118.733 mW = 1.34% (limit 15%), 100.00% of pins annotated
+
+Against the first rebuild's routed top signed off the same way (b6afbb4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b6afbb4 (tree of ded331c)
+     - 1bfbe16 (attempt 19's tree)
+   * - Setup at SS
+     - -10.3 ps, 9 endpoints
+     - -31.2 ps, 35 endpoints
+   * - Hold at FF
+     - -12.7 ps, 12 endpoints
+     - -6.6 ps, 39 endpoints
+   * - Slew pins over 320 ps at SS
+     - 40 (worst 370.4 ps)
+     - 9 (worst 353 ps)
+   * - Clock-pin slew over 60 ps at TT
+     - 10 pins (116.7 ps)
+     - 6 pins (115.9 ps)
+   * - Port skew at SS (limit 47.15 ps)
+     - 71.1 ps
+     - 62.7 ps
+   * - clk at flops, SS (own ``clock-tree``)
+     - 432.9 to 560.9 ps, 127.9 ps
+     - 471.2 to 576.4 ps, 105.3 ps
+   * - clk at flops, TT / FF
+     - 99.7 ps / 87.5 ps of skew
+     - 355.2 to 442.8 ps (87.6) / 291.2 to 367.7 ps (76.5)
+   * - Tile clock pins, SS
+     - 253.4 to 273.7 ps
+     - 238.9 to 259.0 ps
+   * - Wire length
+     - 655,244 um
+     - 655,491 um
+
+The skew across the hierarchy fell from 127.9 to 105.3 ps, and the tiles'
+flops now lie inside the top's window (tile pin plus 281.8 to 287.1 ps: at
+most 546.1 ps). The latest flop is a top flop, and so is the port skew's
+worst register: ``u_intake.u_frame_queue.tags[30]`` at 576.4 ps. Walking
+its clock back through the final database: the frame queue's write gate
+``_071321_`` (an ``ICGx1`` that synthesis made, at y = 325.9 um by its
+registers at the north edge) is fed from the leaf buffer
+``clkbuf_leaf_1_intake_clk`` at y = 184.4 um, 141 um south, and drives the
+intake gate's copy ``u_intake_gate.u_cell_leaf_90`` and its ten flops.
+The tree stage counts that gate as one sink of the intake's tree at the
+leaf's place, not as the root of a branch 141 um away. The earliest flop,
+``u_feeder.ray_slot[3]`` (471.2 ps), sits on a feeder leaf that the repair
+stage's skew step would clock one stage later; that step lifts early leaves
+only and removes no delay from late ones.
+
+The setup misses are the hit writer's ``read_bank`` into ``hit_data``
+(launch 66 ps after capture; 143.0 ps on the fan-out buffer ``place8680``)
+and the input path from ``ray_valid`` into the frame queue's count, which
+the stopped repair stage had brought to -12.1 ps by swaps alone and to -8.2
+ps on its estimate. The hold misses are scan inputs (``tile_reset_n[6]``,
+``u_hit_writer.hit_data[30]``), within 7.1 ps. The 9 slew pins (worst
+``place10154``, 353 ps) are placement repeaters on routed wires, against 40
+before with a tenth of the limit in hand on global routes.
+
+Power-ratio on the final views: full load 118.733 mW and idle 1.593 mW of
+standard cells at TT (1.34%); idle is the top's clock tree (1.145 mW,
+71.8%), the tiles' trees do not switch in idle, and both windows' SAIFs
+show 7,679 toggles of ``clk``, so the clock tree's own switching is in
+both figures (8.961 mW and 0.558 mW of tree switching).
+
+The check's self-test then ran on the same final views (``make
+power-ratio-selftest POWER_THREADS=12``, 17 minutes)::
+
+   tight_limit: status 1, FAIL power-ratio: idle 1.593 mW / full load 118.733 mW = 1.34% (limit 0.01%), 100.00% of pins annotated; idle is 1.34% of full load, above 0.01%
+   wrong_scope: status 1, FAIL power-ratio: idle 468.007 mW / full load 468.007 mW = 100.00% (limit 15%), 0.00% of pins annotated; idle is 100.00% of full load, above 15%; only 0.00% of pins annotated, below 95%
+   stopped_clock: status 1, FAIL power-ratio: idle 1.573 mW / full load 118.733 mW = 1.32% (limit 15%), 100.00% of pins annotated; the clock tree's own switching is missing from the idle figure: its SAIF's clk toggles 0 times against 7679 at full load
+   PASS power-ratio-selftest: a 0.01% limit, a SAIF scope that matches no pin and an idle SAIF whose clock nets do not toggle each gave FAIL
+
+so its pending row is removed. The stopped-clock case also shows that
+OpenSTA's figure alone moves by only 0.020 mW without the clock's toggles,
+which is why the check counts them.
+
 .. _top-clock-tree: top-clock-tree.rst
+.. _clean-rebuild: clean-rebuild.rst
