@@ -609,10 +609,11 @@ these are the ones that matter.
   rather than a proof).
 - Setup misses by 31.2 ps at SS in sign-off and in flat timing of both
   levels (1bfbe16), inside the top on the hit writer's bank select into its
-  output registers, and on the path from ``ray_valid`` into the intake's
-  frame queue (see Port budgets: that input's budget is not met as the SDC
-  states it). Hold misses by 7.1 ps at SS, 5.7 ps at TT and 6.6 ps at FF,
-  on scan inputs inside the top.
+  output registers; the repair stage's own reading also misses the path
+  from ``ray_valid`` into the intake's frame queue (see Port budgets: that
+  input's budget is not met as the SDC states it). Hold misses by 7.1 ps at
+  SS, 5.7 ps at TT and 6.6 ps at FF, on scan inputs and the ray SRAM's write
+  pins, and in flat timing at FF on one scan input inside a tile (-5.9 ps).
 - Clock skew across the hierarchy is 105.3 ps at SS against 100 ps, and
   107 of 666 port registers lie up to 62.7 ps from the mean against 47 ps
   (see Clocks). Six clock pins on one intake leaf see 115.9 ps of clock

@@ -389,11 +389,18 @@ stage's skew step would clock one stage later; that step lifts early leaves
 only and removes no delay from late ones.
 
 The setup misses are the hit writer's ``read_bank`` into ``hit_data``
-(launch 66 ps after capture; 143.0 ps on the fan-out buffer ``place8680``)
-and the input path from ``ray_valid`` into the frame queue's count, which
-the stopped repair stage had brought to -12.1 ps by swaps alone and to -8.2
-ps on its estimate. The hold misses are scan inputs (``tile_reset_n[6]``,
-``u_hit_writer.hit_data[30]``), within 7.1 ps. The 9 slew pins (worst
+(launch 66 ps after capture; 143.0 ps on the fan-out buffer ``place8680``);
+the ten worst setup endpoints of flat timing are all ``hit_data`` registers.
+The input path from ``ray_valid`` into the frame queue's count is the one
+that the stopped repair stage left, at -12.1 ps after swaps alone and -8.2
+ps on its estimate; whether sign-off counts it among its 35 was not read.
+The hold misses are within 7.1 ps: scan inputs (``tile_reset_n[6]``,
+``u_hit_writer.hit_data[30]``, ``u_intake.u_ray_intake.upper_entry[45]``)
+and, at FF, the ray SRAM ``u_ray_bank_0``'s write enable and data pins (to
+-5.5 ps). Flat timing at FF also finds one scan input inside a tile,
+``u_tile_3/g_lane[3].u_lane.b_carry[16]/SI`` at -5.9 ps, which the tile's
+own sign-off meets (+5.8 ps at FF): the margin that the tile keeps is not
+enough against the top's tree. The 9 slew pins (worst
 ``place10154``, 353 ps) are placement repeaters on routed wires, against 40
 before with a tenth of the limit in hand on global routes.
 

@@ -24,7 +24,7 @@ rebuild's routed database taken without the repair stage (`ECO_PASS=1`,
 commit 1bfbe16): `SIGNOFF OPEN kickapoo_rti (not signed off): 26 passed;
 open: slack, clocks, electrical`. Setup misses by 31.2 ps at SS (the hit
 writer's bank select into its output registers), hold by 7.1 ps at SS and
-6.6 ps at FF (scan inputs), port skew is 62.7 ps against 47.15 ps, 6 clock
+6.6 ps at FF (scan inputs and one SRAM's write pins), port skew is 62.7 ps against 47.15 ps, 6 clock
 pins exceed the clock slew limit at TT and 9 pins the slew limit at SS. The
 own clock-tree check measures 471.2 to 576.4 ps of insertion and 105.3 ps of
 skew at SS, against 127.9 ps on the first rebuild's tree; the latest flop is
@@ -47,8 +47,8 @@ The open items are listed in `signoff/pending`.
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN: 26 checks pass; slack, clocks and electrical open | 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top -31.2 ps (35 endpoints, -454.2 ps in all: the hit writer's bank select into `hit_data`, and `ray_valid` into the frame queue), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -7.1 ps (SS), -5.7 ps (TT), -6.6 ps (FF, 39 scan inputs), flat -6.5 ps at FF | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
+| Setup slack at SS | not negative | tile +98.0 ps; top -31.2 ps (35 endpoints, -454.2 ps in all: the ten worst flat are the hit writer's bank select into `hit_data`), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -7.1 ps (SS), -5.7 ps (TT), -6.6 ps (FF, 39 endpoints: scan inputs and the ray SRAM's write pins), flat -6.5 ps at FF (one scan input inside a tile among them, -5.9 ps) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
 | Clock insertion delay, block pin to any flop | at most 595 ps | 576.4 ps at SS (flat, routed, tile flops included), 442.8 ps TT, 367.7 ps FF | 1bfbe16 views, own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
 | Clock skew across the hierarchy | at most 100 ps | 105.3 ps at SS (471.2 ps at a feeder leaf to 576.4 ps at the intake's frame queue, whose write gate is fed from 141 um away), 87.6 ps TT, 76.5 ps FF; port skew 62.7 ps against 47.15 ps in sign-off | 1bfbe16 views, own `clock-tree`, [second-rebuild](runs/second-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
 | Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 238.9 to 259.0 ps at SS / 281.8 to 287.1 ps and 28.6 ps inside each tile (flat) | 1bfbe16 views, own `clock-tree` |
@@ -88,10 +88,10 @@ Open, with the best figure and its cause (`signoff/pending`):
 
 - `kickapoo_rti` setup -31.2 ps at SS, the hit writer's bank select
   launched 66 ps after its output registers' clock through a 61-load
-  fan-out buffer, and `ray_valid` into the frame queue's count, whose
-  leaf cannot be clocked later; hold -7.1 ps at SS and -6.6 ps at FF on
-  scan inputs. The repair stage reached -12.1 ps and +1.6 ps at FF by
-  threshold-voltage swaps alone; routing its further repair (195 cells)
+  fan-out buffer; hold -7.1 ps at SS and -6.6 ps at FF on scan inputs and
+  the ray SRAM's write pins. The repair stage reached -12.1 ps and +1.6 ps
+  at FF by threshold-voltage swaps alone, its worst left being `ray_valid`
+  into the frame queue's count, whose leaf cannot be clocked later; routing its further repair (195 cells)
   did not converge in two attempts and was stopped.
 - Clock skew across the hierarchy 105.3 ps at SS against 100 ps, and port
   skew 62.7 ps against 47.15 ps: the intake's frame-queue write gate is fed
