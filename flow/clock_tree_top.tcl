@@ -267,6 +267,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give the fine clock gates more drive
+# Synthesis maps each of them to ICGx1 in RVT. One that drives a sub-tree
+# took 41 to 56 ps at SS into its root buffer on the routed top of 1bfbe16
+# (flat timing of its final views), where ICGx5 in LVT takes about 27 ps by
+# the slow Liberty table at the same load, and the gated branches' extra time
+# set the top's latest flops.
+set fine_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    incr fine_gates
+  }
+}
+puts "gave $fine_gates fine clock gates more drive"
+
 # Build the top's trees with LVT buffers
 # Dummy loads are left out, because the tool takes them from every Vt.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
@@ -275,6 +290,60 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -macro_clustering_max_diameter 40 -macro_clustering_size 8 \
   -repair_clock_nets
 report_cts
+
+# Feed far clock gates from buffers beside them
+# The tree builder takes a clock gate's clock pin for one sink of its unit's
+# tree. On the routed top of 1bfbe16 one leaf buffer of the intake tree fed
+# eight of the frame queue's write gates 65 to 144 um away; the wire to the
+# farthest took 56 ps at SS (flat timing of its final views) and made the
+# frame queue's flops the latest of the top, 576.4 ps against a skew window
+# that starts at 471.2 ps. A gate more than 40 um from the tree buffer that
+# drives it moves, with that buffer's other far gates within 30 um of it,
+# onto a buffered line of its own from the buffer's input net, and a buffer
+# left without loads goes.
+set far_moves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] || \
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found x0 y0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $x0) + abs($y - $y0) > 40 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_moves [list [$driver getInst] $far]
+  }
+}
+set far_lines 0
+set far_gates 0
+foreach move $far_moves {
+  lassign $move buffer far
+  set input [[$buffer findITerm A] getNet]
+  set parent [$input getFirstOutput]
+  if {$parent eq "NULL"} continue
+  lassign [$parent getAvgXY] found px py
+  foreach group [location_groups $far [expr {30 * $dbu}]] {
+    set gx [expr {round([mean [lmap item $group {lindex $item 1}]])}]
+    set gy [expr {round([mean [lmap item $group {lindex $item 2}]])}]
+    set line [add_line far_gate_clock_[incr far_lines] BUFx12f_ASAP7_75t_L $px $py $gx $gy $input [expr {60 * $dbu}]]
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $line
+      incr far_gates
+    }
+  }
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+puts "fed $far_gates far clock gates from $far_lines lines of their own"
 set tree_buffers [expr {[count_insts clkbuf*] + [count_insts delaybuf*]}]
 
 # Time the top's tree

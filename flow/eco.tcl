@@ -291,9 +291,23 @@ if {$swap_step} {
     [count_changed_masters] $hold_swaps $hold_reverted]
   note_timing 5_eco_vt_swap
   set skew [clock_window 5_eco_vt_swap]
-  if {[timing_met $skew]} {
-    note "5_eco: met after the Vt swaps, the routed wires kept"
-    write_db $build/5_eco.odb
+  # ECO_SWAPS_ONLY=1 keeps the swaps and stops there, met or not: the best
+  # database that keeps every routed wire, while the repair past them cannot
+  # finish its routing on the top.
+  set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
+  if {[timing_met $skew] || $swaps_only} {
+    note [expr {[timing_met $skew] ? "5_eco: met after the Vt swaps, the routed wires kept" :
+      "5_eco: not met after the Vt swaps; ECO_SWAPS_ONLY=1 keeps them, and the routed wires, without further repair"}]
+    set handle [open $build/reports/5_eco_swaps.txt w]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ne [lindex [dict get $before [$inst getName]] 1]} {
+        puts $handle [list [$inst getName] $master]
+      }
+    }
+    close $handle
+    exec env DATABASE_IN=$build/5_route.odb DATABASE_OUT=$build/5_eco.odb SWAPS=$build/reports/5_eco_swaps.txt \
+      [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
     extract $build/5_eco.odb $build/5_eco.spef
     note_timing 5_eco_after
     clock_window 5_eco_after

@@ -4,7 +4,7 @@
 CTS_SCRIPTS := $(OPENROAD_SCRIPTS) flow/cts.tcl
 TOP_CTS_SCRIPTS := flow/clock_tree_top.tcl
 ROUTE_SCRIPTS := $(OPENROAD_SCRIPTS) flow/route.tcl
-ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl flow/extract.tcl
+ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/apply_swaps.tcl
 FINISH_SCRIPTS := $(OPENROAD_SCRIPTS) flow/finish.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -51,7 +51,7 @@ $(TOP_BUILD)/route.sha: $(TOP_BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TILE_VIEWS) $(ROUTE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT) \
-	  $(if $(filter 1,$(ECO_PASS)),eco-pass)
+	  $(if $(filter 1,$(ECO_PASS)),eco-pass)$(if $(filter swap,$(ECO_PASS)),eco-swaps-only)
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_eco.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
 $(TOP_BUILD)/abstract.sha: $(TOP_BUILD)/6_final.odb FORCE
@@ -93,11 +93,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.sha
 
 # ECO_PASS=1 takes the routed database as it is, without the repair stage,
 # for views and sign-off of the best routed top while the repair stage cannot
-# finish; the stage's stamp records the setting.
+# finish; ECO_PASS=swap keeps the stage's threshold-voltage swaps, which keep
+# every routed wire, and stops there. The stage's stamp records the setting.
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.sha
 	@if [ "$(ECO_PASS)" = 1 ]; then \
 	  cp $(TOP_BUILD)/5_route.odb $@ && echo "5_eco: ECO_PASS=1, the routed database taken without repair" \
 	    | tee $(TOP_BUILD)/reports/5_eco.txt; \
+	elif [ "$(ECO_PASS)" = swap ]; then \
+	  $(TOP_ENV) ECO_SWAPS_ONLY=1 $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl \
+	    && test -f $@ && cat $(TOP_BUILD)/reports/5_eco.txt; \
 	else \
 	  $(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl && cat $(TOP_BUILD)/reports/5_eco.txt; \
 	fi
