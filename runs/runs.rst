@@ -201,6 +201,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,970
+   * - `top-clock-tree`_
+     - d08c822
+     - ``kickapoo_rti``
+     - clock tree (attempt 20)
+     - -4.0
+     - -4.0
+     - +3.0 (FF)
+     - 
+     - 
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -226,7 +236,9 @@ stage, and ``kickapoo_rti_route_f8f5653.png`` from the first rebuild's
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
-``flow/clock_picture.py`` in the second clean rebuild at commit 9c88906),
+``flow/clock_picture.py``) of attempt 20 at commit d08c822,
+``kickapoo_rti_clock_tree_9c88906.png`` the same stage's picture in the
+second clean rebuild at commit 9c88906 (attempt 19),
 ``kickapoo_rti_clock_tree_ded331c.png`` the same stage's picture in the
 first clean rebuild at commit ded331c,
 ``kickapoo_rti_clock_tree_d408f9d.png`` the same stage's picture at commit

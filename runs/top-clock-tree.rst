@@ -411,6 +411,85 @@ root delay that met the tiles moved every top flop by 21.8 ps. The insertion
 delay, 584.2 ps at the top's latest flop, is 10.8 ps inside the limit. The
 routed figures are in `second-rebuild`_.
 
+.. image:: kickapoo_rti_clock_tree_9c88906.png
+   :width: 260
+
+Attempt 20: fine gates with drive, far gates on lines of their own
+------------------------------------------------------------------
+
+The routed top of attempt 19 (routing at 1bfbe16, its views without the
+repair stage) read 471.2 to 576.4 ps at SS in the own clock-tree check,
+105.3 ps of skew. Its clock paths were walked in the final database with
+the final SPEF at SS (a scratch script outside the repository, 4 threads),
+for every flop later than 545 ps and for every clock pin whose wire took
+more than 15 ps:
+
+- all 443 flops later than 540 ps sat behind a synthesized fine gate, an
+  ICGx1 in RVT, which took 41 to 56 ps into the root buffer of its own
+  sub-tree: the frame queue's and the ray intake's write gates, and two
+  copies of a setup-lane gate that drive 16-way sub-trees;
+- one leaf buffer of the intake tree, ``clkbuf_leaf_1_intake_clk`` at
+  y = 184.4 um, fed eight of those write gates 65 to 144 um north, by the
+  frame queue; the wire to the two farthest took 55.6 ps (390.4 ps at the
+  buffer, 446.1 ps at ``_071321_/CLK``), and ``tags[30]`` then followed
+  at 576.4 ps.
+
+The slow Liberty gives ICGx5 in LVT about 27 ps at the same load and slew
+(ICGx1 in RVT about 53 ps). Commit d08c822 changes the tree stage twice:
+every fine gate (ICGx1 in RVT) becomes ICGx5 in LVT before the tree is
+built, and after the tree builder, a gate more than 40 um from the tree
+buffer that drives it moves, with that buffer's other far gates within
+30 um of it, onto a buffered line from the buffer's input net (BUFx12f
+every 60 um at most). The stage's log::
+
+   gave 300 fine clock gates more drive
+   fed 10 far clock gates from 8 lines of their own
+   top flops at 435.2 to 506.4 ps, mean 459.4 ps at ss
+   tile clock pins at 278.2 to 286.5 ps at ss
+   root step 0: top flops at 440.0 to 511.2 ps, tile pins at 278.2 to 286.5 ps, tile flops at 536.7 to 573.6 ps (flat), middles -79.6 ps apart, window 133.6 ps
+   root step 1: top flops at 461.7 to 533.0 ps, tile pins at 241.6 to 249.9 ps, tile flops at 500.1 to 537.0 ps (flat), middles -21.2 ps apart, window 75.2 ps
+   root step 2: top flops at 487.3 to 558.6 ps, tile pins at 241.6 to 249.9 ps, tile flops at 500.1 to 537.0 ps (flat), middles 4.4 ps apart, window 71.2 ps
+   4_cts_tree: 11058 flops at ss clk, insertion 485.4 to 559.5 ps (mean 511.4), skew 74.1 ps, within the 595/100 ps budget
+
+and after the stage's repair::
+
+   4_cts: 11058 flops at ss clk, insertion 482.8 to 560.9 ps (mean 509.3), skew 78.1 ps, within the 595/100 ps budget
+   4_cts: 11058 flops at ff clk, insertion 290.0 to 354.2 ps (mean 313.4), skew 64.2 ps, within the 595/100 ps budget
+   4_cts: worst hold 5.7 ps at ss
+   4_cts: worst hold 3.0 ps at ff
+   4_cts: 1751 tree buffers, 5707 hold buffers
+   4_cts: WNS -4.0 ps, TNS -4.0 ps at ss
+
+(``THREADS=14 make cts-top``, 25 minutes; the tiles' pins at 243.9 to
+257.8 ps at SS after repair.)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the tree stage, SS, placement estimates
+     - Attempt 19 (9c88906)
+     - Attempt 20 (d08c822)
+   * - Top flops after the leaf balance
+     - 470.2 to 557.5 ps
+     - 435.2 to 506.4 ps
+   * - Window across both levels after the root balance
+     - 87.3 ps
+     - 71.2 ps
+   * - Top flops after repair
+     - 491.8 to 584.2 ps, 92.4 ps
+     - 482.8 to 560.9 ps, 78.1 ps
+   * - Hold buffers of the stage's repair
+     - 7,149
+     - 5,707
+   * - Setup after the stage's repair
+     - -39.6 ps
+     - -4.0 ps
+
+The gated branches are now about 50 ps shorter, so the root balance put two
+delays ahead of the top's tree instead of one. The routed figures are in
+`second-rebuild`_.
+
 .. image:: kickapoo_rti_clock_tree.png
    :width: 260
 
