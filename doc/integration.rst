@@ -16,10 +16,12 @@ behind them in the Kickapoo-RTI plan.
 Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
 folder, and again at 8d242f8 and fbc35bd on a second one). The top is not.
-Its latest final views come from the second rebuild's routed database taken
-without the repair stage (commit 1bfbe16), and its sign-off on them leaves
-electrical, slack and clocks open (record Second clean rebuild, section Top:
-views and sign-off without the repair stage). Figures from the first
+Its latest final views come from the second rebuild's top on its rebuilt
+clock tree (attempt 20, commit d08c822), routed and taken with the repair
+stage's threshold-voltage swaps alone (``ECO_PASS=swap``), and its sign-off
+on them at commit ee3981f leaves electrical, slack and clocks open (record
+Second clean rebuild, section Top: views and sign-off of attempt 20 with
+the swaps alone). Figures from the first
 rebuild's views (commit b6afbb4, record Clean rebuild of both levels) say
 so where they have not been updated; the open items are listed under Open
 items.
@@ -227,12 +229,13 @@ the tile and 2% in the top, because their drops add. For the analysis each
      - Sign-off at 46542c0 (record Clean rebuild of both levels)
    * - ``kickapoo_rti``
      - 2.0%
-     - 1.36% (9.5 mV) over the M9 pins
-     - Sign-off at 1bfbe16 (record Second clean rebuild, section Top: views
-       and sign-off without the repair stage); the same at b6afbb4
+     - 1.36% (9.54 mV) over the M9 pins
+     - Sign-off at ee3981f (record Second clean rebuild, section Top: views
+       and sign-off of attempt 20 with the swaps alone); 1.36% at 1bfbe16
+       and b6afbb4
 
-Power on the bench's workload at TT is 146.72 mW for the top with its tiles
-(sign-off at 1bfbe16; the SRAMs count with the figures above, so it is an
+Power on the bench's workload at TT is 146.76 mW for the top with its tiles
+(sign-off at ee3981f; the SRAMs count with the figures above, so it is an
 estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
@@ -254,9 +257,13 @@ balanced so that the tile flops' mean meets the top's. The limits are 595
 ps of insertion from the pin to any flop, tiles included, and 100 ps of
 skew across the hierarchy, at SS.
 
+The fine gates that synthesis adds are ICGx5 in LVT, and a gate more than
+40 um from the tree buffer that feeds it gets a buffered line of its own
+(record Top clock tree, attempt 20).
+
 The figures below are the own ``clock-tree`` check's on the final views of
-the second rebuild's top (commit 1bfbe16: its routing taken without the
-repair stage), with both levels' netlists and extracted parasitics, clocks
+ee3981f (attempt 20's tree, routed, with the repair stage's swaps alone),
+with both levels' netlists and extracted parasitics, clocks
 propagated, late arrivals with the SDC's derates. "All flops" counts the
 top's flops and every tile's (23,658).
 
@@ -271,49 +278,53 @@ top's flops and every tile's (23,658).
      - Tile pins (ps)
      - Inside each tile (ps)
    * - SS
-     - 471.2 to 576.4
-     - 511.9
-     - 105.3
-     - 238.9 to 259.0
-     - insertion 281.8 to 287.1, skew 28.6
+     - 455.6 to 553.8
+     - 506.1
+     - 98.2
+     - 242.3 to 267.6
+     - insertion 281.7 to 287.2, skew 28.6
    * - TT
-     - 355.2 to 442.8
-     - 386.8
-     - 87.6
-     - 191.2 to 210.7
-     - insertion 205.3 to 209.6, skew 26.9
+     - 342.6 to 425.5
+     - 383.8
+     - 82.9
+     - 194.5 to 217.1
+     - insertion 205.2 to 209.7, skew 26.9
    * - FF
-     - 291.2 to 367.7
-     - 316.8
-     - 76.5
-     - 164.2 to 183.1
+     - 280.2 to 353.1
+     - 315.5
+     - 72.9
+     - 167.3 to 188.7
      - insertion 162.2 to 165.2, skew 25.2
 
-At SS the insertion (576.4 ps) is within the 595 ps limit, but the skew
-across the hierarchy is 105.3 ps against 100 ps: the earliest flop is the
-feeder's ``ray_slot[3]``, the latest the intake's frame-queue register
-``tags[30]``, whose write gate is fed from a leaf buffer 141 um away. The
-tiles' flops lie inside that window (at most 546.1 ps). This is open
-(``signoff/pending``, ``clock_tree``). The SRAMs' clock pins lie 13.1 ps
-before to 21.0 ps after the flops' mean at SS (498.8 to 532.9 ps).
+At SS the insertion (553.8 ps) and the skew across the hierarchy (98.2 ps)
+are within their limits of 595 and 100 ps: the earliest flop is the
+feeder's ``ray_slot[3]``, the latest a tile's ``valid[6]``. The SRAMs' clock
+pins lie 6.4 ps before to 21.5 ps after the flops' mean at SS (499.7 to
+527.6 ps); the vertex and index SRAMs' late clocks are the cause of the
+hold misses at their inputs at FF (see Open items). Six clock pins of the
+cluster intake see 111.7 ps of clock slew at TT against 60 ps (sign-off at
+ee3981f), open in ``kickapoo_rti:clocks``.
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(511.9 ps at SS, 386.8 ps at TT and 316.8 ps at FF in the table above), so that your flops
+(506.1 ps at SS, 383.8 ps at TT and 315.5 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At 1bfbe16 sign-off found 107 of the 666 port registers out, by up
-to 62.7 ps at SS (55.2 ps at TT, 49.9 ps at FF): the intake's frame-queue
-registers, ``tags[30]`` at 534.3 ps against the registers' mean of 471.7
-ps. This is open (``kickapoo_rti:clocks``).
+corner. At ee3981f sign-off found none of the 666 port registers out: at
+most 30.4 ps at SS (27.1 ps at TT, 25.4 ps at FF), the ray intake's
+``ray_write_data[7]`` at 483.7 ps against the registers' mean of 453.3 ps.
+Sign-off's mean counts the top's registers only; flat timing, whose mean
+takes in the tiles' flops too, puts the reference register 18.7 ps later
+and reads 35 endpoints up to 10.6 ps short of setup, the ten that it
+lists being input paths (own ``flat-sta``, open in ``flat_timing``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops are clocked at 151.5 to 169.6 ps (mean 164.9 ps, skew 18.1 ps)
-at SS, 111.1 to 122.0 ps at TT and 89.1 to 96.8 ps at FF (own
-``clock-tree`` check at 1bfbe16).
+137 flops are clocked at 132.4 to 153.2 ps (mean 147.7 ps, skew 20.9 ps)
+at SS, 96.7 to 113.0 ps at TT and 77.5 to 91.5 ps at FF (own
+``clock-tree`` check at ee3981f).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -354,12 +365,12 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power is 1.593 mW against 118.733 mW at full load
-(1.34%, limit 15%, TT, both levels flat with extracted parasitics and
+Idle standard-cell power is 1.609 mW against 118.776 mW at full load
+(1.35%, limit 15%, TT, both levels flat with extracted parasitics and
 propagated clocks), measured by the own ``power-ratio`` check on the final
-views of 1bfbe16. Of the idle power, the clock takes 1.206 mW (the top's
-tree 1.145 mW), sequential cells 0.222 mW, combinational cells 0.166 mW,
-and leakage is 0.260 mW; the
+views of ee3981f. Of the idle power, the clock takes 1.224 mW (the top's
+tree 1.153 mW), sequential cells 0.221 mW, combinational cells 0.164 mW,
+and leakage is 0.259 mW; the
 SRAMs (17.9 mW by their models) are left out, as the limit counts standard
 cells only. The idle clock-gate unit test (``make
 test-idle-clock``) checks that the four unit gates and the eight tile root
@@ -501,8 +512,12 @@ missed by up to 37.0 ps; on global routes the worst path of the top read
 stage) ``ray_valid`` into ``u_intake.u_frame_queue.count[0]`` misses by 10.3
 ps at SS, and flat timing finds 54 endpoints from ``ray_valid`` and
 ``clu_valid`` missing by up to 38.5 ps, the intake gate's leaf enables by up
-to 20.5 ps. The cluster and ray input budgets are therefore not met as the
-SDC states them; this is open.
+to 20.5 ps. On the views of ee3981f (attempt 20's tree, with the repair
+stage's swaps) sign-off meets every input path at SS (``ray_valid`` into
+``count[0]`` passes at TT with 113.2 ps to spare), while flat timing reads
+35 endpoints up to 10.6 ps short, the ten worst of them input paths from
+``hit_ready`` and ``ray_valid``, since its mean clock takes in the tiles'
+flops (see Clocks); this stays open in ``flat_timing``.
 
 Scan
 ----
@@ -586,9 +601,10 @@ The macros have only a typical timing view, which the flow reads at every
 corner. The SDC therefore derates their cells by 10% early and late (0.90
 and 1.10) instead of the 5% of the standard cells, and every timing figure
 that passes through an SRAM is an estimate. Their inputs need about 50 ps
-of hold. On the final views of b6afbb4 no SRAM path is among the ten worst
-setup endpoints of flat timing at SS, and the SRAMs' clock pins are at 453.1 to 478.3 ps at SS, 25
-to 50 ps before the flops' mean (own ``clock-tree`` check).
+of hold. On the final views of ee3981f setup passes at SS in sign-off, and
+86 of the 89 hold misses at FF are the vertex and index SRAMs' write data,
+address and write-enable pins, whose clock pins lie 15.5 to 21.5 ps after
+the flops' mean at SS (own ``clock-tree`` check).
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
 them as black boxes. Their share of the IR drop rests on the fixed draws
@@ -600,25 +616,24 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top is not signed off. Its latest final views are the second
-  rebuild's routing taken without the repair stage (1bfbe16), because that
-  stage has not finished a run on the top. Sign-off on them leaves
-  ``electrical``, ``slack`` and ``clocks`` open; every other check passes (``equiv`` and
-  ``rtl`` included, with the tiles' ``scan_in[0]`` on the RTL's drivers;
-  9 setup-lane ``bias_carry`` compare points rest on 20,000 random cycles
+- The top is not signed off. Its latest final views are attempt 20's tree
+  routed and taken with the repair stage's threshold-voltage swaps alone
+  (ee3981f), because the stage's repair past the swaps has not finished a
+  run on the top. Sign-off on them leaves ``electrical``, ``slack`` and
+  ``clocks`` open; every other check passes (``equiv`` and ``rtl``
+  included, with the tiles' ``scan_in[0]`` on the RTL's drivers; 9
+  setup-lane ``bias_carry`` compare points rest on 20,000 random cycles
   rather than a proof).
-- Setup misses by 31.2 ps at SS in sign-off and in flat timing of both
-  levels (1bfbe16), inside the top on the hit writer's bank select into its
-  output registers; the repair stage's own reading also misses the path
-  from ``ray_valid`` into the intake's frame queue (see Port budgets: that
-  input's budget is not met as the SDC states it). Hold misses by 7.1 ps at
-  SS, 5.7 ps at TT and 6.6 ps at FF, on scan inputs and the ray SRAM's write
-  pins, and in flat timing at FF on one scan input inside a tile (-5.9 ps).
-- Clock skew across the hierarchy is 105.3 ps at SS against 100 ps, and
-  107 of 666 port registers lie up to 62.7 ps from the mean against 47 ps
-  (see Clocks). Six clock pins on one intake leaf see 115.9 ps of clock
-  slew at TT against 60 ps.
-- 9 pins are over the 320 ps slew limit at SS (worst 353 ps), placement
+- Setup passes at SS (+7.1 ps), and hold at SS (+12.2 ps) and TT (+7.1 ps).
+  Hold misses by 10.1 ps at FF on 89 endpoints: 86 write data, address and
+  write-enable pins of the vertex and index SRAMs, 3 tile-repeater inputs.
+  Flat timing reads the same hold and 35 endpoints up to 10.6 ps short of
+  setup; the ten that it lists are input paths, whose budget there counts
+  from a mean clock that takes in the tiles' flops (see Clocks).
+- Six clock pins of the cluster intake see 111.7 ps of clock slew at TT
+  against 60 ps; the skew across the hierarchy (98.2 ps) and the port skew
+  (30.4 ps) pass.
+- 10 pins are over the 320 ps slew limit at SS (worst 343.3 ps), placement
   repeaters on their routed wires; 6 of the 160 repeaters by the tiles
   stand more than 20 um from their tile pins.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged

@@ -211,6 +211,26 @@ the stage's own report in ``build/<level>/reports``.
      - 
      - 
      - 
+   * - `second-rebuild`_
+     - d08c822
+     - ``kickapoo_rti``
+     - route (attempt 20's tree)
+     - -15.6 (global routes)
+     - not reported
+     - +1.6 (FF, global routes)
+     - 0
+     - 0 router markers
+     - 
+   * - `second-rebuild`_
+     - ee3981f
+     - ``kickapoo_rti``
+     - sign-off (attempt 20, routed, repair stage's Vt swaps alone)
+     - +7.1
+     - 0
+     - -10.1 (FF)
+     - 0
+     - 0
+     - 11,883
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -230,9 +250,10 @@ pins)::
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 ``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
-``5_route.odb`` (routing at 1bfbe16 on attempt 19's tree), before its repair
-stage, and ``kickapoo_rti_route_f8f5653.png`` from the first rebuild's
-(routing at f8f5653).
+``5_route.odb`` of attempt 20's tree (routing of d08c822), before its repair
+stage, ``kickapoo_rti_route_1bfbe16.png`` from the routing at 1bfbe16 on
+attempt 19's tree, and ``kickapoo_rti_route_f8f5653.png`` from the first
+rebuild's (routing at f8f5653).
 
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by

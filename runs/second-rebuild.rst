@@ -422,5 +422,195 @@ so its pending row is removed. The stopped-clock case also shows that
 OpenSTA's figure alone moves by only 0.020 mW without the clock's toggles,
 which is why the check counts them.
 
+Top: attempt 20's tree routed
+-----------------------------
+
+The tree stage was rerun at d08c822 (attempt 20 in `top-clock-tree`_: the
+fine clock gates as ICGx5 in LVT, far gates on buffered lines of their
+own), and ``THREADS=14 make route-top`` routed it in 10,029 s (2 h 47 min;
+routing script unchanged since dabe8e3). Global routes: overflow 0; 416 slew
+misses, 254 buffers; setup repair from -56.2 to +0.2 ps on its estimate;
+2,454 hold endpoints, 2,463 hold buffers (the hold repair alone took about
+80 minutes, on one thread). Its report::
+
+   5_route: global route overflow 0 after repair
+   5_route: WNS -15.6 ps at ss on global routes
+   5_route: worst hold 14.6 ps at ss on global routes
+   5_route: worst hold 1.6 ps at ff on global routes
+   5_route: 0 DRC violations after detailed routing
+
+Detailed routing took 61 minutes (peak 34.6 GB): 22,386, 2,201, 1,324,
+49, 12, 7, 7 and 0 markers, 653,440 um of wire. ``kickapoo_rti_route.png``
+is now drawn from this ``5_route.odb``; attempt 19's routed top (1bfbe16)
+is kept as ``kickapoo_rti_route_1bfbe16.png``.
+
+Repair stage: threshold-voltage swaps that lost routed wires
+------------------------------------------------------------
+
+The repair stage's swap session writes its database only when the swaps
+meet everything, and it had not done so on the top. To keep the swaps
+alone, ``ECO_SWAPS_ONLY=1`` (``ECO_PASS=swap`` in make) was tried first on
+a copy of the routed database of 1bfbe16, outside the build folder (6
+threads). In the session the swaps gave -12.1 ps of setup and +3.2 / +1.6
+ps of hold at SS / FF, as before; extracted again from the written
+database, they read::
+
+   5_eco_after: WNS -11.3 ps at ss
+   5_eco_after: worst hold -42.7 ps at ss
+   5_eco_after: worst hold -47.5 ps at ff
+   5_eco_after: clk at flops 469.1 to 573.1 ps at ss, skew 104.0 ps
+
+and its SPEF held 90,654 nets against 91,138. A count of signal nets with
+two or more pins and no detailed wire gave 0 in ``5_route.odb`` and 484 in
+the written ``5_eco.odb``: the nets of the 153 swapped cells. The swap
+session runs the resizer with the global router's incremental mode
+started; a plain ``swapMaster`` of 20 cells in a session with neither kept
+every wire. So the swap session now writes its swaps to a list
+(``reports/5_eco_swaps.txt``), and ``flow/apply_swaps.tcl`` applies them to
+``5_route.odb`` in a session with no router or resizer, refusing a swap
+that changes more than the Vt (``FLW-63``) or a list line it cannot read
+(``FLW-61``), and stopping if the written database has more nets without
+wires than it read (``FLW-64``). On the same copy::
+
+   applied 153 swaps, 0 nets without wires before and after
+   5_eco_after: WNS -12.1 ps at ss
+   5_eco_after: worst hold 3.2 ps at ss
+   5_eco_after: worst hold 1.6 ps at ff
+   5_eco_after: clk at flops 471.2 to 576.4 ps at ss, skew 105.3 ps
+
+The extracted figures now equal the session's. ``tests/cases/apply_swaps``
+holds three lists, run once by hand against the same routed database:
+``resize.txt`` (a drive-strength change) failed with ``FLW-63``,
+``unreadable.txt`` with ``FLW-61``, and ``good.txt`` applied one swap.
+``FLW-64`` has not been seen to fail, since no bad input for it was found:
+a plain swap has kept its wires every time. The same loss may have hit the
+stage's further repair, which routes under the same incremental mode; its
+``DRT-1231`` stops on nets that it had not freed would fit that, but this
+was not checked.
+
+Top: views and sign-off of attempt 20 with the swaps alone
+----------------------------------------------------------
+
+``THREADS=14 ECO_PASS=swap make views`` then ran the repair stage's swaps
+on the routed database of attempt 20 (274 cells: 24 for setup, 250 slower
+for hold, none swapped back), and fill, extraction, GDS and views, in 13
+minutes::
+
+   5_eco_before: WNS -15.6 ps at ss
+   5_eco_before: worst hold 3.0 ps at ss
+   5_eco_before: worst hold -21.3 ps at ff
+   5_eco_before: clk at flops 455.6 to 554.4 ps at ss, skew 98.8 ps
+   5_eco: 10 slew and 0 capacitance misses
+   5_eco_after: WNS 7.1 ps at ss
+   5_eco_after: worst hold 12.2 ps at ss
+   5_eco_after: worst hold -10.1 ps at ff
+   5_eco_after: clk at flops 455.6 to 554.4 ps at ss, skew 98.8 ps
+
+Sign-off at ee3981f (the flow of d08c822; ``signoff run
+signoff/kickapoo_rti.toml -j 9 --record``, 28 minutes), beside
+``ECO_PASS=swap make -k own-checks STA_THREADS=3 POWER_THREADS=3``::
+
+   SIGNOFF OPEN kickapoo_rti (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/SS: 10 pins over; worst place10264/Y 0.3433 ns (at most 0.32), place10154/Y 0.3373 ns (at most 0.32)
+   fail hold/func/FF: -0.010132 ns (at least 0), u_intake.u_cluster_intake.index_write_data[1]$_DFFE_PP_/QN to u_index_bank_1.u_macro/wd_in[1]; 89 of 24960 endpoints miss, by 0.3698 ns in all
+   fail slew/func/TT: 111.73 ps (at most 60), u_intake.u_cluster_intake.staged_bank$_DFF_P_/CLK; 6 of 11195 pins over
+   pass setup/func/SS: 0.007088 ns (at least 0), u_hit_writer.read_slot[0]$_SDFFE_PP0P_/QN to u_hit_writer.hit_data[33]$_SDFFCE_PN0P_/D
+   pass hold/func/SS: 0.012234 ns (at least 0), u_setup.g_lane[0].u_lane.u_reciprocal.quotient[3]$_DFFE_PP_/QN to u_merge.bound_stage[94]$_DFF_P_/SI
+   pass hold/func/TT: 0.007101 ns (at least 0), u_setup.u_output.buffer[2][61]$_DFFE_PP_/QN to tile_load_data[89]$_DFF_P_/SI
+   pass port_skew/func/SS/clk: 0.030446 ns (at most 0.04715), u_intake.u_ray_intake.ray_write_data[7]$_DFFE_PP_/CLK at 0.4837, mean 0.4533; 0 of 666 port registers over
+
+(the shift mode's lines repeat the func mode's; port skew 27.1 ps at TT and
+25.4 ps at FF). Every other check passed: DRC, LVS, routing, IR (9.54 mV,
+1.36%), power (146.8 mW at TT with the tiles), equivalence, rtl, mutants
+(96.7%, 100% in control), gate-level simulation, coverage and the rest.
+The own checks on the same views::
+
+   FAIL repeaters: 160 repeaters, 6 more than 20 um from their tile pins, farthest 24.2 um
+   PASS scan-shift: rti_tile 4 chains of 393 to 394 flops, 1575/1575 covered; kickapoo_rti 9 chains of 137 to 2958 flops, 23795/23795 covered
+   PASS xstate: rti_tile cand_valid known in all 500 samples; kickapoo_rti clu_ready, ray_ready, hit_valid, ring_out_valid known in all 1617 samples
+   FAIL flat-sta: setup slack -10.6 ps at ss func (limit 0); hold slack -10.1 ps at ff func (limit 0), ff shift (limit 0)
+   PASS clock-tree: ss insertion 553.8 ps, skew 98.2 ps, tile pin 267.6 ps; tt insertion 425.5 ps, skew 82.9 ps, tile pin 217.1 ps; ff insertion 353.1 ps, skew 72.9 ps, tile pin 188.7 ps
+   PASS vt-share: SLVT 0.09% of 267608 cells over all levels (limit 32%), top 0.28%, tile 0.00%
+   PASS power-ratio: idle 1.609 mW / full load 118.776 mW = 1.35% (limit 15%), 100.00% of pins annotated
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1bfbe16 (attempt 19, no repair)
+     - ee3981f (attempt 20, swaps alone)
+   * - Setup at SS
+     - -31.2 ps, 35 endpoints
+     - +7.1 ps
+   * - Hold at SS / TT
+     - -7.1 / -5.7 ps
+     - +12.2 / +7.1 ps
+   * - Hold at FF
+     - -6.6 ps, 39 endpoints
+     - -10.1 ps, 89 endpoints
+   * - Slew pins over 320 ps at SS
+     - 9 (worst 353 ps)
+     - 10 (worst 343.3 ps)
+   * - Clock-pin slew over 60 ps at TT
+     - 6 pins (115.9 ps)
+     - 6 pins (111.7 ps)
+   * - Port skew at SS (limit 47.15 ps)
+     - 62.7 ps, 107 of 666 over
+     - 30.4 ps, none over
+   * - clk at flops, SS (own ``clock-tree``)
+     - 471.2 to 576.4 ps, 105.3 ps
+     - 455.6 to 553.8 ps, 98.2 ps
+   * - clk at flops, TT / FF skew
+     - 87.6 / 76.5 ps
+     - 82.9 / 72.9 ps
+   * - Tile clock pins, SS
+     - 238.9 to 259.0 ps
+     - 242.3 to 267.6 ps
+   * - Wire length
+     - 655,491 um
+     - 653,440 um
+
+The own clock-tree check passes for the first time: 98.2 ps of skew at SS,
+from ``u_feeder.ray_slot[3]`` (455.6 ps) to a tile's flop,
+``u_tile_0/valid[6]`` (553.8 ps); the latest flop is now inside a tile, the
+tiles' flops at their pin plus 281.7 to 287.2 ps. The port skew passes.
+What is left:
+
+- **Hold at FF**, 89 endpoints: 86 are the vertex and index SRAMs' write
+  data, address and write-enable pins (``u_vertex_bank_0`` 40,
+  ``u_vertex_bank_1`` 32, ``u_index_bank_1`` 11, ``u_index_bank_0`` 3),
+  launched by the cluster intake's write registers (79) and the setup
+  fetch's read addresses (7); the other three are scan and data inputs of
+  tile repeaters (``tile_reset_n``, ``tile_clock_enable``). Those SRAMs'
+  clock pins lie after the flops' mean (own ``clock-tree`` at SS:
+  ``u_vertex_bank_0`` +21.5 ps, ``u_index_bank_1`` +16.9 ps,
+  ``u_vertex_bank_1`` +15.5 ps), since the tree stage lengthens their delay
+  lines until they are within 12 ps of the top flops' mean on placement
+  estimates. The routing stage's hold repair left +1.6 ps at FF on global
+  routes, which the extracted wires took to -21.3 ps and the swaps to
+  -10.1 ps.
+- **Clock slew at TT**, 6 pins: the cluster intake's flops
+  (``staged_bank`` and five more) lie 93.5 to 97.1 um from their leaf gate
+  ``u_intake_gate.u_cell_leaf_3``, and the wire takes about 37 ps at SS
+  (the clock walk of the final database with its SPEF, as in
+  `top-clock-tree`_, attempt 20); the tree stage put that gate at the place
+  of the tree builder's leaf buffer that it replaced.
+- **Slew at SS**, 10 pins, worst ``place10264/Y`` at 343.3 ps: placement
+  repeaters on routed wires.
+- **Flat timing's setup**, -10.6 ps at SS on 35 endpoints (-129.2 ps in
+  all), which sign-off meets. The ten that the check lists are input paths
+  (``hit_ready`` into nine ``u_merge.bank_hit`` registers, ``ray_valid``
+  into the frame queue's count); the other 25 were not read. The SDC counts the input budgets
+  from the register whose clock arrival is nearest the mean; in flat
+  timing the mean includes the tiles' 12,600 flops and the reference flop
+  sits at 507.1 ps, while sign-off, which times the tiles by their views,
+  takes ``u_merge.bank_depth[371]`` (488.4 ps in flat timing).
+- ``repeaters`` in the own floorplan check, unchanged (6 of 160, 24.2 um).
+
+Each of these needs cells added and routed (hold buffers at the SRAM pins,
+a leaf gate by the cluster intake's flops, slew buffers) or a tree that
+clocks the SRAMs earlier; the repair stage past the swaps has not finished
+its routing on the top, and no run of it was started on this database.
+
 .. _top-clock-tree: top-clock-tree.rst
 .. _clean-rebuild: clean-rebuild.rst

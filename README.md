@@ -9,8 +9,9 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the second rebuild's top after detailed routing (drawn from
-`5_route.odb` of the routing run at 1bfbe16 with `flow/picture.tcl` and
+The picture is the second rebuild's top after detailed routing on its
+latest clock tree (drawn from `5_route.odb` of the routing of attempt 20's
+tree, d08c822, with `flow/picture.tcl` and
 `flow/picture.py`; cells named by their unit are coloured, the rest grey;
 see [runs](runs/runs.rst)). Its final database is that routing with fill
 added.
@@ -20,20 +21,19 @@ on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
 signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
 first, at 8d242f8 and fbc35bd on the second, with the same figures). The top
 is not signed off. Its latest sign-off figures come from the second
-rebuild's routed database taken without the repair stage (`ECO_PASS=1`,
-commit 1bfbe16): `SIGNOFF OPEN kickapoo_rti (not signed off): 26 passed;
-open: slack, clocks, electrical`. Setup misses by 31.2 ps at SS (the hit
-writer's bank select into its output registers), hold by 7.1 ps at SS and
-6.6 ps at FF (scan inputs and one SRAM's write pins), port skew is 62.7 ps against 47.15 ps, 6 clock
-pins exceed the clock slew limit at TT and 9 pins the slew limit at SS. The
-own clock-tree check measures 471.2 to 576.4 ps of insertion and 105.3 ps of
-skew at SS, against 127.9 ps on the first rebuild's tree; the latest flop is
-the intake's frame queue, whose write gate is fed from a leaf buffer 141 um
-away ([second-rebuild](runs/second-rebuild.rst), "Top: views and sign-off
-without the repair stage"). The repair stage on that database reached -12.1
-ps of setup and +1.6 ps of hold at FF by threshold-voltage swaps alone, and
-its further repair did not finish routing ("Top: repair stage on the routed
-tree, stopped").
+rebuild's top on its rebuilt clock tree (attempt 20, commit d08c822),
+routed and taken with the repair stage's threshold-voltage swaps alone
+(`ECO_PASS=swap`), signed off at commit ee3981f: `SIGNOFF OPEN kickapoo_rti
+(not signed off): 26 passed; open: slack, clocks, electrical`. Setup
+(+7.1 ps at SS), hold at SS and TT, and port skew (30.4 ps against 47.15 ps)
+now pass. Hold misses by 10.1 ps at FF on 89 endpoints, 86 of them the
+vertex and index SRAMs' write and address pins; 6 clock pins of the cluster
+intake, 93.5 to 97.1 um from their leaf gate, exceed the clock slew limit at
+TT, and 10 pins the slew limit at SS. The own clock-tree check passes for
+the first time: 455.6 to 553.8 ps of insertion and 98.2 ps of skew at SS
+([second-rebuild](runs/second-rebuild.rst), "Top: views and sign-off of
+attempt 20 with the swaps alone"; the tree in
+[top-clock-tree](runs/top-clock-tree.rst), attempt 20).
 The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -42,63 +42,64 @@ The open items are listed in `signoff/pending`.
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN: 26 checks pass; slack, clocks and electrical open | 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top -31.2 ps (35 endpoints, -454.2 ps in all: the ten worst flat are the hit writer's bank select into `hit_data`), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top -7.1 ps (SS), -5.7 ps (TT), -6.6 ps (FF, 39 endpoints: scan inputs and the ray SRAM's write pins), flat -6.5 ps at FF (one scan input inside a tile among them, -5.9 ps) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 576.4 ps at SS (flat, routed, tile flops included), 442.8 ps TT, 367.7 ps FF | 1bfbe16 views, own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 105.3 ps at SS (471.2 ps at a feeder leaf to 576.4 ps at the intake's frame queue, whose write gate is fed from 141 um away), 87.6 ps TT, 76.5 ps FF; port skew 62.7 ps against 47.15 ps in sign-off | 1bfbe16 views, own `clock-tree`, [second-rebuild](runs/second-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 238.9 to 259.0 ps at SS / 281.8 to 287.1 ps and 28.6 ps inside each tile (flat) | 1bfbe16 views, own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 269,074 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); 1bfbe16 views, own `vt-share` |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN: 26 checks pass; slack (hold at FF), clocks (clock slew at TT) and electrical (slew at SS) open | ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top +7.1 ps; flat -10.6 ps on 35 endpoints; the ten listed are input paths, whose budget counts from a mean that includes the tiles' flops (own `flat-sta`, open) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +12.2 ps (SS), +7.1 ps (TT), -10.1 ps (FF, 89 endpoints: 86 SRAM write and address pins, 3 tile-repeater inputs), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 553.8 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 98.2 ps at SS (455.6 ps at a feeder leaf to 553.8 ps inside a tile), 82.9 ps TT, 72.9 ps FF, pass; port skew 30.4 ps against 47.15 ps in sign-off, pass | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree`; ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.3 to 267.6 ps at SS / 281.7 to 287.2 ps and 28.6 ps inside each tile (flat) | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree` |
+| Total cells | about 234,000 | 244,336 at synthesis; 267,608 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); ee3981f views (attempt 20, `ECO_PASS=swap`), own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um) | 1bfbe16 views, own `floorplan-final` |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um), not yet judged by sign-off |
+| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um) | ee3981f views (attempt 20, `ECO_PASS=swap`), own `floorplan-final` |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at ee3981f: 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.12% of 269,074 cells over all levels | 1bfbe16 views, own `vt-share` |
-| Idle power over full load | at most 15% | 1.34% (1.593 over 118.733 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.145 mW), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk`; the check's self-test passes on these views (its stopped-clock case fails as it should) | 1bfbe16 views, own `power-ratio`, [second-rebuild](runs/second-rebuild.rst) |
-| Power on the workload (TT) | | tile 10.164 mW; top 146.72 mW with the tiles (clock 7.14 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.5 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 655,491 um of wire, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 1bfbe16 sign-off (second rebuild, routing 1bfbe16, no repair stage), [second-rebuild](runs/second-rebuild.rst) |
-| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | 1bfbe16 views, own `scan-shift` |
-| Control outputs after reset | never unknown | known in every sample | 1bfbe16 views, own `xstate` |
+| SLVT share | at most 32% of cells | 0.09% of 267,608 cells over all levels | ee3981f views (attempt 20, `ECO_PASS=swap`), own `vt-share` |
+| Idle power over full load | at most 15% | 1.35% (1.609 over 118.776 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | ee3981f views (attempt 20, `ECO_PASS=swap`), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); the check's self-test passed on the 1bfbe16 views (its stopped-clock case fails as it should) and was not rerun |
+| Power on the workload (TT) | | tile 10.164 mW; top 146.76 mW with the tiles (clock 7.20 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 653,440 um of wire, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | ee3981f views (attempt 20, `ECO_PASS=swap`), own `scan-shift` |
+| Control outputs after reset | never unknown | known in every sample | ee3981f views (attempt 20, `ECO_PASS=swap`), own `xstate` |
 
 The open items are listed in `signoff/pending`.
 
 ## Release 1.0
 
 Release 1.0 has not been made: the top is not signed off. The figures above
-for the top come from commit 1bfbe16 (its views built from the routing of
-1bfbe16 on the second rebuild's tree, without the repair stage,
-`ECO_PASS=1`), and those for the tile from 46542c0, 4d27402, 8d242f8 and
-fbc35bd, whose tile figures are the same. The second clean rebuild's build
-folder was started empty on a new machine and brought up stage by stage as
-the flow changed; one `make signoff` run from a clean checkout, end to end,
-has not been made on any commit, so no figure here comes from such a run.
+for the top come from commit ee3981f (its views built from the routing of
+attempt 20's tree of d08c822, with the repair stage's threshold-voltage
+swaps alone, `ECO_PASS=swap`), and those for the tile from 46542c0,
+4d27402, 8d242f8 and fbc35bd, whose tile figures are the same. The second
+clean rebuild's build folder was started empty on a new machine and brought
+up stage by stage as the flow changed; one `make signoff` run from a clean
+checkout, end to end, has not been made on any commit, so no figure here
+comes from such a run.
 
 Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release` at b6afbb4:
 SIGNOFF PASS, 28 checks, on the tile databases of 46542c0).
-The top's sign-off run at 1bfbe16 ended `SIGNOFF OPEN kickapoo_rti (not
+The top's sign-off run at ee3981f ended `SIGNOFF OPEN kickapoo_rti (not
 signed off): 26 passed; open: slack, clocks, electrical`.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
-- `kickapoo_rti` setup -31.2 ps at SS, the hit writer's bank select
-  launched 66 ps after its output registers' clock through a 61-load
-  fan-out buffer; hold -7.1 ps at SS and -6.6 ps at FF on scan inputs and
-  the ray SRAM's write pins. The repair stage reached -12.1 ps and +1.6 ps
-  at FF by threshold-voltage swaps alone, its worst left being `ray_valid`
-  into the frame queue's count, whose leaf cannot be clocked later; routing its further repair (195 cells)
-  did not converge in two attempts and was stopped.
-- Clock skew across the hierarchy 105.3 ps at SS against 100 ps, and port
-  skew 62.7 ps against 47.15 ps: the intake's frame-queue write gate is fed
-  from a leaf buffer 141 um away, which makes its registers the latest;
-  clock slew at TT on 6 clock pins of one intake leaf.
-- 9 pins over the slew limit at SS (worst 353 ps), placement repeaters on
+- `kickapoo_rti` hold -10.1 ps at FF on 89 endpoints: 86 are the vertex and
+  index SRAMs' write data, address and write-enable pins, whose clock pins
+  lie 15.5 to 21.5 ps after the flops' mean; the routing stage's hold repair
+  left +1.6 ps at FF on global routes. Setup and hold at SS and TT pass.
+- Clock slew at TT, 111.7 ps on 6 clock pins: the cluster intake's flops,
+  93.5 to 97.1 um from their leaf gate.
+- 10 pins over the slew limit at SS (worst 343.3 ps), placement repeaters on
   their routed wires.
+- The repair stage past its threshold-voltage swaps (hold and slew buffers)
+  has not finished routing on the top in any run.
+- Own `flat-sta`: setup -10.6 ps on 35 endpoints (sign-off meets them);
+  the ten that it lists are input paths, whose budget in flat timing counts
+  from a mean that includes the tiles' flops; hold as sign-off.
 - 6 of 160 tile repeaters more than 20 um from their tile pins.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
