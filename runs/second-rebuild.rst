@@ -431,7 +431,7 @@ own), and ``THREADS=14 make route-top`` routed it in 10,029 s (2 h 47 min;
 routing script unchanged since dabe8e3). Global routes: overflow 0; 416 slew
 misses, 254 buffers; setup repair from -56.2 to +0.2 ps on its estimate;
 2,454 hold endpoints, 2,463 hold buffers (the hold repair alone took about
-80 minutes, on one thread). Its report::
+80 minutes, read from the log's progress). Its report::
 
    5_route: global route overflow 0 after repair
    5_route: WNS -15.6 ps at ss on global routes
@@ -464,8 +464,8 @@ and its SPEF held 90,654 nets against 91,138. A count of signal nets with
 two or more pins and no detailed wire gave 0 in ``5_route.odb`` and 484 in
 the written ``5_eco.odb``: the nets of the 153 swapped cells. The swap
 session runs the resizer with the global router's incremental mode
-started; a plain ``swapMaster`` of 20 cells in a session with neither kept
-every wire. So the swap session now writes its swaps to a list
+started; a plain ``swapMaster`` of 20 cells in a session with neither left
+no net without its wires in that session. So the swap session now writes its swaps to a list
 (``reports/5_eco_swaps.txt``), and ``flow/apply_swaps.tcl`` applies them to
 ``5_route.odb`` in a session with no router or resizer, refusing a swap
 that changes more than the Vt (``FLW-63``) or a list line it cannot read
@@ -492,8 +492,8 @@ Top: views and sign-off of attempt 20 with the swaps alone
 ----------------------------------------------------------
 
 ``THREADS=14 ECO_PASS=swap make views`` then ran the repair stage's swaps
-on the routed database of attempt 20 (274 cells: 24 for setup, 250 slower
-for hold, none swapped back), and fill, extraction, GDS and views, in 13
+on the routed database of attempt 20 (274 cells, 250 of them slower for
+hold, none swapped back), and fill, extraction, GDS and views, in 13
 minutes::
 
    5_eco_before: WNS -15.6 ps at ss
