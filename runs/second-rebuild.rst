@@ -607,6 +607,14 @@ What is left:
   takes ``u_merge.bank_depth[371]`` (488.4 ps in flat timing).
 - ``repeaters`` in the own floorplan check, unchanged (6 of 160, 24.2 um).
 
+The power-ratio check's self-test ran again on these final views
+(``ECO_PASS=swap make power-ratio-selftest POWER_THREADS=12``, 9 minutes)::
+
+   tight_limit: status 1, FAIL power-ratio: idle 1.609 mW / full load 118.776 mW = 1.35% (limit 0.01%), 100.00% of pins annotated; idle is 1.35% of full load, above 0.01%
+   wrong_scope: status 1, FAIL power-ratio: idle 467.653 mW / full load 467.653 mW = 100.00% (limit 15%), 0.00% of pins annotated; idle is 100.00% of full load, above 15%; only 0.00% of pins annotated, below 95%
+   stopped_clock: status 1, FAIL power-ratio: idle 1.583 mW / full load 118.776 mW = 1.33% (limit 15%), 100.00% of pins annotated; the clock tree's own switching is missing from the idle figure: its SAIF's clk toggles 0 times against 7679 at full load
+   PASS power-ratio-selftest: a 0.01% limit, a SAIF scope that matches no pin and an idle SAIF whose clock nets do not toggle each gave FAIL
+
 Each of these needs cells added and routed (hold buffers at the SRAM pins,
 a leaf gate by the cluster intake's flops, slew buffers) or a tree that
 clocks the SRAMs earlier; the repair stage past the swaps has not finished

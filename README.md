@@ -59,7 +59,7 @@ The open items are listed in `signoff/pending`.
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at ee3981f: 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.09% of 267,608 cells over all levels | ee3981f views (attempt 20, `ECO_PASS=swap`), own `vt-share` |
-| Idle power over full load | at most 15% | 1.35% (1.609 over 118.776 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | ee3981f views (attempt 20, `ECO_PASS=swap`), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); the check's self-test passed on the 1bfbe16 views (its stopped-clock case fails as it should) and was not rerun |
+| Idle power over full load | at most 15% | 1.35% (1.609 over 118.776 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | ee3981f views (attempt 20, `ECO_PASS=swap`), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); the check's self-test passes on the same views (its stopped-clock case fails as it should) |
 | Power on the workload (TT) | | tile 10.164 mW; top 146.76 mW with the tiles (clock 7.20 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
 | Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
 | DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 653,440 um of wire, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
