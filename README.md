@@ -101,6 +101,8 @@ Open, with the best figure and its cause (`signoff/pending`):
   the ten that it lists are input paths, whose budget in flat timing counts
   from a mean that includes the tiles' flops; hold as sign-off.
 - 6 of 160 tile repeaters more than 20 um from their tile pins.
+- The top's abstract has its supply pins on M9 only (the locked
+  `top_supply_layer`), while the hand-off asks for power pins on M8 and M9.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
 - `signoff run --release` was not run on `kickapoo_rti`: its bars allow
