@@ -1,14 +1,13 @@
 # Timing repair on the routed database
-# The script runs a second time in a session of its own, with ECO_STEP set to
-# swap, for the threshold-voltage swaps below.
+# The script runs first in a session of its own, with ECO_STEP set to swap,
+# for the threshold-voltage swaps below; that session writes the swapped
+# database, and this one repairs what the swaps left.
 source [file dirname [info script]]/platform.tcl
 set eco_script [file normalize [info script]]
 set swap_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"}]
+set flow_dir [file dirname [info script]]
 
 read_libraries $::env(CORNERS)
-read_db $build/5_route.odb
-set_wire_models
-set block [ord::get_db_block]
 set summary [open $build/reports/[expr {$swap_step ? "5_eco_swap.txt" : "5_eco.txt"}] w]
 proc note {text} {
   global summary
@@ -19,22 +18,44 @@ proc note {text} {
 # Extract the routed wires in a session of their own
 # Extraction drops the router's patches from the database that it reads, so
 # this session's database must not see it.
-set flow_dir [file dirname [info script]]
 proc extract {database spef} {
   global flow_dir
   exec env DATABASE=$database SPEF=$spef [info nameofexecutable] -no_init -no_splash -exit \
     $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  read_spefs $spef
+}
+proc read_spefs {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
+
+# The swap session reads the routed database; this session runs it first,
+# and goes on from its swapped database unless that one is the result.
 if {$swap_step} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/5_route.spef
-  }
-} else {
+  read_db $build/5_route.odb
+  set_wire_models
   extract $build/5_route.odb $build/5_route.spef
+} else {
+  file delete $build/5_eco.odb $build/5_eco_swap.odb
+  exec env ECO_STEP=swap [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+  set handle [open $build/reports/5_eco_swap.txt]
+  foreach line [split [string trimright [read $handle]] "\n"] {
+    puts $summary $line
+  }
+  close $handle
+  if {[file exists $build/5_eco.odb]} {
+    close $summary
+    exit
+  }
+  if {![file exists $build/5_eco_swap.odb]} {
+    utl::error FLW 65 "the swap session wrote neither 5_eco.odb nor 5_eco_swap.odb"
+  }
+  read_db $build/5_eco_swap.odb
+  set_wire_models
+  read_spefs $build/5_eco_swap.spef
 }
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -44,7 +65,8 @@ proc note_timing {stage} {
     note [format "%s: worst hold %.1f ps at %s" $stage [sta::worst_slack -corner $corner -min] $corner]
   }
 }
-note_timing [expr {$swap_step ? "5_eco_swap_before" : "5_eco_before"}]
+set stage_name [expr {$swap_step ? "5_eco_before" : "5_eco_repair_before"}]
+note_timing $stage_name
 
 # Clock arrivals across the hierarchy at the slow corner
 # A flop's latest rising clk arrival (the worst over the corners, which is the
@@ -98,7 +120,7 @@ proc clock_window {stage} {
     [expr {$window_end - $earliest}]]
   return [expr {$window_end - $earliest}]
 }
-set skew [clock_window [expr {$swap_step ? "5_eco_swap_before" : "5_eco_before"}]]
+set skew [clock_window $stage_name]
 
 # Register clock pins over the clock slew limit (the top alone: the tile's
 # sign-off passes its clock slew)
@@ -134,13 +156,11 @@ proc timing_met {skew} {
   }
   return $met
 }
-if {!$swap_step} {
-  note [format "5_eco: %d slew and %d capacitance misses" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
+note [format "%s: %d slew and %d capacitance misses" $stage_name [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
 
 # Pass a database that meets all of it through unchanged
-if {!$swap_step && [timing_met $skew]} {
+if {$swap_step && [timing_met $skew]} {
   note "5_eco: timing, skew, clock slew and the electrical limits met on extracted wires, nothing to repair"
   close $summary
   file copy -force $build/5_route.odb $build/5_eco.odb
@@ -162,9 +182,9 @@ foreach inst [$block getInsts] {
 # included, where the cell's setup slack keeps 30 ps; both aim 3 ps past
 # zero, and setup is swapped once more after hold. A slower cell whose setup
 # slack at any of its pins then falls under 10 ps is swapped back. The swaps run
-# in a session of their own, which writes the database only where they meet
-# everything above; otherwise this session repairs the routed database as
-# it came.
+# in a session of their own, which writes the swapped database; it is the
+# stage's result where it meets everything above, and otherwise this session
+# repairs it further.
 proc vt_variant {master step} {
   set order {SL L R}
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
@@ -253,7 +273,7 @@ proc check_swaps_only {} {
     }
   }
   if {[llength [$block getInsts]] != [dict size $before]} {
-    utl::error FLW 60 "the Vt swaps removed cells"
+    utl::error FLW 66 "the Vt swaps removed cells"
   }
 }
 proc count_changed_masters {} {
@@ -295,41 +315,90 @@ if {$swap_step} {
   # database that keeps every routed wire, while the repair past them cannot
   # finish its routing on the top.
   set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
-  if {[timing_met $skew] || $swaps_only} {
-    note [expr {[timing_met $skew] ? "5_eco: met after the Vt swaps, the routed wires kept" :
-      "5_eco: not met after the Vt swaps; ECO_SWAPS_ONLY=1 keeps them, and the routed wires, without further repair"}]
-    set handle [open $build/reports/5_eco_swaps.txt w]
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {$master ne [lindex [dict get $before [$inst getName]] 1]} {
-        puts $handle [list [$inst getName] $master]
-      }
+  set met [timing_met $skew]
+  # The swaps are written to a list and applied to the routed database in a
+  # session with no router (flow/apply_swaps.tcl), which keeps every wire:
+  # the database that this session would write has lost the wires of the
+  # swapped cells' nets to the global router's incremental mode.
+  set handle [open $build/reports/5_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $before [$inst getName]] 1]} {
+      puts $handle [list [$inst getName] $master]
     }
-    close $handle
-    exec env DATABASE_IN=$build/5_route.odb DATABASE_OUT=$build/5_eco.odb SWAPS=$build/reports/5_eco_swaps.txt \
-      [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
-    extract $build/5_eco.odb $build/5_eco.spef
-    note_timing 5_eco_after
-    clock_window 5_eco_after
-  } else {
-    note "5_eco: not met after the Vt swaps; the repair goes on from the routed database"
   }
-  close $summary
-  exit
-}
-file delete $build/5_eco.odb
-exec env ECO_STEP=swap [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
-set handle [open $build/reports/5_eco_swap.txt]
-foreach line [split [string trimright [read $handle]] "\n"] {
-  puts $summary $line
-}
-close $handle
-if {[file exists $build/5_eco.odb]} {
+  close $handle
+  exec env DATABASE_IN=$build/5_route.odb DATABASE_OUT=$build/5_eco_swap.odb SWAPS=$build/reports/5_eco_swaps.txt \
+    [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
+  extract $build/5_eco_swap.odb $build/5_eco_swap.spef
+  note_timing 5_eco_swap_after
+  clock_window 5_eco_swap_after
+  if {$met || $swaps_only} {
+    note [expr {$met ? "5_eco: met after the Vt swaps, the routed wires kept" :
+      "5_eco: not met after the Vt swaps; ECO_SWAPS_ONLY=1 keeps them, and the routed wires, without further repair"}]
+    file copy -force $build/5_eco_swap.odb $build/5_eco.odb
+  } else {
+    note "5_eco: not met after the Vt swaps; the repair goes on from the swapped database"
+  }
   close $summary
   exit
 }
 
 set locked {}
+
+# Repeaters beside the tiles
+# The floorplan plans each tile's reset, clock-enable and load-valid flops
+# and each row's broadcast flops within 20 um of the tile pins that they
+# drive (the own floorplan-final check measures it). On the top of attempt
+# 20 (ee3981f views), 6 of the 160 stood 20.x to 24.2 um away after
+# placement and the tree stage. A repeater more than 18 um from the middle
+# of its tile pins is moved onto that middle, and legalized with the new
+# cells below; its nets are routed again with the rest.
+proc repeater_pins_middle {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        lappend pins [lrange [$iterm getAvgXY] 1 2]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins])}] \
+            [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])}]]
+}
+proc repeater_distance {inst middle} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - [lindex $middle 0]) +
+                 abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $middle 1])) / $dbu}]
+}
+set repeaters {}
+if {$level eq "kickapoo_rti"} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(tile_reset_n|tile_clock_enable|tile_load_valid|broadcast_\w+)\\?\[} [$inst getName]]} continue
+    if {![flop $inst]} continue
+    set middle [repeater_pins_middle $inst]
+    if {![llength $middle] || [repeater_distance $inst $middle] <= 18.0} continue
+    set distance [repeater_distance $inst $middle]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([lindex $middle 0] - [$master getWidth] / 2.0)}] \
+      [expr {round([lindex $middle 1] - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    dict set repeaters [$inst getName] [list $middle $distance]
+  }
+  note "5_eco: [dict size $repeaters] tile repeaters more than 18 um from their tile pins moved onto them"
+}
 
 
 # Clock pins over the slew limit get a buffer beside them
@@ -469,17 +538,20 @@ note "5_eco: $skewed leaves clocked later"
 # Sign-off of the routed top without this stage (b6afbb4) found 40 pins over
 # the 320 ps slew limit at SS, most on the placement's BUFx3 repeaters of the
 # tiles' load data, whose routed wires are longer than their estimates.
-repair_design
-repair_timing -hold -hold_margin 4
-repair_timing -setup -repair_tns 100
+# The top routes every signal net again below, whose wires come out a little
+# different from the extracted ones that this repair reads, so slew keeps a
+# twentieth of its limit in hand, hold 5 ps and setup 3 ps.
+repair_design -slew_margin 5
+repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 3 -repair_tns 100
 
-# Legalize the new and resized cells alone
-# Every cell that keeps its outline, unchanged or swapped to another Vt, is
-# locked, so that no routed net moves.
+# Legalize the new, resized and moved cells alone
+# Every cell that keeps its place and outline, unchanged or swapped to
+# another Vt, is locked, so that no routed net moves.
 proc same_outline {inst} {
   global before
   set name [$inst getName]
-  return [expr {[dict exists $before $name] &&
+  return [expr {[dict exists $before $name] && [$inst getLocation] eq [lindex [dict get $before $name] 0] &&
     [regsub {_(SL|L|R)$} [[$inst getMaster] getName] ""] eq [regsub {_(SL|L|R)$} [lindex [dict get $before $name] 1] ""]}]
 }
 foreach inst [$block getInsts] {
@@ -492,6 +564,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+dict for {name item} $repeaters {
+  lassign $item middle distance
+  note [format "5_eco: repeater %s %.1f um from its tile pins, was %.1f um" $name \
+    [repeater_distance [$block findInst $name] $middle] $distance]
+}
 
 # Free the wires of the changed cells' nets, or of every signal net
 # Freeing only the nets of new or resized cells and of their neighbours left
@@ -502,10 +579,12 @@ foreach inst $locked {
 # u_merge.bank_depth flop's pin (bc7e0e1, 941c0fa twice, on three different
 # pins), since a new cell in a row changes the access pattern of the cells
 # beside it. The routing stage, which routes every net from its guide,
-# converged to 0 markers on the same placement in 2 hours 9 minutes. So a
-# repair of more than 200 new or resized cells routes every signal net
-# again, with pin access, as the routing stage does; a smaller one frees
-# only the nets on those cells.
+# converged to 0 markers on the same placement in 2 hours 9 minutes. The
+# run at 1bfbe16 (195 new or resized cells, 355 nets freed) stopped the same
+# way in its third pass, naming three pins. So the top routes every signal
+# net again, with pin access, as the routing stage does, and so does any
+# repair of more than 200 new or resized cells; a smaller one on the tile
+# frees only the nets on those cells.
 proc free_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -518,7 +597,7 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   }
 }
-set full_route [expr {[llength $changed_cells] > 200}]
+set full_route [expr {$level eq "kickapoo_rti" || [llength $changed_cells] > 200}]
 set freed {}
 if {$full_route} {
   foreach net [$block getNets] {
@@ -542,9 +621,21 @@ dict for {name net} $freed {
 note [format "5_eco: %d new or resized cells; %d signal nets freed for routing, %s" \
   [llength $changed_cells] [dict size $freed] [expr {$full_route ? "all of them" : "those on the changed cells"}]]
 
+# ECO_STOP_BEFORE_ROUTE=1 (outside make) writes the repaired, legalized
+# placement to 5_eco_placed.odb and stops, to judge a repair before its
+# routing.
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+  note_timing 5_eco_placed
+  clock_window 5_eco_placed
+  write_db $build/5_eco_placed.odb
+  close $summary
+  exit
+}
+
 # Route again
-# Where the router still finds a pin without an access point (DRT-1231), that
-# pin's net is freed too and the routing runs again, at most four times.
+# Where the router still finds pins without an access point (DRT-1231) on
+# nets that kept their wires, those pins' nets are freed too and the
+# routing runs again, at most four times.
 # Pin access on the repaired placement where every net is routed again, then
 # the global routes of the freed nets
 if {$full_route} {
@@ -562,12 +653,24 @@ proc route_in_detail {} {
     set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 4 || ![regexp -line {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+    set named [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $log]
+    set routed 0
+    foreach {all inst_name pin_name} $named {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" &&
+          [[[$inst findITerm $pin_name] getNet] getWire] ne "NULL"} {
+        incr routed
+      }
+    }
+    if {$attempt >= 4 || !$routed} {
       utl::error FLW 55 "detailed routing of the repair failed: $message"
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    note "5_eco: routing attempt $attempt stopped at $inst_name/$pin_name without an access point; its net is freed"
-    free_net [$iterm getNet]
+    foreach {all inst_name pin_name} $named {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+      note "5_eco: routing attempt $attempt stopped at $inst_name/$pin_name without an access point; its net is freed"
+      free_net [[$inst findITerm $pin_name] getNet]
+    }
   }
 }
 route_in_detail
@@ -591,7 +694,7 @@ note "5_eco: $violations DRC violations after detailed routing"
 if {$violations > 0} {
   write_db $build/5_eco_unclean.odb
   close $summary
-  utl::error FLW 61 "the repair's detailed routing left $violations DRC violations, see $build/5_eco_unclean.odb"
+  utl::error FLW 67 "the repair's detailed routing left $violations DRC violations, see $build/5_eco_unclean.odb"
 }
 set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
 note "5_eco: $antennas antenna violations"
