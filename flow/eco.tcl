@@ -59,6 +59,36 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+# Input budgets against the later of two references
+# The SDC counts the input budgets from the register whose clock arrival is
+# nearest the mean at the registers. Sign-off times the tiles by their
+# views, so its mean is that of the top's registers; flat timing (the own
+# flat-sta check) sees the tiles' 12,600 flops too, and at ee3981f its
+# reference register sat 18.7 ps later (507.1 against 488.4 ps at SS). That
+# took 35 input paths to -10.6 ps in flat timing (hit_ready into
+# u_merge.bank_hit, ray_valid into the frame queue's count), which sign-off
+# met at +7.1 ps. At the top, the repair holds every input of clk to a
+# budget 20 ps tighter than the SDC's, so that it meets both; the outputs
+# gain from a later reference and keep the SDC's.
+set input_margin [dict get {rti_tile 0 kickapoo_rti 20} $level]
+if {$input_margin > 0} {
+  set written $build/reports/[expr {$swap_step ? "5_eco_swap_constraints.sdc" : "5_eco_constraints.sdc"}]
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set tightened 0
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^set_input_delay ([0-9.]+) (-clock \[get_clocks \{clk\}\] -max -add_delay -reference_pin .*)$} \
+            $line -> value rest]} continue
+    eval set_input_delay [expr {$value + $input_margin}] $rest
+    incr tightened
+  }
+  close $handle
+  if {!$tightened} {
+    utl::error FLW 68 "no input delay of clk with a reference pin in $written"
+  }
+  note [format "5_eco: %d input delays of clk held %.0f ps tighter than the SDC's" $tightened $input_margin]
+}
+
 proc note_timing {stage} {
   note [format "%s: WNS %.1f ps at ss" $stage [sta::worst_slack -corner ss -max]]
   foreach corner $::env(CORNERS) {
@@ -397,7 +427,7 @@ if {$level eq "kickapoo_rti"} {
     $inst setPlacementStatus PLACED
     dict set repeaters [$inst getName] [list $middle $distance]
   }
-  note "5_eco: [dict size $repeaters] tile repeaters more than 18 um from their tile pins moved onto them"
+  note "5_eco: [dict size $repeaters] tile repeaters more than 18 um from their tile pins placed onto them, to be legalized"
 }
 
 
@@ -533,6 +563,41 @@ dict for {leaf item} $leaf_needs {
   incr skewed
 }
 note "5_eco: $skewed leaves clocked later"
+
+# Drivers of slow pins, upsized
+# The repair's own repair_design below reads the new nets from wire-load
+# models (EST-0027) and left them as they were: at 18c58e0 it found 25 slew
+# misses and changed no cell, and sign-off then found 8 pins over the 320
+# ps slew limit at SS, each the output of a placement repeater (BUFx2 to
+# BUFx4) of the tiles' load data on its routed wire, worst place10264/Y at
+# 340.2 ps. Here every buffer or inverter whose output is over 300 ps at SS
+# on the extracted wires is swapped for the next but one size up, at the
+# same Vt, ahead of hold repair.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set upsized {}
+foreach inst [$block getInsts] {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size kind vt]} continue
+  set pin [sta::find_pin [$inst getName]/Y]
+  if {$pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin slew_max] <= 300.0} continue
+  set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
+  set index [lsearch $sizes $size]
+  set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+  set master [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$vt]
+  if {$index < 0 || $master eq "NULL" || $bigger eq $size} {
+    note "5_eco: [$inst getName] ([[$inst getMaster] getName]) has no larger size; left to repair_design"
+    continue
+  }
+  dict set upsized [$inst getName] [list [[$inst getMaster] getName] [$master getName] [get_property $pin slew_max]]
+}
+dict for {name item} $upsized {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $item 1]]
+}
+sta::delays_invalid
+note "5_eco: [dict size $upsized] buffers and inverters over 300 ps of slew at ss upsized"
+dict for {name item} $upsized {
+  note [format "5_eco: %s %s to %s (%.1f ps)" $name {*}$item]
+}
 
 # Repair slew and capacitance on the extracted wires
 # Sign-off of the routed top without this stage (b6afbb4) found 40 pins over
