@@ -17,11 +17,11 @@ Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
 folder, and again at 8d242f8 and fbc35bd on a second one). The top is not.
 Its latest final views come from the second rebuild's top on its rebuilt
-clock tree (attempt 20, commit d08c822), routed and taken with the repair
-stage's threshold-voltage swaps alone (``ECO_PASS=swap``), and its sign-off
-on them at commit ee3981f leaves electrical, slack and clocks open (record
-Second clean rebuild, section Top: views and sign-off of attempt 20 with
-the swaps alone). Figures from the first
+clock tree (attempt 20, commit d08c822), routed and repaired by the repair
+stage at commit 18c58e0, and its sign-off on them at 18c58e0 leaves
+electrical open (8 slew pins at SS); slack and clocks pass once their stale
+pending rows are removed (record Second clean rebuild, section Top: the
+repair stage routed in full). Figures from the first
 rebuild's views (commit b6afbb4, record Clean rebuild of both levels) say
 so where they have not been updated; the open items are listed under Open
 items.
@@ -230,12 +230,11 @@ the tile and 2% in the top, because their drops add. For the analysis each
    * - ``kickapoo_rti``
      - 2.0%
      - 1.36% (9.54 mV) over the M9 pins
-     - Sign-off at ee3981f (record Second clean rebuild, section Top: views
-       and sign-off of attempt 20 with the swaps alone); 1.36% at 1bfbe16
-       and b6afbb4
+     - Sign-off at 18c58e0 (record Second clean rebuild, section Top: the
+       repair stage routed in full); 1.36% at ee3981f, 1bfbe16 and b6afbb4
 
-Power on the bench's workload at TT is 146.76 mW for the top with its tiles
-(sign-off at ee3981f; the SRAMs count with the figures above, so it is an
+Power on the bench's workload at TT is 146.8 mW for the top with its tiles
+(sign-off at 18c58e0; the SRAMs count with the figures above, so it is an
 estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
@@ -262,7 +261,7 @@ The fine gates that synthesis adds are ICGx5 in LVT, and a gate more than
 (record Top clock tree, attempt 20).
 
 The figures below are the own ``clock-tree`` check's on the final views of
-ee3981f (attempt 20's tree, routed, with the repair stage's swaps alone),
+18c58e0 (attempt 20's tree, routed, repaired by the repair stage),
 with both levels' netlists and extracted parasitics, clocks
 propagated, late arrivals with the SDC's derates. "All flops" counts the
 top's flops and every tile's (23,658).
@@ -278,53 +277,54 @@ top's flops and every tile's (23,658).
      - Tile pins (ps)
      - Inside each tile (ps)
    * - SS
-     - 455.6 to 553.8
-     - 506.1
-     - 98.2
-     - 242.3 to 267.6
-     - insertion 281.7 to 287.2, skew 28.6
+     - 458.8 to 553.6
+     - 505.7
+     - 94.8
+     - 242.2 to 267.4
+     - insertion 281.7 to 286.9, skew 28.6
    * - TT
-     - 342.6 to 425.5
-     - 383.8
-     - 82.9
-     - 194.5 to 217.1
-     - insertion 205.2 to 209.7, skew 26.9
+     - 344.1 to 426.1
+     - 383.5
+     - 82.1
+     - 194.4 to 217.6
+     - insertion 205.2 to 209.4, skew 26.9
    * - FF
-     - 280.2 to 353.1
-     - 315.5
-     - 72.9
-     - 167.3 to 188.7
-     - insertion 162.2 to 165.2, skew 25.2
+     - 280.3 to 353.8
+     - 315.2
+     - 73.5
+     - 167.2 to 189.2
+     - insertion 162.2 to 165.1, skew 25.2
 
-At SS the insertion (553.8 ps) and the skew across the hierarchy (98.2 ps)
+At SS the insertion (553.6 ps) and the skew across the hierarchy (94.8 ps)
 are within their limits of 595 and 100 ps: the earliest flop is the
-feeder's ``ray_slot[3]``, the latest a tile's ``valid[6]``. The SRAMs' clock
-pins lie 6.4 ps before to 21.5 ps after the flops' mean at SS (499.7 to
-527.6 ps); the vertex and index SRAMs' late clocks are the cause of the
-hold misses at their inputs at FF (see Open items). Six clock pins of the
-cluster intake see 111.7 ps of clock slew at TT against 60 ps (sign-off at
-ee3981f), open in ``kickapoo_rti:clocks``.
+merge unit's ``slot_stage[0]``, the latest a tile's ``valid[6]``. The SRAMs'
+clock pins lie 8.6 ps before to 21.7 ps after the flops' mean at SS (497.1
+to 527.5 ps); the hold paths into the vertex and index SRAMs, which those
+late clocks made miss by 10.1 ps at FF at ee3981f, carry hold buffers from
+the repair stage and pass. The worst register clock-pin slew at TT is 55.8
+ps against 60 ps (sign-off at 18c58e0).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(506.1 ps at SS, 383.8 ps at TT and 315.5 ps at FF in the table above), so that your flops
+(505.7 ps at SS, 383.5 ps at TT and 315.2 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At ee3981f sign-off found none of the 666 port registers out: at
-most 30.4 ps at SS (27.1 ps at TT, 25.4 ps at FF), the ray intake's
-``ray_write_data[7]`` at 483.7 ps against the registers' mean of 453.3 ps.
+corner. At 18c58e0 sign-off found none of the 666 port registers out: at
+most 31.0 ps at SS (27.6 ps at TT, 25.8 ps at FF), the ray intake's
+``ray_write_data[7]`` at 483.8 ps against the registers' mean of 452.7 ps.
 Sign-off's mean counts the top's registers only; flat timing, whose mean
-takes in the tiles' flops too, puts the reference register 18.7 ps later
-and reads 35 endpoints up to 10.6 ps short of setup, the ten that it
-lists being input paths (own ``flat-sta``, open in ``flat_timing``).
+takes in the tiles' flops too, put the reference register 18.7 ps later at
+ee3981f, and at 18c58e0 reads two input paths up to 6.9 ps short of setup
+(``ray_valid`` and ``hit_ready``; own ``flat-sta``, open in
+``flat_timing``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops are clocked at 132.4 to 153.2 ps (mean 147.7 ps, skew 20.9 ps)
-at SS, 96.7 to 113.0 ps at TT and 77.5 to 91.5 ps at FF (own
-``clock-tree`` check at ee3981f).
+137 flops are clocked at 132.3 to 152.9 ps (mean 147.7 ps, skew 20.6 ps)
+at SS, 96.7 to 112.8 ps at TT and 77.5 to 91.2 ps at FF (own
+``clock-tree`` check at 18c58e0).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -365,11 +365,11 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power is 1.609 mW against 118.776 mW at full load
+Idle standard-cell power is 1.609 mW against 118.791 mW at full load
 (1.35%, limit 15%, TT, both levels flat with extracted parasitics and
 propagated clocks), measured by the own ``power-ratio`` check on the final
-views of ee3981f. Of the idle power, the clock takes 1.224 mW (the top's
-tree 1.153 mW), sequential cells 0.221 mW, combinational cells 0.164 mW,
+views of 18c58e0. Of the idle power, the clock takes 1.223 mW (the top's
+tree 1.152 mW), sequential cells 0.221 mW, combinational cells 0.164 mW,
 and leakage is 0.259 mW; the
 SRAMs (17.9 mW by their models) are left out, as the limit counts standard
 cells only. The idle clock-gate unit test (``make
@@ -512,12 +512,12 @@ missed by up to 37.0 ps; on global routes the worst path of the top read
 stage) ``ray_valid`` into ``u_intake.u_frame_queue.count[0]`` misses by 10.3
 ps at SS, and flat timing finds 54 endpoints from ``ray_valid`` and
 ``clu_valid`` missing by up to 38.5 ps, the intake gate's leaf enables by up
-to 20.5 ps. On the views of ee3981f (attempt 20's tree, with the repair
-stage's swaps) sign-off meets every input path at SS (``ray_valid`` into
-``count[0]`` passes at TT with 113.2 ps to spare), while flat timing reads
-35 endpoints up to 10.6 ps short, the ten worst of them input paths from
-``hit_ready`` and ``ray_valid``, since its mean clock takes in the tiles'
-flops (see Clocks); this stays open in ``flat_timing``.
+to 20.5 ps. On the views of 18c58e0 (attempt 20's tree, repaired by the
+repair stage) sign-off meets every input path at SS (``ray_valid`` into
+``count[0]`` passes at TT with 109.2 ps to spare), while flat timing reads
+two input paths up to 6.9 ps short (``ray_valid`` into ``count[0]``,
+``hit_ready`` into ``u_merge.bank_hit[11]``), since its mean clock takes in
+the tiles' flops (see Clocks); this stays open in ``flat_timing``.
 
 Scan
 ----
@@ -601,10 +601,11 @@ The macros have only a typical timing view, which the flow reads at every
 corner. The SDC therefore derates their cells by 10% early and late (0.90
 and 1.10) instead of the 5% of the standard cells, and every timing figure
 that passes through an SRAM is an estimate. Their inputs need about 50 ps
-of hold. On the final views of ee3981f setup passes at SS in sign-off, and
-86 of the 89 hold misses at FF are the vertex and index SRAMs' write data,
-address and write-enable pins, whose clock pins lie 15.5 to 21.5 ps after
-the flops' mean at SS (own ``clock-tree`` check).
+of hold. At ee3981f, 86 of the 89 hold misses at FF were the vertex and
+index SRAMs' write data, address and write-enable pins, whose clock pins
+lie 15.9 to 21.7 ps after the flops' mean at SS (own ``clock-tree`` check);
+the repair stage at 18c58e0 put hold buffers on them, and setup and hold
+pass at every corner in sign-off.
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
 them as black boxes. Their share of the IR drop rests on the fixed draws
@@ -617,25 +618,21 @@ The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
 - The top is not signed off. Its latest final views are attempt 20's tree
-  routed and taken with the repair stage's threshold-voltage swaps alone
-  (ee3981f), because the stage's repair past the swaps has not finished a
-  run on the top. Sign-off on them leaves ``electrical``, ``slack`` and
-  ``clocks`` open; every other check passes (``equiv`` and ``rtl``
-  included, with the tiles' ``scan_in[0]`` on the RTL's drivers; 9
-  setup-lane ``bias_carry`` compare points rest on 20,000 random cycles
-  rather than a proof).
-- Setup passes at SS (+7.1 ps), and hold at SS (+12.2 ps) and TT (+7.1 ps).
-  Hold misses by 10.1 ps at FF on 89 endpoints: 86 write data, address and
-  write-enable pins of the vertex and index SRAMs, 3 tile-repeater inputs.
-  Flat timing reads the same hold and 35 endpoints up to 10.6 ps short of
-  setup; the ten that it lists are input paths, whose budget there counts
-  from a mean clock that takes in the tiles' flops (see Clocks).
-- Six clock pins of the cluster intake see 111.7 ps of clock slew at TT
-  against 60 ps; the skew across the hierarchy (98.2 ps) and the port skew
-  (30.4 ps) pass.
-- 10 pins are over the 320 ps slew limit at SS (worst 343.3 ps), placement
+  routed and repaired by the repair stage, which routed every signal net
+  again (18c58e0). Sign-off on them leaves ``electrical`` open; every other
+  check passes (``slack`` and ``clocks`` once their stale pending rows are
+  removed; ``equiv`` and ``rtl`` included, with the tiles' ``scan_in[0]`` on
+  the RTL's drivers; 9 setup-lane ``bias_carry`` compare points rest on
+  20,000 random cycles rather than a proof).
+- Setup passes at SS (+6.2 ps), hold at SS, TT and FF (+10.8, +6.1, +2.9
+  ps), the port skew (31.0 ps) and the clock-pin slew at TT (55.8 ps).
+  Flat timing reads the same hold and two input paths up to 6.9 ps short
+  of setup, whose budget there counts from a mean clock that takes in the
+  tiles' flops (see Clocks).
+- 8 pins are over the 320 ps slew limit at SS (worst 340.2 ps), placement
   repeaters on their routed wires; 6 of the 160 repeaters by the tiles
-  stand more than 20 um from their tile pins.
+  stand more than 20 um from their tile pins, since the vertex SRAMs stand
+  in front of the pins of tiles 0 and 4.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is

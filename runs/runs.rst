@@ -231,6 +231,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,883
+   * - `second-rebuild`_
+     - 18c58e0
+     - ``kickapoo_rti``
+     - sign-off (attempt 20, routed, repair stage routed in full)
+     - +6.2
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 11,896
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -250,8 +260,9 @@ pins)::
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 ``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
-``5_route.odb`` of attempt 20's tree (routing of d08c822), before its repair
-stage, ``kickapoo_rti_route_1bfbe16.png`` from the routing at 1bfbe16 on
+``5_eco.odb`` of the repair stage at 18c58e0 on attempt 20's routed tree,
+``kickapoo_rti_route_ee3981f.png`` from its ``5_route.odb`` (routing of
+d08c822), before the repair stage, ``kickapoo_rti_route_1bfbe16.png`` from the routing at 1bfbe16 on
 attempt 19's tree, and ``kickapoo_rti_route_f8f5653.png`` from the first
 rebuild's (routing at f8f5653).
 

@@ -620,5 +620,135 @@ a leaf gate by the cluster intake's flops, slew buffers) or a tree that
 clocks the SRAMs earlier; the repair stage past the swaps has not finished
 its routing on the top, and no run of it was started on this database.
 
+Top: the repair stage routed in full
+------------------------------------
+
+At 18c58e0 the repair stage (``flow/eco.tcl``) was changed in three ways
+and run on attempt 20's routed database with ``THREADS=14 make eco-top``:
+
+- the threshold-voltage swap session writes its swapped database
+  (``5_eco_swap.odb``, applied by ``flow/apply_swaps.tcl`` with every wire
+  kept) and the repair goes on from it; before, the repair past the swaps
+  started again from the unswapped routed database;
+- the top routes every signal net again, with pin access, from the kept
+  global routes, as the routing stage does. The three earlier attempts to
+  route only the changed cells' nets (bc7e0e1, 941c0fa twice, and 1bfbe16
+  with 195 cells) each stopped with DRT-1231 in the router's third pass,
+  where it rips up every net of a window; the run at 1bfbe16 named three
+  pins at once and freed only the first;
+- where DRT-1231 stops a run, every pin that it names has its net freed.
+
+The run took 4,611 s. Its report (``build/kickapoo_rti/reports/5_eco.txt``,
+shortened)::
+
+   5_eco_before: WNS -15.6 ps at ss
+   5_eco_before: worst hold -21.3 ps at ff
+   5_eco: 274 cells swapped to another Vt (250 slower for hold, 0 more swapped back)
+   5_eco_swap_after: WNS 7.1 ps at ss
+   5_eco_swap_after: worst hold -10.1 ps at ff
+   5_eco_swap_after: clk at flops 455.6 to 554.4 ps at ss, skew 98.8 ps
+   5_eco: 6 clock pins on clknet_2_1__leaf_intake_clk_regs over 75 ps at ss get 1 buffers
+   5_eco: 5 leaves clocked later
+   5_eco: repeater tile_load_valid\[0\]$_SDFF_PN0_ 24.2 um from its tile pins, was 24.2 um
+   5_eco: 176 new or resized cells; 89962 signal nets freed for routing, all of them
+   5_eco: 0 DRC violations after detailed routing
+   5_eco_after: WNS 6.2 ps at ss
+   5_eco_after: worst hold 10.8 ps at ss
+   5_eco_after: worst hold 2.9 ps at ff
+   5_eco_after: clk at flops 458.8 to 554.2 ps at ss, skew 95.4 ps
+
+The resizer found 166 hold endpoints (-23.3 ps with its 5 ps margin, worst
+at ``u_index_bank_0.u_macro/we_in``) and inserted 170 hold buffers; it
+found 25 slew misses and changed no cell for them (see below). Detailed
+routing took 60.5 minutes (peak 34.9 GB): 22,466, 2,208, 1,359, 56, 7, 7
+and 0 markers, against 61 minutes for the routing stage on the same
+placement.
+
+``THREADS=14 make views``, then ``signoff run signoff/kickapoo_rti.toml -j 9
+--record`` (28 minutes) beside ``make -k own-checks STA_THREADS=3
+POWER_THREADS=3``::
+
+   FAIL  slack        36 of 37 items passed, 262 s
+           fail pending/*: nothing fails under the pending row kickapoo_rti:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 596 s
+           fail pending/*: nothing fails under the pending row kickapoo_rti:clocks: remove the row
+   OPEN  electrical   11 of 13 items passed, 260 s
+           fail slew/func/SS: 8 pins over; worst place10264/Y 0.3402 ns (at most 0.32), place10152/Y 0.3396 ns (at most 0.32)
+   SIGNOFF FAIL kickapoo_rti (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+The two rows were removed, and ``signoff run signoff/kickapoo_rti.toml
+--only slack,clocks,electrical --out build/signoff/top_pending_s17`` then
+gave ``PASS slack 36 of 36``, ``PASS clocks 16 of 16`` and electrical open.
+
+.. list-table:: Top sign-off before and after the repair stage
+   :header-rows: 1
+
+   * - Figure
+     - ee3981f (swaps alone)
+     - 18c58e0 (repair stage)
+   * - Setup at SS
+     - +7.1 ps
+     - +6.2 ps
+   * - Hold at SS / TT / FF
+     - +12.2 / +7.1 / -10.1 ps (89 endpoints)
+     - +10.8 / +6.1 / +2.9 ps
+   * - Port skew at SS (limit 47.15 ps)
+     - 30.4 ps
+     - 31.0 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 111.7 ps, 6 pins over
+     - 55.8 ps, none over
+   * - Slew pins over 320 ps at SS
+     - 10 (worst 343.3 ps)
+     - 8 (worst 340.2 ps)
+   * - IR drop, power (TT)
+     - 1.36%, 146.76 mW
+     - 1.36%, 146.8 mW
+   * - clk at flops, SS / TT / FF skew (own ``clock-tree``)
+     - 455.6 to 553.8 ps, 98.2 / 82.9 / 72.9 ps
+     - 458.8 to 553.6 ps, 94.8 / 82.1 / 73.5 ps
+   * - Own ``flat-sta``
+     - setup -10.6 ps (35), hold -10.1 ps (89)
+     - setup -6.9 ps (2), hold +2.9 ps
+   * - Own ``power-ratio``
+     - 1.35% (1.609 / 118.776 mW)
+     - 1.35% (1.609 / 118.791 mW)
+
+The other own checks pass as before (scan-shift 23,795 of 23,795, xstate,
+vt-share 0.09% of 267,784 cells), except ``floorplan-final`` on
+``repeaters``. What is left:
+
+- **Slew at SS**, 8 pins, all outputs of the placement's repeaters of the
+  tiles' load data (BUFx2 to BUFx4), worst ``place10264/Y`` at 340.2 ps. The
+  session reads the routed nets from the SPEF, but the resizer warns
+  EST-0027 (no estimated parasitics, wire-load models) and its
+  ``repair_design`` changed no cell for the 25 misses that it found. A
+  script on the repaired database with its SPEF at SS swapped every buffer
+  or inverter over 300 ps for the next but one size at the same Vt: 31
+  cells (BUFx2 to BUFx4, BUFx3 to BUFx4f, BUFx4 to BUFx5, BUFx5 to BUFx8),
+  after which the slew misses at SS read 0 on the same wires. The repair
+  stage now does so ahead of hold repair.
+- **Flat timing**, 2 input paths: ``ray_valid`` into
+  ``u_intake.u_frame_queue.count[0]`` (-6.9 ps) and ``hit_ready`` into
+  ``u_merge.bank_hit[11]`` (-0.5 ps), against the flat reference that sits
+  later than sign-off's (18.7 ps at ee3981f). The repair stage now holds
+  the inputs of ``clk`` 20 ps tighter than the SDC at the top: it writes
+  the session's constraints and sets each ``set_input_delay -max`` of
+  ``clk`` again with 20 ps more (268 ports); tried on the swapped database,
+  ``hit_ready``'s input delay read 445 ps against the SDC's 425 ps.
+- **Tile repeaters**: the stage placed the six far repeaters onto the
+  middle of their tile pins, and the legalizer returned each to its own
+  place. A script on the swapped database read why: the pins of tiles 0
+  and 4 (x 63.3 and 149.7 um, y 285.8 to 299.5 um) face
+  ``u_vertex_bank_0`` and ``u_vertex_bank_1`` (x 67.7 to 84.4 and 128.6
+  to 145.3 um, y 283.6 to 325.6 um) across a 4.3 um gap with no
+  standard-cell area within 8 um of either pin middle, so the nearest rows
+  lie past the SRAMs, 20.2 to 24.2 um away. The floorplan must move those
+  SRAMs or the pins, and the item stays open with that cause.
+
+The second run of the repair stage with both changes (slow drivers and
+input margin) was started on the same routed database after 18c58e0; its
+result is not part of these figures.
+
 .. _top-clock-tree: top-clock-tree.rst
 .. _clean-rebuild: clean-rebuild.rst

@@ -9,32 +9,31 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the second rebuild's top after detailed routing on its
-latest clock tree (drawn from `5_route.odb` of the routing of attempt 20's
-tree, d08c822, with `flow/picture.tcl` and
-`flow/picture.py`; cells named by their unit are coloured, the rest grey;
-see [runs](runs/runs.rst)). Its final database is that routing with fill
-added.
+The picture is the second rebuild's top after its repair stage (drawn from
+`5_eco.odb` of the repair at 18c58e0 on the routing of attempt 20's tree,
+d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells named by their
+unit are coloured, the rest grey; see [runs](runs/runs.rst)). Its final
+database is that repair with fill added.
 
 Both levels were rebuilt from an empty build folder twice, the second time
 on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
 signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
 first, at 8d242f8 and fbc35bd on the second, with the same figures). The top
 is not signed off. Its latest sign-off figures come from the second
-rebuild's top on its rebuilt clock tree (attempt 20, commit d08c822),
-routed and taken with the repair stage's threshold-voltage swaps alone
-(`ECO_PASS=swap`), signed off at commit ee3981f: `SIGNOFF OPEN kickapoo_rti
-(not signed off): 26 passed; open: slack, clocks, electrical`. Setup
-(+7.1 ps at SS), hold at SS and TT, and port skew (30.4 ps against 47.15 ps)
-now pass. Hold misses by 10.1 ps at FF on 89 endpoints, 86 of them the
-vertex and index SRAMs' write and address pins; 6 clock pins of the cluster
-intake, 93.5 to 97.1 um from their leaf gate, exceed the clock slew limit at
-TT, and 10 pins the slew limit at SS. The own clock-tree check passes for
-the first time: 455.6 to 553.8 ps of insertion and 98.2 ps of skew at SS
-([second-rebuild](runs/second-rebuild.rst), "Top: views and sign-off of
-attempt 20 with the swaps alone"; the tree in
-[top-clock-tree](runs/top-clock-tree.rst), attempt 20).
-The open items are listed in `signoff/pending`.
+rebuild's top on its rebuilt clock tree (attempt 20, commit d08c822), routed,
+and repaired at commit 18c58e0 by the repair stage, which routed every
+signal net again and finished on the top for the first time: `signoff run
+--record` at 18c58e0 gave `SIGNOFF FAIL kickapoo_rti (not signed off): 26
+passed; failed: slack, clocks; open: electrical`. slack and clocks failed
+only because nothing failed under their pending rows any more, which are
+removed since: setup (+6.2 ps at SS), hold at SS, TT and FF (+10.8, +6.1,
++2.9 ps), port skew (31.0 ps against 47.15 ps) and clock-pin slew at TT
+(55.8 ps against 60 ps) all pass. Open at the top: 8 pins over the slew limit
+at SS (placement repeaters), 2 input paths in the own flat timing check
+(-6.9 ps), and 6 tile repeaters that the floorplan keeps more than 20 um from
+their tile pins ([second-rebuild](runs/second-rebuild.rst), "Top: the repair
+stage routed in full"; the tree in [top-clock-tree](runs/top-clock-tree.rst),
+attempt 20). The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,71 +41,74 @@ The open items are listed in `signoff/pending`.
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN: 26 checks pass; slack (hold at FF), clocks (clock slew at TT) and electrical (slew at SS) open | ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top +7.1 ps; flat -10.6 ps on 35 endpoints; the ten listed are input paths, whose budget counts from a mean that includes the tiles' flops (own `flat-sta`, open) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +12.2 ps (SS), +7.1 ps (TT), -10.1 ps (FF, 89 endpoints: 86 SRAM write and address pins, 3 tile-repeater inputs), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 553.8 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 98.2 ps at SS (455.6 ps at a feeder leaf to 553.8 ps inside a tile), 82.9 ps TT, 72.9 ps FF, pass; port skew 30.4 ps against 47.15 ps in sign-off, pass | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree`; ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.3 to 267.6 ps at SS / 281.7 to 287.2 ps and 28.6 ps inside each tile (flat) | ee3981f views (attempt 20, `ECO_PASS=swap`), own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 267,608 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); ee3981f views (attempt 20, `ECO_PASS=swap`), own `vt-share` |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | FAIL: 26 checks pass; slack and clocks failed only on their stale pending rows (removed since: every item passes), electrical open (8 slew pins at SS) | 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top +6.2 ps; flat -6.9 ps on 2 input paths (ray_valid, hit_ready), whose budget counts from a mean that includes the tiles' flops (own `flat-sta`, open) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +10.8 ps (SS), +6.1 ps (TT), +2.9 ps (FF), the same flat | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 553.6 ps at SS (flat, routed, tile flops included), 426.1 ps TT, 353.8 ps FF | 18c58e0 views (attempt 20, repair stage), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 94.8 ps at SS (458.8 ps at a merge flop to 553.6 ps inside a tile), 82.1 ps TT, 73.5 ps FF, pass; port skew 31.0 ps against 47.15 ps and clock-pin slew 55.8 ps against 60 ps at TT in sign-off, pass | 18c58e0 views (attempt 20, repair stage), own `clock-tree`; 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.2 to 267.4 ps at SS / 281.7 to 286.9 ps and 28.6 ps inside each tile (flat) | 18c58e0 views (attempt 20, repair stage), own `clock-tree` |
+| Total cells | about 234,000 | 244,336 at synthesis; 267,784 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); 18c58e0 views (attempt 20, repair stage), own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um) | ee3981f views (attempt 20, `ECO_PASS=swap`), own `floorplan-final` |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at ee3981f: 72,569 um2, pass |
+| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um; the vertex SRAMs stand in front of tiles 0 and 4), open | 18c58e0 views (attempt 20, repair stage), own `floorplan-final` |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at 18c58e0: 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.09% of 267,608 cells over all levels | ee3981f views (attempt 20, `ECO_PASS=swap`), own `vt-share` |
-| Idle power over full load | at most 15% | 1.35% (1.609 over 118.776 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | ee3981f views (attempt 20, `ECO_PASS=swap`), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); the check's self-test passes on the same views (its stopped-clock case fails as it should) |
-| Power on the workload (TT) | | tile 10.164 mW; top 146.76 mW with the tiles (clock 7.20 mW of the top's own) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 653,440 um of wire, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); ee3981f sign-off (attempt 20's tree, `ECO_PASS=swap`), [second-rebuild](runs/second-rebuild.rst) |
-| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | ee3981f views (attempt 20, `ECO_PASS=swap`), own `scan-shift` |
-| Control outputs after reset | never unknown | known in every sample | ee3981f views (attempt 20, `ECO_PASS=swap`), own `xstate` |
+| SLVT share | at most 32% of cells | 0.09% of 267,784 cells over all levels | 18c58e0 views (attempt 20, repair stage), own `vt-share` |
+| Idle power over full load | at most 15% | 1.35% (1.609 over 118.791 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.152 mW, 71.6%), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | 18c58e0 views (attempt 20, repair stage), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); its self-test last ran on the ee3981f views (passed) |
+| Power on the workload (TT) | | tile 10.164 mW; top 146.8 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.5371e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 18c58e0 sign-off (attempt 20's tree, repair stage), [second-rebuild](runs/second-rebuild.rst) |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | 18c58e0 views (attempt 20, repair stage), own `scan-shift` |
+| Control outputs after reset | never unknown | known in every sample | 18c58e0 views (attempt 20, repair stage), own `xstate` |
 
 The open items are listed in `signoff/pending`.
 
 ## Release 1.0
 
 Release 1.0 has not been made: the top is not signed off. The figures above
-for the top come from commit ee3981f (its views built from the routing of
-attempt 20's tree of d08c822, with the repair stage's threshold-voltage
-swaps alone, `ECO_PASS=swap`), and those for the tile from 46542c0,
-4d27402, 8d242f8 and fbc35bd, whose tile figures are the same. The second
-clean rebuild's build folder was started empty on a new machine and brought
-up stage by stage as the flow changed; one `make signoff` run from a clean
-checkout, end to end, has not been made on any commit, so no figure here
-comes from such a run.
+for the top come from commit 18c58e0 (its views built from the routing of
+attempt 20's tree of d08c822, repaired by the repair stage, which routed
+every signal net again), and those for the tile from 46542c0, 4d27402,
+8d242f8 and fbc35bd, whose tile figures are the same. The second clean
+rebuild's build folder was started empty on a new machine and brought up
+stage by stage as the flow changed. A third build from an empty folder, at
+68908f4 with `THREADS=14 make cts-top`, gave tile and top databases
+byte for byte equal to that folder's, up to the top's clock tree
+(`4_cts.odb`); it stopped there, so one `make signoff` run from a clean
+checkout, end to end, has still not been made, and no figure here comes
+from such a run.
 
 Signed off: `rti_tile` (SIGNOFF PASS; `signoff run --release` at b6afbb4:
 SIGNOFF PASS, 28 checks, on the tile databases of 46542c0).
-The top's sign-off run at ee3981f ended `SIGNOFF OPEN kickapoo_rti (not
-signed off): 26 passed; open: slack, clocks, electrical`.
+The top's sign-off run at 18c58e0 ended `SIGNOFF FAIL kickapoo_rti (not
+signed off): 26 passed; failed: slack, clocks; open: electrical`; slack and
+clocks failed only because nothing failed under their pending rows, which
+are removed since.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
-- `kickapoo_rti` hold -10.1 ps at FF on 89 endpoints: 86 are the vertex and
-  index SRAMs' write data, address and write-enable pins, whose clock pins
-  lie 15.5 to 21.5 ps after the flops' mean; the routing stage's hold repair
-  left +1.6 ps at FF on global routes. Setup and hold at SS and TT pass.
-- Clock slew at TT, 111.7 ps on 6 clock pins: the cluster intake's flops,
-  93.5 to 97.1 um from their leaf gate.
-- 10 pins over the slew limit at SS (worst 343.3 ps), placement repeaters on
-  their routed wires.
-- The repair stage past its threshold-voltage swaps (hold and slew buffers)
-  has not finished routing on the top in any run.
-- Own `flat-sta`: setup -10.6 ps on 35 endpoints (sign-off meets them);
-  the ten that it lists are input paths, whose budget in flat timing counts
-  from a mean that includes the tiles' flops; hold as sign-off.
-- 6 of 160 tile repeaters more than 20 um from their tile pins.
+- 8 pins over the 320 ps slew limit at SS (worst 340.2 ps), outputs of the
+  placement's repeaters of the tiles' load data on their routed wires; the
+  repair stage's `repair_design` read the new nets from wire-load models and
+  changed nothing. The stage now upsizes those drivers; that run had not
+  finished at 18c58e0.
+- Own `flat-sta`: setup -6.9 ps on 2 input paths (sign-off meets them),
+  whose budget in flat timing counts from a mean that includes the tiles'
+  flops; hold passes. The stage now holds the inputs 20 ps tighter; same
+  run.
+- 6 of 160 tile repeaters more than 20 um from their tile pins: the vertex
+  SRAMs stand 4.3 um in front of the pins of tiles 0 and 4, so the nearest
+  rows lie past them; the floorplan must change.
 - The top's abstract has its supply pins on M9 only (the locked
   `top_supply_layer`), while the hand-off asks for power pins on M8 and M9.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
 - `signoff run --release` was not run on `kickapoo_rti`: its bars allow
-  nothing open, and three checks are open.
+  nothing open, and one check is open.
 
 ## RTL freeze
 
@@ -130,7 +132,7 @@ default `/opt/orfs/flow`).
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
-| `make place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `gds-tile`, and the same for `-top` | One level up to a stage; the `eco` stage extracts the routed database and repairs timing on it, or passes it through when timing and skew are met. With `ECO_PASS=1` the top's `eco` stage takes the routed database as it is, without repair, and with `ECO_PASS=swap` it keeps the stage's threshold-voltage swaps alone, which keep every routed wire (`flow/apply_swaps.tcl` applies them to the routed database); the stage's stamp records the setting, so every later `make` on that build folder needs the same setting or the stage runs again |
+| `make place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `gds-tile`, and the same for `-top` | One level up to a stage; the `eco` stage extracts the routed database and repairs timing on it, or passes it through when timing and skew are met: threshold-voltage swaps first, applied to the routed database with every wire kept, then, where those do not meet everything, clock-slew buffers, later clock leaves, upsized slow drivers and hold buffers on the swapped database, after which the top routes every signal net again (`ECO_STOP_BEFORE_ROUTE=1`, outside make, stops before routing with the repaired placement in `5_eco_placed.odb`). With `ECO_PASS=1` the top's `eco` stage takes the routed database as it is, without repair, and with `ECO_PASS=swap` it keeps the stage's threshold-voltage swaps alone, which keep every routed wire (`flow/apply_swaps.tcl` applies them to the routed database); the stage's stamp records the setting, so every later `make` on that build folder needs the same setting or the stage runs again |
 | `CTS_TREE_ONLY=1` in the environment of `flow/cts.tcl` | Stops the clock-tree stage after the tree, before repair, writing `4_cts_tree.odb`, the tree report `reports/4_cts_tree_clock.txt` and its picture `reports/4_cts_tree_clock_tree.png`, to judge a tree; the tree attempts in `runs/` were run so on copies of the placement, outside make, since the stage then writes no `4_cts.odb` |
 | `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`. All but the floorplan check have a `-selftest` target that must see the check fail on a broken copy; the floorplan check was seen to fail on a broken database (see the tile placement record) |
 | `python3 tests/cases/gen_bench_vectors.py` | Regenerates the bench's vectors from the reference model |
