@@ -1,14 +1,24 @@
 # Timing repair on the routed database
 # The script runs first in a session of its own, with ECO_STEP set to swap,
 # for the threshold-voltage swaps below; that session writes the swapped
-# database, and this one repairs what the swaps left.
+# database, and this one repairs what the swaps left. Where the repaired and
+# routed database still misses setup or hold on its extracted wires, the
+# swaps run once more on it, with ECO_STEP set to last, which keeps every
+# wire.
 source [file dirname [info script]]/platform.tcl
 set eco_script [file normalize [info script]]
-set swap_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"}]
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$eco_step ni {"" swap last}} {
+  utl::error FLW 69 "ECO_STEP is $eco_step, not swap or last"
+}
+set swap_step [expr {$eco_step ne ""}]
+# The swap sessions' databases: read, written, and the names in the report
+set swap_in [dict get {"" "" swap 5_route last 5_eco_routed} $eco_step]
+set swap_out [dict get {"" "" swap 5_eco_swap last 5_eco_last} $eco_step]
 set flow_dir [file dirname [info script]]
 
 read_libraries $::env(CORNERS)
-set summary [open $build/reports/[expr {$swap_step ? "5_eco_swap.txt" : "5_eco.txt"}] w]
+set summary [open $build/reports/[dict get {"" 5_eco.txt swap 5_eco_swap.txt last 5_eco_last.txt} $eco_step] w]
 proc note {text} {
   global summary
   puts $text
@@ -32,12 +42,16 @@ proc read_spefs {spef} {
 
 # The swap session reads the routed database; this session runs it first,
 # and goes on from its swapped database unless that one is the result.
-if {$swap_step} {
+if {$eco_step eq "swap"} {
   read_db $build/5_route.odb
   set_wire_models
   extract $build/5_route.odb $build/5_route.spef
+} elseif {$eco_step eq "last"} {
+  read_db $build/5_eco_routed.odb
+  set_wire_models
+  read_spefs $build/5_eco_routed.spef
 } else {
-  file delete $build/5_eco.odb $build/5_eco_swap.odb
+  file delete $build/5_eco.odb $build/5_eco_swap.odb $build/5_eco_routed.odb $build/5_eco_last.odb
   exec env ECO_STEP=swap [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
   set handle [open $build/reports/5_eco_swap.txt]
   foreach line [split [string trimright [read $handle]] "\n"] {
@@ -72,7 +86,7 @@ read_constraints $::env(SDC_FILE)
 # gain from a later reference and keep the SDC's.
 set input_margin [dict get {rti_tile 0 kickapoo_rti 20} $level]
 if {$input_margin > 0} {
-  set written $build/reports/[expr {$swap_step ? "5_eco_swap_constraints.sdc" : "5_eco_constraints.sdc"}]
+  set written $build/reports/[expr {$swap_step ? "${swap_out}_constraints.sdc" : "5_eco_constraints.sdc"}]
   write_sdc -no_timestamp $written
   set handle [open $written]
   set tightened 0
@@ -95,8 +109,13 @@ proc note_timing {stage} {
     note [format "%s: worst hold %.1f ps at %s" $stage [sta::worst_slack -corner $corner -min] $corner]
   }
 }
-set stage_name [expr {$swap_step ? "5_eco_before" : "5_eco_repair_before"}]
+set stage_name [dict get {"" 5_eco_repair_before swap 5_eco_before last 5_eco_last_before} $eco_step]
 note_timing $stage_name
+set routed_setup [sta::worst_slack -corner ss -max]
+set routed_hold {}
+foreach corner $::env(CORNERS) {
+  dict set routed_hold $corner [sta::worst_slack -corner $corner -min]
+}
 
 # Clock arrivals across the hierarchy at the slow corner
 # A flop's latest rising clk arrival (the worst over the corners, which is the
@@ -193,7 +212,7 @@ note [format "%s: %d slew and %d capacitance misses" $stage_name [sta::max_slew_
 if {$swap_step && [timing_met $skew]} {
   note "5_eco: timing, skew, clock slew and the electrical limits met on extracted wires, nothing to repair"
   close $summary
-  file copy -force $build/5_route.odb $build/5_eco.odb
+  file copy -force $build/$swap_in.odb $build/5_eco.odb
   file mtime $build/5_eco.odb [clock seconds]
   exit
 }
@@ -339,8 +358,9 @@ if {$swap_step} {
   check_swaps_only
   note [format "5_eco: %d cells swapped to another Vt (%d slower for hold, %d more swapped back)" \
     [count_changed_masters] $hold_swaps $hold_reverted]
-  note_timing 5_eco_vt_swap
-  set skew [clock_window 5_eco_vt_swap]
+  set label [dict get {swap 5_eco_vt_swap last 5_eco_last_swap} $eco_step]
+  note_timing $label
+  set skew [clock_window $label]
   # ECO_SWAPS_ONLY=1 keeps the swaps and stops there, met or not: the best
   # database that keeps every routed wire, while the repair past them cannot
   # finish its routing on the top.
@@ -350,7 +370,8 @@ if {$swap_step} {
   # session with no router (flow/apply_swaps.tcl), which keeps every wire:
   # the database that this session would write has lost the wires of the
   # swapped cells' nets to the global router's incremental mode.
-  set handle [open $build/reports/5_eco_swaps.txt w]
+  set swaps $build/reports/[dict get {swap 5_eco_swaps.txt last 5_eco_last_swaps.txt} $eco_step]
+  set handle [open $swaps w]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ne [lindex [dict get $before [$inst getName]] 1]} {
@@ -358,12 +379,32 @@ if {$swap_step} {
     }
   }
   close $handle
-  exec env DATABASE_IN=$build/5_route.odb DATABASE_OUT=$build/5_eco_swap.odb SWAPS=$build/reports/5_eco_swaps.txt \
+  exec env DATABASE_IN=$build/$swap_in.odb DATABASE_OUT=$build/$swap_out.odb SWAPS=$swaps \
     [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
-  extract $build/5_eco_swap.odb $build/5_eco_swap.spef
-  note_timing 5_eco_swap_after
-  clock_window 5_eco_swap_after
-  if {$met || $swaps_only} {
+  extract $build/$swap_out.odb $build/$swap_out.spef
+  set label [dict get {swap 5_eco_swap_after last 5_eco_last_after} $eco_step]
+  note_timing $label
+  clock_window $label
+  if {$eco_step eq "last"} {
+    # The last swaps keep every wire, and their figures above come from
+    # wires extracted again: they stand unless setup or hold at some corner
+    # came out worse than on the routed database.
+    set worse [expr {[sta::worst_slack -corner ss -max] < $routed_setup}]
+    foreach corner $::env(CORNERS) {
+      if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $routed_hold $corner])} {
+        set worse 1
+      }
+    }
+    if {$worse} {
+      note "5_eco: the last Vt swaps came out worse on the extracted wires; the routed database stands"
+      file copy -force $build/$swap_in.odb $build/5_eco.odb
+      file mtime $build/5_eco.odb [clock seconds]
+    } else {
+      note "5_eco: the last Vt swaps kept, with every routed wire"
+      file copy -force $build/$swap_out.odb $build/5_eco.odb
+      file mtime $build/5_eco.odb [clock seconds]
+    }
+  } elseif {$met || $swaps_only} {
     note [expr {$met ? "5_eco: met after the Vt swaps, the routed wires kept" :
       "5_eco: not met after the Vt swaps; ECO_SWAPS_ONLY=1 keeps them, and the routed wires, without further repair"}]
     file copy -force $build/5_eco_swap.odb $build/5_eco.odb
@@ -765,8 +806,41 @@ set antennas [check_antennas -report_file $build/reports/5_eco_antennas.txt]
 note "5_eco: $antennas antenna violations"
 
 # Write the result, then time it on freshly extracted wires
-write_db $build/5_eco.odb
-extract $build/5_eco.odb $build/5_eco.spef
+write_db $build/5_eco_routed.odb
+extract $build/5_eco_routed.odb $build/5_eco_routed.spef
 note_timing 5_eco_after
 clock_window 5_eco_after
+
+# Swap threshold voltages once more on the routed wires
+# The resizer above judges the nets that it creates from wire-load models
+# (EST-0027), since the session reads the others from the SPEF. At 023010a
+# its setup repair cloned a buffer for the 33 leaf gates of the cluster
+# intake's clock, whose enables come from ray_valid; routed, the clone
+# (BUFx4, RVT) took 101 ps and left those enables 19.8 ps short against
+# the held inputs. The same clone at SLVT took 72 ps on the same extracted
+# wires. A swap keeps every wire, so the swaps run again on the routed
+# database wherever setup or hold is still missed, in a session of their
+# own, and nothing is routed again.
+set missed [expr {[sta::worst_slack -corner ss -max] < 0}]
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -corner $corner -min] < 0} {
+    set missed 1
+  }
+}
+if {$missed} {
+  close $summary
+  exec env ECO_STEP=last [info nameofexecutable] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+  set summary [open $build/reports/5_eco.txt a]
+  set handle [open $build/reports/5_eco_last.txt]
+  foreach line [split [string trimright [read $handle]] "\n"] {
+    puts $summary $line
+  }
+  close $handle
+  if {![file exists $build/5_eco.odb]} {
+    utl::error FLW 70 "the last swap session wrote no 5_eco.odb"
+  }
+} else {
+  file copy -force $build/5_eco_routed.odb $build/5_eco.odb
+  file mtime $build/5_eco.odb [clock seconds]
+}
 close $summary
