@@ -15,13 +15,14 @@ behind them in the Kickapoo-RTI plan.
 
 Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
-folder, and again at 8d242f8 and fbc35bd on a second one). The top is not.
-Its latest final views come from the second rebuild's top on its rebuilt
-clock tree (attempt 20, commit d08c822), routed and repaired by the repair
-stage at commit 18c58e0, and its sign-off on them at 18c58e0 leaves
-electrical open (8 slew pins at SS); slack and clocks pass once their stale
-pending rows are removed (record Second clean rebuild, section Top: the
-repair stage routed in full). Figures from the first
+folder, and again at 8d242f8 and fbc35bd on a second one). The top is
+signed off too (SIGNOFF PASS, 29 checks, at 4aed030), on the second
+rebuild's top on its rebuilt clock tree (attempt 20, commit d08c822),
+routed and repaired by the repair stage of 4aed030 (record Second clean
+rebuild, section Top: slow drivers, held inputs and the last swaps). That
+repair's last step was run by hand on the stage's earlier routed result,
+so these views have not yet come from one ``make signoff`` run from an
+empty folder. Figures from the first
 rebuild's views (commit b6afbb4, record Clean rebuild of both levels) say
 so where they have not been updated; the open items are listed under Open
 items.
@@ -230,11 +231,12 @@ the tile and 2% in the top, because their drops add. For the analysis each
    * - ``kickapoo_rti``
      - 2.0%
      - 1.36% (9.54 mV) over the M9 pins
-     - Sign-off at 18c58e0 (record Second clean rebuild, section Top: the
-       repair stage routed in full); 1.36% at ee3981f, 1bfbe16 and b6afbb4
+     - Sign-off at 4aed030 (record Second clean rebuild, section Top: slow
+       drivers, held inputs and the last swaps); 1.36% at 18c58e0, ee3981f,
+       1bfbe16 and b6afbb4
 
 Power on the bench's workload at TT is 146.8 mW for the top with its tiles
-(sign-off at 18c58e0; the SRAMs count with the figures above, so it is an
+(sign-off at 4aed030; the SRAMs count with the figures above, so it is an
 estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
@@ -261,7 +263,7 @@ The fine gates that synthesis adds are ICGx5 in LVT, and a gate more than
 (record Top clock tree, attempt 20).
 
 The figures below are the own ``clock-tree`` check's on the final views of
-18c58e0 (attempt 20's tree, routed, repaired by the repair stage),
+4aed030 (attempt 20's tree, routed, repaired by the repair stage),
 with both levels' netlists and extracted parasitics, clocks
 propagated, late arrivals with the SDC's derates. "All flops" counts the
 top's flops and every tile's (23,658).
@@ -277,54 +279,54 @@ top's flops and every tile's (23,658).
      - Tile pins (ps)
      - Inside each tile (ps)
    * - SS
-     - 458.8 to 553.6
-     - 505.7
-     - 94.8
-     - 242.2 to 267.4
-     - insertion 281.7 to 286.9, skew 28.6
+     - 459.6 to 553.7
+     - 506.1
+     - 94.1
+     - 242.2 to 267.7
+     - insertion 281.7 to 287.0, skew 28.6
    * - TT
-     - 344.1 to 426.1
-     - 383.5
-     - 82.1
-     - 194.4 to 217.6
-     - insertion 205.2 to 209.4, skew 26.9
+     - 344.7 to 425.5
+     - 383.8
+     - 80.8
+     - 194.5 to 216.9
+     - insertion 205.2 to 209.5, skew 26.9
    * - FF
-     - 280.3 to 353.8
-     - 315.2
-     - 73.5
-     - 167.2 to 189.2
+     - 280.8 to 353.1
+     - 315.4
+     - 72.3
+     - 167.3 to 188.5
      - insertion 162.2 to 165.1, skew 25.2
 
-At SS the insertion (553.6 ps) and the skew across the hierarchy (94.8 ps)
+At SS the insertion (553.7 ps) and the skew across the hierarchy (94.1 ps)
 are within their limits of 595 and 100 ps: the earliest flop is the
-merge unit's ``slot_stage[0]``, the latest a tile's ``valid[6]``. The SRAMs'
-clock pins lie 8.6 ps before to 21.7 ps after the flops' mean at SS (497.1
-to 527.5 ps); the hold paths into the vertex and index SRAMs, which those
+merge unit's ``entry_depth[20]``, the latest a tile's ``valid[6]``. The SRAMs'
+clock pins lie 8.2 ps before to 22.3 ps after the flops' mean at SS (497.9
+to 528.4 ps); the hold paths into the vertex and index SRAMs, which those
 late clocks made miss by 10.1 ps at FF at ee3981f, carry hold buffers from
-the repair stage and pass. The worst register clock-pin slew at TT is 55.8
-ps against 60 ps (sign-off at 18c58e0).
+the repair stage and pass. The worst register clock-pin slew at TT is 54.5
+ps against 60 ps (sign-off at 4aed030).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(505.7 ps at SS, 383.5 ps at TT and 315.2 ps at FF in the table above), so that your flops
+(506.1 ps at SS, 383.8 ps at TT and 315.4 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At 18c58e0 sign-off found none of the 666 port registers out: at
-most 31.0 ps at SS (27.6 ps at TT, 25.8 ps at FF), the ray intake's
-``ray_write_data[7]`` at 483.8 ps against the registers' mean of 452.7 ps.
+corner. At 4aed030 sign-off found none of the 666 port registers out: at
+most 30.8 ps at SS (27.6 ps at TT, 25.9 ps at FF), the ray intake's
+``ray_write_data[7]`` at 484.4 ps against the registers' mean of 453.6 ps.
 Sign-off's mean counts the top's registers only; flat timing, whose mean
 takes in the tiles' flops too, put the reference register 18.7 ps later at
-ee3981f, and at 18c58e0 reads two input paths up to 6.9 ps short of setup
-(``ray_valid`` and ``hit_ready``; own ``flat-sta``, open in
-``flat_timing``).
+ee3981f, and at 4aed030 reads six input paths up to 2.6 ps short of setup
+(``ray_valid`` into the cluster intake's leaf clock gates; own
+``flat-sta``, open in ``flat_timing``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
-137 flops are clocked at 132.3 to 152.9 ps (mean 147.7 ps, skew 20.6 ps)
-at SS, 96.7 to 112.8 ps at TT and 77.5 to 91.2 ps at FF (own
-``clock-tree`` check at 18c58e0).
+137 flops are clocked at 132.5 to 153.0 ps (mean 147.8 ps, skew 20.5 ps)
+at SS, 96.9 to 112.8 ps at TT and 77.7 to 91.3 ps at FF (own
+``clock-tree`` check at 4aed030).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -365,12 +367,12 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power is 1.609 mW against 118.791 mW at full load
-(1.35%, limit 15%, TT, both levels flat with extracted parasitics and
+Idle standard-cell power is 1.611 mW against 118.784 mW at full load
+(1.36%, limit 15%, TT, both levels flat with extracted parasitics and
 propagated clocks), measured by the own ``power-ratio`` check on the final
-views of 18c58e0. Of the idle power, the clock takes 1.223 mW (the top's
-tree 1.152 mW), sequential cells 0.221 mW, combinational cells 0.164 mW,
-and leakage is 0.259 mW; the
+views of 4aed030. Of the idle power, the clock takes 1.224 mW (the top's
+tree 1.153 mW), sequential cells 0.221 mW, combinational cells 0.166 mW,
+and leakage is 0.261 mW; the
 SRAMs (17.9 mW by their models) are left out, as the limit counts standard
 cells only. The idle clock-gate unit test (``make
 test-idle-clock``) checks that the four unit gates and the eight tile root
@@ -512,12 +514,14 @@ missed by up to 37.0 ps; on global routes the worst path of the top read
 stage) ``ray_valid`` into ``u_intake.u_frame_queue.count[0]`` misses by 10.3
 ps at SS, and flat timing finds 54 endpoints from ``ray_valid`` and
 ``clu_valid`` missing by up to 38.5 ps, the intake gate's leaf enables by up
-to 20.5 ps. On the views of 18c58e0 (attempt 20's tree, repaired by the
-repair stage) sign-off meets every input path at SS (``ray_valid`` into
-``count[0]`` passes at TT with 109.2 ps to spare), while flat timing reads
-two input paths up to 6.9 ps short (``ray_valid`` into ``count[0]``,
-``hit_ready`` into ``u_merge.bank_hit[11]``), since its mean clock takes in
-the tiles' flops (see Clocks); this stays open in ``flat_timing``.
+to 20.5 ps. On the views of 4aed030 (attempt 20's tree, repaired by the
+repair stage) sign-off meets every input path at SS, while flat timing
+reads six input paths up to 2.6 ps short (``ray_valid`` into the enables
+of the cluster intake's leaf clock gates ``u_intake_gate.u_cell_leaf_*``),
+since its mean clock takes in the tiles' flops (see Clocks). Those 33 leaf
+gates take their enable from the ``ray_valid`` port through one buffer
+tree and are clocked about 130 ps ahead of the reference, so ``ray_valid``
+is the port with the least margin; this stays open in ``flat_timing``.
 
 Scan
 ----
@@ -604,8 +608,8 @@ that passes through an SRAM is an estimate. Their inputs need about 50 ps
 of hold. At ee3981f, 86 of the 89 hold misses at FF were the vertex and
 index SRAMs' write data, address and write-enable pins, whose clock pins
 lie 15.9 to 21.7 ps after the flops' mean at SS (own ``clock-tree`` check);
-the repair stage at 18c58e0 put hold buffers on them, and setup and hold
-pass at every corner in sign-off.
+the repair stage put hold buffers on them (18c58e0 and 4aed030), and setup
+and hold pass at every corner in sign-off.
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
 them as black boxes. Their share of the IR drop rests on the fixed draws
@@ -617,22 +621,20 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top is not signed off. Its latest final views are attempt 20's tree
-  routed and repaired by the repair stage, which routed every signal net
-  again (18c58e0). Sign-off on them leaves ``electrical`` open; every other
-  check passes (``slack`` and ``clocks`` once their stale pending rows are
-  removed; ``equiv`` and ``rtl`` included, with the tiles' ``scan_in[0]`` on
-  the RTL's drivers; 9 setup-lane ``bias_carry`` compare points rest on
-  20,000 random cycles rather than a proof).
-- Setup passes at SS (+6.2 ps), hold at SS, TT and FF (+10.8, +6.1, +2.9
-  ps), the port skew (31.0 ps) and the clock-pin slew at TT (55.8 ps).
-  Flat timing reads the same hold and two input paths up to 6.9 ps short
+- The top is signed off (SIGNOFF PASS at 4aed030) on attempt 20's tree
+  routed and repaired by the repair stage, whose last step was run by hand
+  on the stage's earlier routed result; one ``make signoff`` run from an
+  empty folder has not yet rebuilt it. In ``equiv``, 9 setup-lane
+  ``bias_carry`` compare points rest on 20,000 random cycles rather than a
+  proof.
+- Setup passes at SS (+7.0 ps), hold at SS, TT and FF (+11.5, +7.2, +1.6
+  ps), the port skew (30.8 ps) and the clock-pin slew at TT (54.5 ps).
+  Flat timing reads the same hold and six input paths up to 2.6 ps short
   of setup, whose budget there counts from a mean clock that takes in the
   tiles' flops (see Clocks).
-- 8 pins are over the 320 ps slew limit at SS (worst 340.2 ps), placement
-  repeaters on their routed wires; 6 of the 160 repeaters by the tiles
-  stand more than 20 um from their tile pins, since the vertex SRAMs stand
-  in front of the pins of tiles 0 and 4.
+- 6 of the 160 repeaters by the tiles stand more than 20 um from their
+  tile pins, since the vertex SRAMs stand in front of the pins of tiles 0
+  and 4.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is

@@ -241,6 +241,26 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,896
+   * - `second-rebuild`_
+     - 023010a
+     - ``kickapoo_rti``
+     - sign-off (repair stage: slow drivers upsized, inputs held 20 ps tighter)
+     - +0.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 11,897
+   * - `second-rebuild`_
+     - 4aed030
+     - ``kickapoo_rti``
+     - sign-off (the same, with the last Vt swaps on the routed wires): SIGNOFF PASS
+     - +7.0
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 11,897
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -260,7 +280,9 @@ pins)::
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 ``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
-``5_eco.odb`` of the repair stage at 18c58e0 on attempt 20's routed tree,
+``5_eco.odb`` of the repair stage at 4aed030 (the signed-off top),
+``kickapoo_rti_route_18c58e0.png`` from that of the repair stage at 18c58e0,
+both on attempt 20's routed tree,
 ``kickapoo_rti_route_ee3981f.png`` from its ``5_route.odb`` (routing of
 d08c822), before the repair stage, ``kickapoo_rti_route_1bfbe16.png`` from the routing at 1bfbe16 on
 attempt 19's tree, and ``kickapoo_rti_route_f8f5653.png`` from the first

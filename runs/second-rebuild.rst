@@ -748,7 +748,174 @@ vt-share 0.09% of 267,784 cells), except ``floorplan-final`` on
 
 The second run of the repair stage with both changes (slow drivers and
 input margin) was started on the same routed database after 18c58e0; its
-result is not part of these figures.
+result is not part of these figures. It is recorded in the next section.
+
+Top: slow drivers, held inputs and the last swaps
+-------------------------------------------------
+
+The repair stage of 023010a (``THREADS=14 make eco-top`` on the same routed
+database) finished after that commit. Its report
+(``build/kickapoo_rti/reports/5_eco.txt``, shortened; WNS here is against
+inputs held 20 ps tighter than the SDC)::
+
+   5_eco_before: WNS -23.4 ps at ss
+   5_eco_before: worst hold -21.3 ps at ff
+   5_eco_before: 10 slew and 0 capacitance misses
+   5_eco: 320 cells swapped to another Vt (250 slower for hold, 0 more swapped back)
+   5_eco_swap_after: WNS -7.8 ps at ss
+   5_eco: u_intake_gate.u_cell_leaf_2 clocked 1 buffers later for 17.8 ps of input-port setup
+   5_eco: 6 leaves clocked later
+   5_eco: 32 buffers and inverters over 300 ps of slew at ss upsized
+   5_eco: 215 new or resized cells; 89969 signal nets freed for routing, all of them
+   5_eco: 0 DRC violations after detailed routing
+   5_eco_after: WNS -19.8 ps at ss
+   5_eco_after: worst hold 11.5 ps at ss
+   5_eco_after: worst hold 1.6 ps at ff
+   5_eco_after: clk at flops 459.6 to 554.5 ps at ss, skew 94.9 ps
+
+Its detailed routing took 51 minutes (peak 36.3 GB). ``THREADS=14 make
+views`` and ``signoff run signoff/kickapoo_rti.toml -j 9 --record`` gave
+``SIGNOFF FAIL kickapoo_rti (not signed off): 28 passed; failed:
+electrical``, where electrical failed only on "nothing fails under the
+pending row kickapoo_rti:electrical": slew at SS was 0 pins over (worst
+``place10304/Y`` 308.3 ps against 320 ps). The row was removed, and
+``--only electrical --out build/signoff/top_pending_s18`` gave ``PASS
+electrical 13 of 13``. Setup at SS was +0.1 ps, on ``ray_valid`` into
+``u_intake_gate.u_cell_leaf_22/ENA``.
+
+The own ``flat-sta`` check on the same views failed at -17.7 ps on 15
+endpoints, all enables of the cluster intake's leaf clock gates
+(``u_intake_gate.u_cell_leaf_*``), from ``ray_valid``::
+
+   ray_valid (in)                         42.3  1019.4
+   input511/Y (BUFx12f_ASAP7_75t_SL)      26.2  1045.6
+   _069117_/Y (NOR3x2_ASAP7_75t_SL)       24.3  1070.0
+   _069118_/Y (NAND3x2_ASAP7_75t_SL)      38.6  1108.5
+   load_slew11192/Y (BUFx6f_ASAP7_75t_SL) 27.3  1135.8
+   wire11191/Y (BUFx12f_ASAP7_75t_SL)     19.3  1155.1
+   clone19964/Y (BUFx4_ASAP7_75t_R)      101.2  1256.3
+   u_intake_gate.u_cell_leaf_22/ENA              1256.5
+   u_intake_gate.u_cell_leaf_22/CLK, less setup  1238.8   slack -17.7
+
+**Cause.** ``clone19964`` is one of the two cells that the stage's setup
+repair cloned (RSZ-0049), judged on wire-load models: the session reads
+the other nets from the SPEF, and the resizer has no estimate for the nets
+that it creates (EST-0027). Routed, the clone at RVT took 101.2 ps. The
+same path in sign-off reads +0.1 ps, 17.8 ps better, which is the flat
+reference's lead (the flat mean includes the tiles' flops).
+
+**Fix.** A script on the final database with its SPEF at SS (inputs held
+18.7 ps tighter) swapped ``clone19964`` to SLVT: its stage fell from 101.2
+to 72.0 ps and the path from -18.6 to +11.0 ps, with the gates' enable hold
+at 146 ps. A Vt swap keeps the cell's outline and every wire, so the
+repair stage (4aed030) now runs its Vt swaps once more on the routed,
+extracted result wherever setup or hold is still missed
+(``ECO_STEP=last``, in a session of its own; the routed database before
+them is ``5_eco_routed.odb``, their report ``reports/5_eco_last.txt``).
+They stand only if no corner's setup or hold comes out worse.
+
+That step was run by hand on the 023010a stage's routed result, in a copy
+of the build folder, with the script of 4aed030 (``ECO_STEP=last``, 4
+threads, 10 minutes)::
+
+   5_eco_last_before: WNS -19.2 ps at ss
+   5_eco_last_before: worst hold 1.6 ps at ff
+   5_eco: 6 cells swapped to another Vt (2 slower for hold, 0 more swapped back)
+   5_eco_last_after: WNS -4.2 ps at ss
+   5_eco_last_after: worst hold 11.5 ps at ss
+   5_eco_last_after: worst hold 1.6 ps at ff
+   5_eco_last_after: clk at flops 459.6 to 554.5 ps at ss, skew 94.9 ps
+   5_eco: the last Vt swaps kept, with every routed wire
+
+The swaps: ``clone19964`` and ``clone19965`` (BUFx4, RVT to SLVT),
+``input338`` (BUFx2), ``load_slew11190``, ``_070915_`` and ``_071609_``.
+Its result was put in the build folder as the stage's own output
+(``5_eco_routed.odb`` being the routed database of 023010a), and the
+stage's stamp was written by ``make build/kickapoo_rti/eco.sha``, so that
+make did not run the 80-minute stage again for a result that it would
+give the same; the clean build runs the stage in full. Then ``THREADS=14
+make views`` (finishing, GDS, abstracts), ``signoff run
+signoff/kickapoo_rti.toml -j 9 --record`` (31 minutes) and ``make -k
+own-checks STA_THREADS=3 POWER_THREADS=3``::
+
+   PASS  electrical   13 of 13 items passed, 404 s
+   PASS  slack        36 of 36 items passed, 409 s
+   PASS  clocks       16 of 16 items passed, 907 s
+   PASS  mutants      2 of 2 items passed, 1295 s
+   PASS  drc          3 of 3 items passed, 1856 s
+   SIGNOFF PASS kickapoo_rti: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the top's first SIGNOFF PASS.
+
+.. list-table:: Top sign-off and own checks: 18c58e0, 023010a, 4aed030
+   :header-rows: 1
+
+   * - Figure
+     - 18c58e0 (repair stage)
+     - 023010a (slow drivers, held inputs)
+     - 4aed030 (and the last swaps)
+   * - Verdict
+     - FAIL (slack, clocks on stale rows; electrical open)
+     - FAIL (electrical on its stale row alone)
+     - PASS, 29 checks
+   * - Setup at SS
+     - +6.2 ps
+     - +0.1 ps (ray_valid into a leaf gate's enable)
+     - +7.0 ps (``u_setup.u_fetch.tag[2][3]`` into a gate's enable)
+   * - Hold at SS / TT / FF
+     - +10.8 / +6.1 / +2.9 ps
+     - +11.5 / +7.2 / +1.6 ps
+     - +11.5 / +7.2 / +1.6 ps
+   * - Slew at SS (limit 320 ps)
+     - 8 pins over, worst 340.2 ps
+     - 0 over, worst 308.3 ps
+     - 0 over, worst 308.3 ps
+   * - Port skew at SS (limit 47.15 ps), clock-pin slew at TT (limit 60 ps)
+     - 31.0 ps, 55.8 ps
+     - 30.8 ps, 54.5 ps
+     - 30.8 ps, 54.5 ps
+   * - IR drop, power (TT), wire
+     - 1.36%, 146.8 mW, 6.5371e+05 um
+     - 1.36%, 146.8 mW, 6.5346e+05 um
+     - 1.36%, 146.8 mW, 6.5346e+05 um
+   * - Own ``flat-sta``, setup at SS func
+     - -6.9 ps (2 endpoints)
+     - -17.7 ps (15)
+     - -2.6 ps (6)
+   * - Own ``clock-tree`` at SS: clk at flops, skew
+     - 458.8 to 553.6 ps, 94.8 ps
+     - 459.6 to 553.7 ps, 94.1 ps
+     - 459.6 to 553.7 ps, 94.1 ps
+   * - Own ``power-ratio``
+     - 1.35% (1.609 / 118.791 mW)
+     - 1.36% (1.611 / 118.784 mW)
+     - 1.36% (1.611 / 118.784 mW)
+
+Own checks at 4aed030: clock-tree PASS (SS 459.6 to 553.7 ps, skew 94.1
+ps; TT 80.8 ps; FF 72.3 ps; tile pins 242.2 to 267.7 ps at SS), scan-shift
+PASS (23,795 of 23,795), xstate PASS, vt-share PASS (0.11% of 267,791
+cells), power-ratio PASS (1.36%; idle is the top's clock tree, 1.153 of
+1.611 mW). Two fail:
+
+- ``flat-sta``: -2.6 ps at SS func on 6 endpoints, ``ray_valid`` into
+  ``u_intake_gate.u_cell_leaf_12``, ``_20``, ``_19``, ``_11``, ``_28`` and
+  ``_27``; hold passes at every corner (+1.7 ps at FF), and TT and FF setup
+  pass. Every cell on those paths is SLVT (``input511``, the NOR3 and NAND3
+  that decode ``ray_valid``, then ``load_slew11192``, ``wire11191``,
+  ``wire11189`` and ``load_slew11188``, a BUFx12f that drives 22 leaf
+  gates), so no further swap is left. The cause is the structure: the
+  intake's 33 leaf gates take their enable straight from the ``ray_valid``
+  port through one buffer tree, and they sit about 130 ps ahead of their
+  registers in the tree (their clock arrives at 377.4 ps at SS, against
+  507.1 ps for the inputs' reference in flat timing and 489.3 ps in
+  sign-off's).
+  The remedy at that cause is an enable registered a cycle earlier, an RTL
+  change, or fewer leaf gates on the intake's branch; neither was made.
+  Four attempts are recorded: the swaps alone (ee3981f, -10.6 ps), the
+  repair stage (18c58e0, -6.9 ps), held inputs (023010a, -17.7 ps, through
+  the clone) and the last swaps (4aed030, -2.6 ps, the best).
+- ``floorplan-final``, ``repeaters``: 6 of 160 more than 20 um from their
+  tile pins (farthest 24.2 um), as at 18c58e0, for the cause given above.
 
 .. _top-clock-tree: top-clock-tree.rst
 .. _clean-rebuild: clean-rebuild.rst
