@@ -100,7 +100,11 @@ Open, with the best figure and its cause (`signoff/pending`):
   registered a cycle earlier (RTL) or fewer leaf gates on that branch.
 - 6 of 160 tile repeaters more than 20 um from their tile pins (farthest
   24.2 um): the vertex SRAMs stand 4.3 um in front of the pins of tiles 0
-  and 4, so the nearest rows lie past them; the floorplan must change.
+  and 4, so the nearest rows lie past them; the floorplan must change. A
+  probe that moved the spine's SRAM pairs 4.32 um inward met the check
+  after the tree stage's repeater move (farthest 13.4 um), at 13 ps worse
+  WNS at placement; it needs a new build of the top from the floorplan
+  ([second-rebuild](runs/second-rebuild.rst)).
 - The top's abstract has its supply pins on M9 only (the locked
   `top_supply_layer`), while the hand-off asks for power pins on M8 and M9.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
