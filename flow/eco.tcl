@@ -351,10 +351,65 @@ proc swap_for_setup {} {
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
   sta::delays_invalid
 }
+# Clock gates whose enable still misses setup, at a faster Vt (last step)
+# At 4aed030 the last swaps left 6 enables of the cluster intake's leaf
+# gates 2.6 ps short in flat timing (the own flat-sta check), on paths from
+# ray_valid whose every cell was SLVT; the gates themselves were LVT. A
+# gate at SLVT has a shorter setup time and a shorter clock-to-gated-clock
+# delay: a script on the final database with all 96 of the intake's leaf
+# gates at SLVT read those enables +7.8 ps against the flat reference, the
+# worst setup +2.2 ps and the worst hold at FF +0.8 ps, with the top's
+# flops still clocked from 459.6 ps at SS. Each gate whose enable misses the
+# 3 ps margin moves one Vt faster; the swaps are taken back together if
+# hold at a corner or the skew across the hierarchy comes out worse than
+# its limit.
+proc swap_gates_for_setup {} {
+  global block skew_limit
+  sta::delays_invalid
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [sta::find_pin [$inst getName]/ENA]
+    if {$pin eq "NULL" || [get_property $pin slack_max] >= 3.0} continue
+    set variant [vt_variant [$inst getMaster] -1]
+    if {$variant ne ""} {
+      dict set gates [$inst getName] [list [$inst getMaster] $variant]
+    }
+  }
+  if {![dict size $gates]} {
+    return 0
+  }
+  dict for {name masters} $gates {
+    [$block findInst $name] swapMaster [lindex $masters 1]
+  }
+  sta::delays_invalid
+  set kept 1
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < 0} {
+      set kept 0
+    }
+  }
+  if {$kept && [clock_window 5_eco_gate_swap] > $skew_limit} {
+    set kept 0
+  }
+  if {!$kept} {
+    dict for {name masters} $gates {
+      [$block findInst $name] swapMaster [lindex $masters 0]
+    }
+    sta::delays_invalid
+    note [format "5_eco: %d clock gates at a faster Vt broke hold or skew, swapped back" [dict size $gates]]
+    return 0
+  }
+  return [dict size $gates]
+}
+
 if {$swap_step} {
   swap_for_setup
   lassign [swap_for_hold 30.0 3.0] hold_swaps hold_reverted
   swap_for_setup
+  if {$eco_step eq "last"} {
+    note [format "5_eco: %d clock gates swapped to a faster Vt for their enables' setup" [swap_gates_for_setup]]
+  }
   check_swaps_only
   note [format "5_eco: %d cells swapped to another Vt (%d slower for hold, %d more swapped back)" \
     [count_changed_masters] $hold_swaps $hold_reverted]
