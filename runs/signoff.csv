@@ -12,7 +12,7 @@ kickapoo_rti,exceptions,10
 kickapoo_rti,hold_slack_ns,0.001598
 kickapoo_rti,max_delays_ns,14.943
 kickapoo_rti,period_ns,0.943
-kickapoo_rti,power_mw,146.77
+kickapoo_rti,power_mw,146.772
 kickapoo_rti,setup_slack_ns,0.00696
 kickapoo_rti,synth_cells,75690
 kickapoo_rti,timed_endpoints,50252
