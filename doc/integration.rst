@@ -16,10 +16,11 @@ behind them in the Kickapoo-RTI plan.
 Every figure below names the commit and the run that made it. The tile is
 signed off (SIGNOFF PASS, 27 checks, at 46542c0, from an empty build
 folder, and again at 8d242f8 and fbc35bd on a second one). The top is
-signed off too (SIGNOFF PASS, 29 checks, at 4aed030), on the second
+signed off too (SIGNOFF PASS, 29 checks, at e5ac815), on the second
 rebuild's top on its rebuilt clock tree (attempt 20, commit d08c822),
-routed and repaired by the repair stage of 4aed030 (record Second clean
-rebuild, section Top: slow drivers, held inputs and the last swaps). That
+routed and repaired by the repair stage of e5ac815 (record Second clean
+rebuild, sections Top: slow drivers, held inputs and the last swaps, and
+Top: the intake's leaf clock gates at SLVT). That
 repair's last step was run by hand on the stage's earlier routed result,
 so these views have not yet come from one ``make signoff`` run from an
 empty folder. Figures from the first
@@ -231,12 +232,12 @@ the tile and 2% in the top, because their drops add. For the analysis each
    * - ``kickapoo_rti``
      - 2.0%
      - 1.36% (9.54 mV) over the M9 pins
-     - Sign-off at 4aed030 (record Second clean rebuild, section Top: slow
-       drivers, held inputs and the last swaps); 1.36% at 18c58e0, ee3981f,
+     - Sign-off at e5ac815 (record Second clean rebuild, section Top: the
+       intake's leaf clock gates at SLVT); 1.36% at 4aed030, 18c58e0, ee3981f,
        1bfbe16 and b6afbb4
 
 Power on the bench's workload at TT is 146.8 mW for the top with its tiles
-(sign-off at 4aed030; the SRAMs count with the figures above, so it is an
+(sign-off at e5ac815; the SRAMs count with the figures above, so it is an
 estimate) and 10.164 mW for each tile (sign-off at 46542c0).
 
 Clocks
@@ -263,7 +264,7 @@ The fine gates that synthesis adds are ICGx5 in LVT, and a gate more than
 (record Top clock tree, attempt 20).
 
 The figures below are the own ``clock-tree`` check's on the final views of
-4aed030 (attempt 20's tree, routed, repaired by the repair stage),
+e5ac815 (attempt 20's tree, routed, repaired by the repair stage),
 with both levels' netlists and extracted parasitics, clocks
 propagated, late arrivals with the SDC's derates. "All flops" counts the
 top's flops and every tile's (23,658).
@@ -304,7 +305,7 @@ clock pins lie 8.2 ps before to 22.3 ps after the flops' mean at SS (497.9
 to 528.4 ps); the hold paths into the vertex and index SRAMs, which those
 late clocks made miss by 10.1 ps at FF at ee3981f, carry hold buffers from
 the repair stage and pass. The worst register clock-pin slew at TT is 54.5
-ps against 60 ps (sign-off at 4aed030).
+ps against 60 ps (sign-off at e5ac815).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
@@ -312,21 +313,21 @@ as a sink whose insertion delay is the block's mean register arrival
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every
-corner. At 4aed030 sign-off found none of the 666 port registers out: at
-most 30.8 ps at SS (27.6 ps at TT, 25.9 ps at FF), the ray intake's
-``ray_write_data[7]`` at 484.4 ps against the registers' mean of 453.6 ps.
+corner. At e5ac815 sign-off found none of the 666 port registers out: at
+most 30.9 ps at SS (27.6 ps at TT, 26.0 ps at FF), the ray intake's
+``ray_write_data[7]`` at 484.4 ps against the registers' mean of 453.5 ps.
 Sign-off's mean counts the top's registers only; flat timing, whose mean
 takes in the tiles' flops too, put the reference register 18.7 ps later at
-ee3981f, and at 4aed030 reads six input paths up to 2.6 ps short of setup
-(``ray_valid`` into the cluster intake's leaf clock gates; own
-``flat-sta``, open in ``flat_timing``).
+ee3981f; at e5ac815 flat timing meets every input path, the least margin
+being +4.9 ps at SS from ``ray_valid`` into the enables of the cluster
+intake's leaf clock gates (own ``flat-sta``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
 asynchronous to ``clk``, and the two may come from unrelated sources. Its
 137 flops are clocked at 132.5 to 153.0 ps (mean 147.8 ps, skew 20.5 ps)
 at SS, 96.9 to 112.8 ps at TT and 77.7 to 91.3 ps at FF (own
-``clock-tree`` check at 4aed030).
+``clock-tree`` check at e5ac815).
 
 Idle clock gating
 ~~~~~~~~~~~~~~~~~
@@ -367,10 +368,10 @@ down to the leaf copies), the ungated control flops, the SRAMs' clock pins
 and the ring node. Registers are in the core domain, so a
 ring access to this node is served only while ``clk`` runs.
 
-Idle standard-cell power is 1.611 mW against 118.784 mW at full load
+Idle standard-cell power is 1.613 mW against 118.786 mW at full load
 (1.36%, limit 15%, TT, both levels flat with extracted parasitics and
 propagated clocks), measured by the own ``power-ratio`` check on the final
-views of 4aed030. Of the idle power, the clock takes 1.224 mW (the top's
+views of e5ac815. Of the idle power, the clock takes 1.226 mW (the top's
 tree 1.153 mW), sequential cells 0.221 mW, combinational cells 0.166 mW,
 and leakage is 0.261 mW; the
 SRAMs (17.9 mW by their models) are left out, as the limit counts standard
@@ -514,14 +515,14 @@ missed by up to 37.0 ps; on global routes the worst path of the top read
 stage) ``ray_valid`` into ``u_intake.u_frame_queue.count[0]`` misses by 10.3
 ps at SS, and flat timing finds 54 endpoints from ``ray_valid`` and
 ``clu_valid`` missing by up to 38.5 ps, the intake gate's leaf enables by up
-to 20.5 ps. On the views of 4aed030 (attempt 20's tree, repaired by the
-repair stage) sign-off meets every input path at SS, while flat timing
-reads six input paths up to 2.6 ps short (``ray_valid`` into the enables
-of the cluster intake's leaf clock gates ``u_intake_gate.u_cell_leaf_*``),
-since its mean clock takes in the tiles' flops (see Clocks). Those 33 leaf
-gates take their enable from the ``ray_valid`` port through one buffer
-tree and are clocked about 130 ps ahead of the reference, so ``ray_valid``
-is the port with the least margin; this stays open in ``flat_timing``.
+to 20.5 ps. On the views of e5ac815 (attempt 20's tree, repaired by the
+repair stage) sign-off and flat timing meet every input path at SS; flat
+timing, whose mean clock takes in the tiles' flops (see Clocks), leaves
++4.9 ps from ``ray_valid`` into the enables of the cluster intake's leaf
+clock gates ``u_intake_gate.u_cell_leaf_*``. Those 33 leaf gates take
+their enable from the ``ray_valid`` port through one buffer tree and are
+clocked about 130 ps ahead of the reference, so ``ray_valid`` is the port
+with the least margin; 12 of them are SLVT for it.
 
 Scan
 ----
@@ -608,7 +609,7 @@ that passes through an SRAM is an estimate. Their inputs need about 50 ps
 of hold. At ee3981f, 86 of the 89 hold misses at FF were the vertex and
 index SRAMs' write data, address and write-enable pins, whose clock pins
 lie 15.9 to 21.7 ps after the flops' mean at SS (own ``clock-tree`` check);
-the repair stage put hold buffers on them (18c58e0 and 4aed030), and setup
+the repair stage put hold buffers on them (18c58e0 and later), and setup
 and hold pass at every corner in sign-off.
 
 The macros have no layout. They are empty cells in the GDS and LVS treats
@@ -621,17 +622,17 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top is signed off (SIGNOFF PASS at 4aed030) on attempt 20's tree
+- The top is signed off (SIGNOFF PASS at e5ac815) on attempt 20's tree
   routed and repaired by the repair stage, whose last step was run by hand
   on the stage's earlier routed result; one ``make signoff`` run from an
   empty folder has not yet rebuilt it. In ``equiv``, 9 setup-lane
   ``bias_carry`` compare points rest on 20,000 random cycles rather than a
   proof.
 - Setup passes at SS (+7.0 ps), hold at SS, TT and FF (+11.5, +7.2, +1.6
-  ps), the port skew (30.8 ps) and the clock-pin slew at TT (54.5 ps).
-  Flat timing reads the same hold and six input paths up to 2.6 ps short
-  of setup, whose budget there counts from a mean clock that takes in the
-  tiles' flops (see Clocks).
+  ps), the port skew (30.9 ps) and the clock-pin slew at TT (54.5 ps).
+  Flat timing reads the same hold and +4.9 ps of setup, whose input
+  budgets there count from a mean clock that takes in the tiles' flops
+  (see Clocks).
 - 6 of the 160 repeaters by the tiles stand more than 20 um from their
   tile pins, since the vertex SRAMs stand in front of the pins of tiles 0
   and 4.

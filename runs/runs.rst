@@ -261,6 +261,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,897
+   * - `second-rebuild`_
+     - e5ac815
+     - ``kickapoo_rti``
+     - sign-off (the same, and 12 of the intake's leaf clock gates at SLVT): SIGNOFF PASS; own flat-sta passes
+     - +7.0
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 11,897
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -280,7 +290,8 @@ pins)::
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 ``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
-``5_eco.odb`` of the repair stage at 4aed030 (the signed-off top),
+``5_eco.odb`` of the repair stage at 4aed030 (signed off; the gates'
+swap of e5ac815 changes no outline, so the picture stands for it too),
 ``kickapoo_rti_route_18c58e0.png`` from that of the repair stage at 18c58e0,
 both on attempt 20's routed tree,
 ``kickapoo_rti_route_ee3981f.png`` from its ``5_route.odb`` (routing of

@@ -10,7 +10,8 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
 The picture is the second rebuild's top after its repair stage (drawn from
-`5_eco.odb` of the repair at 4aed030 on the routing of attempt 20's tree,
+`5_eco.odb` of the repair at 4aed030 on the routing of attempt 20's tree
+(the clock gates' swaps of e5ac815 keep every outline),
 d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells named by their
 unit are coloured, the rest grey; see [runs](runs/runs.rst)). Its final
 database is that repair with fill added.
@@ -20,20 +21,19 @@ on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
 signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
 first, at 8d242f8 and fbc35bd on the second, with the same figures). The top
 is signed off on the second rebuild's build folder: `signoff run --record`
-at 4aed030 gave `SIGNOFF PASS kickapoo_rti: 29 passed`, on the routing of
+at e5ac815 gave `SIGNOFF PASS kickapoo_rti: 29 passed` (and at 4aed030 before it), on the routing of
 attempt 20's tree, repaired by the repair stage (slow drivers upsized,
 inputs held 20 ps tighter, every signal net routed again) and, where the
-routed result still missed, by threshold-voltage swaps that keep every wire
+routed result still missed, by threshold-voltage swaps that keep every wire,
+clock gates included
 ([second-rebuild](runs/second-rebuild.rst), "Top: slow drivers, held
 inputs and the last swaps"; the tree in
 [top-clock-tree](runs/top-clock-tree.rst), attempt 20). That repair's last
 step was run by hand on the stage's earlier routed result, and the stage's
 stamp written by make, so that result has not yet come from one `make
-signoff` run from an empty folder (see Release 1.0). Open at the top: 6
-input paths in the own flat timing check (-2.6 ps, into the cluster
-intake's leaf clock gates), and 6 tile repeaters that the floorplan keeps
-more than 20 um from their tile pins. The open items are listed in
-`signoff/pending`.
+signoff` run from an empty folder (see Release 1.0). Every own check passes
+but one: 6 tile repeaters that the floorplan keeps more than 20 um from
+their tile pins. The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -41,29 +41,29 @@ more than 20 um from their tile pins. The open items are listed in
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
 | Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | PASS (29 checks, lock compared) | 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) (not yet from a build of one `make signoff` run) |
-| Setup slack at SS | not negative | tile +98.0 ps; top +7.0 ps; flat -2.6 ps on 6 input paths (ray_valid into the intake's leaf clock gates), whose budget counts from a mean that includes the tiles' flops (own `flat-sta`, open) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +11.5 ps (SS), +7.2 ps (TT), +1.6 ps (FF); flat +11.5, +7.2, +1.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 553.7 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | 4aed030 views (repair stage with the last swaps), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 94.1 ps at SS (459.6 ps at a merge flop to 553.7 ps inside a tile), 80.8 ps TT, 72.3 ps FF, pass; port skew 30.8 ps against 47.15 ps and clock-pin slew 54.5 ps against 60 ps at TT in sign-off, pass | 4aed030 views (repair stage with the last swaps), own `clock-tree`; 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.2 to 267.7 ps at SS / 281.7 to 287.0 ps and 28.6 ps inside each tile (flat) | 4aed030 views (repair stage with the last swaps), own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 267,791 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); 4aed030 views (repair stage with the last swaps), own `vt-share` |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | PASS (29 checks, lock compared); release bars pass (see Release 1.0) | e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) (not yet from a build of one `make signoff` run) |
+| Setup slack at SS | not negative | tile +98.0 ps; top +7.0 ps; flat +4.9 ps (own `flat-sta`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +11.5 ps (SS), +7.2 ps (TT), +1.6 ps (FF); flat +11.5, +7.2, +1.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 553.7 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | e5ac815 views (repair stage with the last swaps), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 94.1 ps at SS (459.6 ps at a merge flop to 553.7 ps inside a tile), 80.8 ps TT, 72.3 ps FF, pass; port skew 30.9 ps against 47.15 ps and clock-pin slew 54.5 ps against 60 ps at TT in sign-off, pass | e5ac815 views (repair stage with the last swaps), own `clock-tree`; e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.2 to 267.7 ps at SS / 281.7 to 287.0 ps and 28.6 ps inside each tile (flat) | e5ac815 views (repair stage with the last swaps), own `clock-tree` |
+| Total cells | about 234,000 | 244,336 at synthesis; 267,791 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); e5ac815 views (repair stage with the last swaps), own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um; the vertex SRAMs stand in front of tiles 0 and 4), open | 4aed030 views (repair stage with the last swaps), own `floorplan-final` |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at 4aed030: 72,569 um2, pass |
+| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um; the vertex SRAMs stand in front of tiles 0 and 4), open | e5ac815 views (repair stage with the last swaps), own `floorplan-final` |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at e5ac815: 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.11% of 267,791 cells over all levels | 4aed030 views (repair stage with the last swaps), own `vt-share` |
-| Idle power over full load | at most 15% | 1.36% (1.611 over 118.784 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW, 71.6%), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | 4aed030 views (repair stage with the last swaps), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); its self-test last ran on the ee3981f views (passed) |
-| Power on the workload (TT) | | tile 10.164 mW; top 146.8 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.5346e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 4aed030 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | 4aed030 views (repair stage with the last swaps), own `scan-shift` |
-| Control outputs after reset | never unknown | known in every sample | 4aed030 views (repair stage with the last swaps), own `xstate` |
+| SLVT share | at most 32% of cells | 0.12% of 267,791 cells over all levels | e5ac815 views (repair stage with the last swaps), own `vt-share` |
+| Idle power over full load | at most 15% | 1.36% (1.613 over 118.786 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW, 71.5%), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | e5ac815 views (repair stage with the last swaps), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); its self-test last ran on the ee3981f views (passed) |
+| Power on the workload (TT) | | tile 10.164 mW; top 146.8 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.5346e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | e5ac815 views (repair stage with the last swaps), own `scan-shift` |
+| Control outputs after reset | never unknown | known in every sample | e5ac815 views (repair stage with the last swaps), own `xstate` |
 
 The open items are listed in `signoff/pending`.
 
@@ -72,32 +72,26 @@ The open items are listed in `signoff/pending`.
 Release 1.0 has not been made: one `make signoff` run from a clean
 checkout, end to end, has not yet been finished, and no figure here comes
 from such a run. The release bars pass on the second rebuild's build
-folder: `signoff run --release` gave `SIGNOFF PASS kickapoo_rti: 30 passed`
-and `SIGNOFF PASS rti_tile: 28 passed` at commit b4f6a11 (with the record of
-4aed030 compared). The figures above for the top come from commit 4aed030
-(its views built from the routing of attempt 20's tree of d08c822, repaired
-by the repair stage, whose last Vt swaps were run by hand on the stage's
-routed result of 023010a and its stamp written by make), and those for the
-tile from 46542c0, 4d27402, 8d242f8 and fbc35bd, whose tile figures are the
-same. That build folder was started empty on a new machine and brought up
-stage by stage as the flow changed. A third build from an empty folder, at
+folder: `signoff run --release` gave `SIGNOFF PASS kickapoo_rti: 30 passed` at e5ac815's
+databases (commit 3988566, with the record of e5ac815 compared), and
+`SIGNOFF PASS rti_tile: 28 passed` at b4f6a11 on the same tile databases.
+The figures above for the top come from commit e5ac815 (its views built
+from the routing of attempt 20's tree of d08c822, repaired by the repair
+stage, whose last step was run by hand on the stage's routed result of
+023010a and its stamp written by make), and those for the tile from
+46542c0, 4d27402, 8d242f8 and fbc35bd, whose tile figures are the same.
+That build folder was started empty on a new machine and brought up stage
+by stage as the flow changed. A third build from an empty folder, at
 68908f4 with `THREADS=14 make cts-top`, gave tile and top databases byte
-for byte equal to it up to the top's clock tree (`4_cts.odb`); its routing
-stage was then carried on at 4aed030 (the routing stage's inputs are the
-same as at 68908f4).
+for byte equal to it up to the top's clock tree (`4_cts.odb`); its top
+routing stage, started again at 4aed030, was stopped before it finished.
 
 Signed off: `rti_tile` and `kickapoo_rti` (SIGNOFF PASS, and the release
-bars above), on that build folder.
+bars above), on that build folder. Every own check passes there except the
+floorplan check's repeaters.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
-- Own `flat-sta`: setup -2.6 ps at SS on 6 input paths (sign-off meets
-  them), `ray_valid` into the enables of the cluster intake's 33 leaf clock
-  gates, which take it through one buffer tree of SLVT cells and are
-  clocked about 130 ps ahead of the inputs' reference; the flat reference
-  counts the tiles' flops too. Hold passes. Four attempts in
-  [second-rebuild](runs/second-rebuild.rst); the remedy left is an enable
-  registered a cycle earlier (RTL) or fewer leaf gates on that branch.
 - 6 of 160 tile repeaters more than 20 um from their tile pins (farthest
   24.2 um): the vertex SRAMs stand 4.3 um in front of the pins of tiles 0
   and 4, so the nearest rows lie past them; the floorplan must change. A
