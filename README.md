@@ -10,11 +10,11 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
 The picture is the second rebuild's top after its repair stage (drawn from
-`5_eco.odb` of the repair at 4aed030 on the routing of attempt 20's tree
-(the clock gates' swaps of e5ac815 keep every outline),
+`5_eco.odb` of the repair at 4aed030 on the routing of attempt 20's tree,
 d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells named by their
-unit are coloured, the rest grey; see [runs](runs/runs.rst)). Its final
-database is that repair with fill added.
+unit are coloured, the rest grey; see [runs](runs/runs.rst)). The clock
+gates' Vt swaps of e5ac815 keep every outline, so it stands for the
+signed-off top too. Its final database is that repair with fill added.
 
 Both levels were rebuilt from an empty build folder twice, the second time
 on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
@@ -27,7 +27,8 @@ inputs held 20 ps tighter, every signal net routed again) and, where the
 routed result still missed, by threshold-voltage swaps that keep every wire,
 clock gates included
 ([second-rebuild](runs/second-rebuild.rst), "Top: slow drivers, held
-inputs and the last swaps"; the tree in
+inputs and the last swaps" and "Top: the intake's leaf clock gates at
+SLVT"; the tree in
 [top-clock-tree](runs/top-clock-tree.rst), attempt 20). That repair's last
 step was run by hand on the stage's earlier routed result, and the stage's
 stamp written by make, so that result has not yet come from one `make
