@@ -281,7 +281,7 @@ top's flops and every tile's (23,658).
      - Inside each tile (ps)
    * - SS
      - 459.6 to 553.7
-     - 506.1
+     - 506.0
      - 94.1
      - 242.2 to 267.7
      - insertion 281.7 to 287.0, skew 28.6
@@ -309,7 +309,7 @@ ps against 60 ps (sign-off at e5ac815).
 
 To balance the shader core's tree against the block, take the ``clk`` pin
 as a sink whose insertion delay is the block's mean register arrival
-(506.1 ps at SS, 383.8 ps at TT and 315.4 ps at FF in the table above), so that your flops
+(506.0 ps at SS, 383.8 ps at TT and 315.4 ps at FF in the table above), so that your flops
 on the block's port paths are clocked with the block's registers. The port
 budgets count from that mean. Sign-off requires every register on a port
 path to be clocked within 47 ps (5% of the period) of the mean at every

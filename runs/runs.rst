@@ -290,8 +290,8 @@ pins)::
 ``kickapoo_rti_final.png`` (commit bd17802, the last routed top) are drawn
 the same way from each level's ``6_final.odb``, with fill cells left out.
 ``kickapoo_rti_route.png`` is drawn the same way from the second rebuild's
-``5_eco.odb`` of the repair stage at 4aed030 (signed off; the gates'
-swap of e5ac815 changes no outline, so the picture stands for it too),
+``5_eco.odb`` of the repair stage at e5ac815 (the signed-off top; the
+drawing of 4aed030's database gave the same file),
 ``kickapoo_rti_route_18c58e0.png`` from that of the repair stage at 18c58e0,
 both on attempt 20's routed tree,
 ``kickapoo_rti_route_ee3981f.png`` from its ``5_route.odb`` (routing of

@@ -10,11 +10,11 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
 The picture is the second rebuild's top after its repair stage (drawn from
-`5_eco.odb` of the repair at 4aed030 on the routing of attempt 20's tree,
-d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells named by their
-unit are coloured, the rest grey; see [runs](runs/runs.rst)). The clock
-gates' Vt swaps of e5ac815 keep every outline, so it stands for the
-signed-off top too. Its final database is that repair with fill added.
+`5_eco.odb` of the signed-off repair at e5ac815 on the routing of attempt
+20's tree, d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells
+named by their unit are coloured, the rest grey; see [runs](runs/runs.rst);
+the drawing of 4aed030's database gave the same file). Its final database
+is that repair with fill added.
 
 Both levels were rebuilt from an empty build folder twice, the second time
 on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
