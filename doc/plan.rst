@@ -543,10 +543,16 @@ R0 and the east column ``u_tile_4`` to ``u_tile_7`` mirrored (MY), so that
 every tile's pins, all on its east edge, face the central spine. The spine
 holds the six SRAMs and all top logic. From north to south it holds the
 cluster and ray port registers, the vertex SRAMs and the index SRAMs side by
-side against the spine's edges with their pins facing inward, setup, a
+side near the spine's edges with their pins facing inward, setup, a
 ray-state SRAM on the spine's axis, the center (feeder, reduction, merge,
 running bests), the other ray-state SRAM and the hit writer. The port bands
-at the north and south edges are 10.8 um deep.
+at the north and south edges are 10.8 um deep. Each SRAM of a pair stands
+4.32 um (16 rows) further in than its halo needs (``plan(pair_inset)``), so
+that a strip of rows lies between it and the tiles beside it. The repeaters
+that drive a tile's pins sit in that strip; with the SRAMs against the
+tiles' halos, the nearest rows to the pins of tiles 0 and 4 lay past the
+vertex SRAMs, up to 24.2 um away against the 20 um that the floorplan
+allows.
 
 The sizes follow from the first synthesis, and ``flow/outline.tcl`` derives
 them the same way at every run:
@@ -591,6 +597,9 @@ them the same way at every run:
    * - SRAM halo
      - 
      - 2.16 um
+   * - SRAM pair inset, beyond the halo
+     - 
+     - 4.32 um
 
 These sizes are from the floorplan run at commit 84a6edd, whose synthesis
 keeps the top's per-tile repeaters. The top stays under its 46% because the

@@ -60,13 +60,15 @@ set ring_high [expr {$ring_low + $plan(ring_channel)}]
 
 # Stack the spine from north to south: port registers, vertex and index
 # SRAMs, setup, a ray-state SRAM, the center, the other ray-state SRAM and
-# the hit writer. A single SRAM sits on the spine's axis, and a pair against
-# the spine's edges, a halo clear of the tiles' own, with the logic strip
-# between them. Every SRAM turns its pins toward the axis (fakeram pins are
-# on the west edge, and MY puts them east).
+# the hit writer. A single SRAM sits on the spine's axis, and a pair near
+# the spine's edges, a halo clear of the tiles' own and a further
+# plan(pair_inset) inward, so that a strip of rows lies between each SRAM
+# and the tiles beside it, with the logic strip between the pair. Every SRAM
+# turns its pins toward the axis (fakeram pins are on the west edge, and MY
+# puts them east).
 set spine_left [expr {$west + $tile_width}]
 proc place_row {names top} {
-  global spine_left spine halo
+  global spine_left spine halo plan
   set widths {}
   set height 0.0
   foreach name $names {
@@ -79,8 +81,8 @@ proc place_row {names top} {
   if {$count == 1} {
     set xs [list [expr {$axis - [lindex $widths 0] / 2}]]
   } else {
-    set first [expr {$spine_left + 2 * $halo}]
-    set last [expr {$spine_left + $spine - 2 * $halo - [lindex $widths end]}]
+    set first [expr {$spine_left + 2 * $halo + $plan(pair_inset)}]
+    set last [expr {$spine_left + $spine - 2 * $halo - $plan(pair_inset) - [lindex $widths end]}]
     set xs [lmap index [lsearch -all $names *] {expr {$first + $index * ($last - $first) / ($count - 1)}}]
   }
   set y [expr {$top - $halo - $height}]

@@ -10,6 +10,11 @@ set plan(tile_margin) 1.08
 set plan(top_margin) 2.16
 set plan(halo) 2.16
 set plan(band_minimum) 10.8
+# A pair of SRAMs stands this far in from the halos at the spine's edges, so
+# that rows run between it and the tiles for the repeaters that sit by the
+# tile pins (16 rows of 0.27 um; with none, the nearest rows to the pins of
+# tiles 0 and 4 lay past the vertex SRAMs, up to 24.2 um away)
+set plan(pair_inset) 4.32
 # Tile die fixed at RTL freeze (width and height in um). The plan is still
 # derived at every run and reported beside it.
 set plan(frozen_tile) {60.912 79.650}
@@ -56,7 +61,7 @@ proc spine_stack {spine} {
   lassign [macro_size fakeram7_256x32] index_width index_height
   set rows {}
   foreach {name width height} [list vertex $vertex_width $vertex_height index $index_width $index_height] {
-    if {2 * ($width + 2 * $halo) <= $spine} {
+    if {2 * ($width + 2 * $halo + $plan(pair_inset)) <= $spine} {
       lappend rows [list $name pair $height]
     } else {
       lappend rows [list $name 0 $height] [list $name 1 $height]
