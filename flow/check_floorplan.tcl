@@ -31,7 +31,7 @@ proc area_um2 {master} {
 # Plan figures
 set plan_utilization [dict get {rti_tile 58.0 kickapoo_rti 46.0} $level]
 set top_layer [dict get {rti_tile M6 kickapoo_rti M7} $level]
-set supply_layer [dict get {rti_tile M6 kickapoo_rti M9} $level]
+set supply_layer [dict get {rti_tile M6 kickapoo_rti {M8 M9}} $level]
 set chain_count [dict get {rti_tile 4 kickapoo_rti 9} $level]
 set halo 2.0
 set channel_limit 10.0
@@ -308,7 +308,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set supply_pins [lsort -unique $supply_pins]
-result supply_layer [expr {$supply_pins eq [list $supply_layer]}] "supply pins on {$supply_pins}, plan $supply_layer"
+result supply_layer [expr {$supply_pins eq [lsort $supply_layer]}] "supply pins on {$supply_pins}, plan $supply_layer"
 
 # Repeaters: each tile's reset, clock-enable and load-valid flops and each
 # row's broadcast flops within 20 um of the middle of the tile pins that they

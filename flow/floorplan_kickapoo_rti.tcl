@@ -175,12 +175,13 @@ set_io_pin_constraint -pin_names clk -region bottom:[expr {$axis - 0.5}]-[expr {
 place_level_pins
 
 # Build the grid: rails and M5/M6 straps for the cells, M7 over everything to
-# reach the tiles' M6 pins, and M8/M9 with supply pins on M9
+# reach the tiles' M6 pins, and M8/M9 with supply pins on both, so that the
+# chip's grid can join the block on either layer
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
