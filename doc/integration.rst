@@ -159,8 +159,9 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains. Its
-supply pins are the M9 straps, which run north-south over the whole core.
-Connect your grid to them.
+supply pins are the M8 straps, which run east-west, and the M9 straps, which
+run north-south, over the whole core (1.6 um wide at a 21.6 um pitch on each
+layer). Connect your grid to either layer.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ Connect your grid to them.
      - 10.8
      - Top, over everything, joined to the tiles' M6 pins
    * - M8
-     - Straps
+     - Straps, supply pins
      - 1.6
      - 1.6
      - 21.6

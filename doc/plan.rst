@@ -700,7 +700,7 @@ Power plan
 The tile has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and its
 supply pins on M6. The top repeats the rails and the M5 and M6 straps in the
 spine, adds M7 straps over everything to reach the tiles' M6 pins and the
-SRAMs' M4 pins, and M8 and M9 straps with its supply pins on M9. The static
+SRAMs' M4 pins, and M8 and M9 straps with its supply pins on both. The static
 IR-drop limit of 3% per rail is shared between the levels, because their
 drops add: 1.0% in the tile and 2.0% in the top. For IR analysis each
 ``fakeram_256x64`` draws 3.5 mW and each ``fakeram7_256x32`` 2.5 mW. The via

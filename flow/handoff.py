@@ -26,6 +26,14 @@ EDGES = {
     "kickapoo_rti": {"north": ("clu_", "ray_"), "south": ("hit_", "clk", "rst_n", "scan_"), "west": ("ring_",)},
 }
 
+# Supply pin layers, as the floorplan makes them: the tile's on its M6
+# straps, the top's on its M8 and M9 straps. None may lie above the level's
+# top supply layer in its limits file.
+SUPPLY_LAYERS = {
+    "rti_tile": ("M6",),
+    "kickapoo_rti": ("M8", "M9"),
+}
+
 
 class HandoffError(Exception):
     pass
@@ -51,6 +59,15 @@ def routing_limits(level):
     if "top_layer" not in routing or "top_supply_layer" not in routing:
         raise HandoffError(f"{path} gives no [routing] top_layer and top_supply_layer")
     return routing["top_layer"], routing["top_supply_layer"]
+
+
+def supply_layers(level):
+    _, top_supply = routing_limits(level)
+    layers = list(SUPPLY_LAYERS[level])
+    high = [layer for layer in layers if metal_number(layer) > metal_number(top_supply)]
+    if high:
+        raise HandoffError(f"{level}: planned supply pins on {' '.join(high)}, above {top_supply}")
+    return layers
 
 
 def metal_number(layer):
@@ -214,8 +231,9 @@ def check_lef(level, path):
     width, height = macro["size"]
     left, bottom = -macro["origin"][0], -macro["origin"][1]
     edges = {"west": (0, left), "east": (2, left + width), "south": (1, bottom), "north": (3, bottom + height)}
-    signal_layer, supply_layer = routing_limits(level)
+    signal_layer, _ = routing_limits(level)
     signal_limit = metal_number(signal_layer)
+    planned = supply_layers(level)
 
     faults = []
     signals = 0
@@ -227,8 +245,8 @@ def check_lef(level, path):
         layers = sorted({shape[0] for shape in pin["shapes"]})
         if pin["use"] in supplies:
             supplies[pin["use"]].append(name)
-            if layers != [supply_layer]:
-                faults.append(f"supply pin {name} on {' '.join(layers)}, not {supply_layer}")
+            if layers != planned:
+                faults.append(f"supply pin {name} on {' '.join(layers)}, not {' '.join(planned)}")
             continue
         if pin["use"] not in ("SIGNAL", "CLOCK"):
             faults.append(f"{name} has USE {pin['use']}")
@@ -255,7 +273,7 @@ def check_lef(level, path):
         more = f"\n  and {len(faults) - 10} more" if len(faults) > 10 else ""
         raise HandoffError(f"{path}: {len(faults)} pin faults\n  {shown}{more}")
     return (f"{signals} signal pins on their edges at or below {signal_layer}, "
-            f"supply pins {' '.join(supplies['POWER'] + supplies['GROUND'])} on {supply_layer}")
+            f"supply pins {' '.join(supplies['POWER'] + supplies['GROUND'])} on {' and '.join(planned)}")
 
 
 # Other views
@@ -506,10 +524,10 @@ def readme(levels, tree, commit, changed):
     state = "clean" if not changed else f"dirty, {len(changed)} paths changed ({', '.join(changed)})"
     rules = []
     for level in levels:
-        signal_layer, supply_layer = routing_limits(level)
+        signal_layer, _ = routing_limits(level)
         edges = "; ".join(f"{', '.join(pin_pattern(name) for name in names)} {edge}"
                           for edge, names in EDGES[level].items())
-        rules.append(f"| {level} | {edges}, at or below {signal_layer} | {supply_layer} |")
+        rules.append(f"| {level} | {edges}, at or below {signal_layer} | {' and '.join(supply_layers(level))} |")
     rules = "\n".join(rules)
     return f"""Kickapoo-RTI hand-off views
 
@@ -574,7 +592,7 @@ def break_lef(level, source, target, fault):
     elif fault == "unparsed":
         text = re.sub(r"(\n  PIN \S+\n)", r"\1    SUPPLYSENSITIVITY VDD ;\n", text, count=1)
     else:
-        signal_layer, supply_layer = routing_limits(level)
+        signal_layer, _ = routing_limits(level)
         if fault == "signal-layer":
             above = f"M{metal_number(signal_layer) + 1}"
             pattern = r"(USE SIGNAL ;\n(?:.*\n)*?\s*LAYER )\S+( ;)"
@@ -585,7 +603,9 @@ def break_lef(level, source, target, fault):
             text = re.sub(pattern, lambda match: match.group(1) + " ".join(
                 f"{float(value) - 1.0:.3f}" for value in match.groups()[1:5]) + match.group(6), text, count=1)
         elif fault == "supply-layer":
-            below = f"M{metal_number(supply_layer) - 1}"
+            # One layer below the lowest planned one, so that the moved
+            # shape lies on no planned layer
+            below = f"M{min(metal_number(layer) for layer in supply_layers(level)) - 1}"
             pattern = r"(USE (?:POWER|GROUND) ;\n(?:.*\n)*?\s*LAYER )\S+( ;)"
             text = re.sub(pattern, rf"\g<1>{below}\2", text, count=1)
         else:
@@ -602,7 +622,7 @@ def break_lef(level, source, target, fault):
 FAULT_REASONS = {
     "signal-layer": r"signal pin \S+ on M\d+, above M\d+",
     "signal-edge": r"signal pin \S+ is off the \w+ edge",
-    "supply-layer": r"supply pin \S+ on M\d+, not M\d+",
+    "supply-layer": r"supply pin \S+ on M\d+( M\d+)*, not M\d+( M\d+)*",
     "unparsed": r"unexpected SUPPLYSENSITIVITY in PIN",
     "truncated": r"file ends inside a statement|no END LIBRARY",
     "empty": r"is missing or empty",
