@@ -301,6 +301,14 @@ report_cts
 # drives it moves, with that buffer's other far gates within 30 um of it,
 # onto a buffered line of its own from the buffer's input net, and a buffer
 # left without loads goes.
+# The same holds for the tree builder's own buffers: its upper levels join
+# each branch buffer to the leaf buffers of its cluster by one wire. With the
+# spine's SRAM pairs 4.32 um further in (88de64b), setup's level-1 buffer at
+# y = 223 um fed four leaf buffers 82 to 124 um north of it; their wires took
+# up to 95 ps at SS on placement estimates, and their flops, 530 to 561 ps,
+# were the latest of the top, 80 ps after the mean, which left the window
+# across both levels at 122 ps. A tree buffer more than 40 um from its driver
+# moves onto a line of its own in the same way.
 set far_moves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -309,7 +317,11 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found x0 y0
   set far {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set load_master [[$load getMaster] getName]
+    if {![string match ICG* $load_master] && \
+        !([string match BUF* $load_master] && [string match clkbuf* [$load getName]])} continue
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $x0) + abs($y - $y0) > 40 * $dbu} {
       lappend far [list $iterm $x $y]
@@ -321,6 +333,8 @@ foreach net [$block getNets] {
 }
 set far_lines 0
 set far_gates 0
+set far_buffers 0
+set emptied {}
 foreach move $far_moves {
   lassign $move buffer far
   set input [[$buffer findITerm A] getNet]
@@ -334,16 +348,28 @@ foreach move $far_moves {
     foreach item $group {
       [lindex $item 0] disconnect
       [lindex $item 0] connect $line
-      incr far_gates
+      if {[string match ICG* [[[[lindex $item 0] getInst] getMaster] getName]]} {
+        incr far_gates
+      } else {
+        incr far_buffers
+      }
     }
   }
+  lappend emptied $buffer
+}
+# A buffer left without loads goes once every move is made, since it may
+# itself be a far load of another buffer's net
+set removed 0
+foreach buffer $emptied {
   set output [[$buffer findITerm Y] getNet]
   if {[llength [$output getITerms]] == 1} {
+    [$buffer findITerm A] disconnect
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
+    incr removed
   }
 }
-puts "fed $far_gates far clock gates from $far_lines lines of their own"
+puts "fed $far_gates far clock gates and $far_buffers far tree buffers from $far_lines lines of their own, $removed emptied buffers removed"
 set tree_buffers [expr {[count_insts clkbuf*] + [count_insts delaybuf*]}]
 
 # Time the top's tree
