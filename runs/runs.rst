@@ -271,6 +271,46 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11,897
+   * - `third-rebuild`_
+     - 88de64b
+     - ``rti_tile``
+     - to the timing views, from an empty folder (figures as before)
+     - +98.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 
+   * - `third-rebuild`_
+     - 88de64b
+     - ``kickapoo_rti``
+     - placement (SRAM pairs 4.32 um further in)
+     - -17.5
+     - -543.6
+     - not run
+     - not run
+     - not run
+     - 
+   * - `top-clock-tree`_
+     - 4dd4689
+     - ``kickapoo_rti``
+     - clock tree (attempt 21, skew 110.4 ps; stopped)
+     - -25.5
+     - -229.7
+     - +0.9 (FF)
+     - 
+     - 
+     - 
+   * - `top-clock-tree`_
+     - 4f90a38
+     - ``kickapoo_rti``
+     - clock tree (attempt 22, far tree buffers on lines)
+     - -25.6
+     - -192.0
+     - -11.6 (FF)
+     - 
+     - 
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -302,6 +342,8 @@ rebuild's (routing at f8f5653).
 ``kickapoo_rti_clock_tree.png`` is the tree stage's own picture
 (``build/kickapoo_rti/reports/4_cts_tree_clock_tree.png``, drawn by
 ``flow/clock_picture.py``) of attempt 20 at commit d08c822,
+``kickapoo_rti_clock_tree_4f90a38.png`` and ``kickapoo_rti_clock_tree_4dd4689.png``
+the same stage's pictures of attempts 22 and 21 in the third clean rebuild,
 ``kickapoo_rti_clock_tree_9c88906.png`` the same stage's picture in the
 second clean rebuild at commit 9c88906 (attempt 19),
 ``kickapoo_rti_clock_tree_ded331c.png`` the same stage's picture in the
@@ -323,3 +365,4 @@ squares.
 .. _top-clock-tree: top-clock-tree.rst
 .. _clean-rebuild: clean-rebuild.rst
 .. _second-rebuild: second-rebuild.rst
+.. _third-rebuild: third-rebuild.rst

@@ -494,3 +494,115 @@ delays ahead of the top's tree instead of one. The routed figures are in
    :width: 260
 
 .. _second-rebuild: second-rebuild.rst
+
+Attempt 21: the SRAM pairs further in, stopped before routing
+-------------------------------------------------------------
+
+The third build from an empty folder (``THREADS=14 make signoff`` in a
+fresh clone, `third-rebuild`_) placed the top with the spine's SRAM pairs
+4.32 um further in (88de64b, for the tile repeaters) and ran the tree stage
+at 4dd4689, whose tree scripts are attempt 20's. Its balance::
+
+   fed 15 far clock gates from 10 lines of their own
+   top flops at 446.6 to 561.0 ps, mean 476.8 ps at ss
+   root step 0: top flops at 451.4 to 565.8 ps, tile pins at 277.8 to 286.1 ps, tile flops at 536.3 to 573.2 ps (flat), middles -46.1 ps apart, window 121.7 ps
+   after 0 root delays: top flops at 481.6 ps on average
+   4_cts_tree: 11058 flops at ss clk, insertion 452.0 to 561.7 ps (mean 479.4), skew 109.6 ps, over the 595/100 ps budget
+
+and after the stage's repair::
+
+   4_cts: 11058 flops at ss clk, insertion 450.4 to 560.8 ps (mean 477.5), skew 110.4 ps, over the 595/100 ps budget
+   4_cts: worst hold 5.2 ps at ss
+   4_cts: worst hold 0.9 ps at ff
+   4_cts: 1824 tree buffers, 5635 hold buffers
+   4_cts: WNS -25.5 ps, TNS -229.7 ps at ss
+
+The root balance could not delay the top's tree, since its latest flop
+would pass 580 ps. The tree's own file (``4_cts_tree_clock_tree.txt``) put
+the 200 or so flops later than 530 ps in the north of the spine, at y = 250
+to 331 um, all under setup's leaf buffers there. A timing path to the
+latest, ``u_setup.g_lane[0].u_lane.point[0][134]`` (``report_checks`` on
+the stage's ``4_cts.odb`` with placement parasitics, a scratch script
+outside the repository), read::
+
+   291.8 ^ clkbuf_1_1_0_setup_clk/Y (BUFx12f_ASAP7_75t_L)   fanout 10, 56.4 fF
+   425.1 ^ clkbuf_leaf_3_setup_clk/Y (BUFx8_ASAP7_75t_L)    133.3 ps, its input wire included
+
+Setup's level-1 buffer ``clkbuf_1_1_0_setup_clk`` stood at (115.1, 223.2)
+um and fed ten loads on one net, four of them leaf buffers 82 to 125 um
+north (by the database: ``clkbuf_leaf_4_setup_clk`` 125.0 um,
+``clkbuf_leaf_1`` 115.7, ``clkbuf_leaf_3`` 95.9, ``clkbuf_leaf_2`` 81.6).
+The tree builder buffers the branches of its own H-tree, not the wire from
+a branch buffer to its cluster's leaf buffers. The stage was stopped as
+routing began, and the tree changed (attempt 22).
+
+.. image:: kickapoo_rti_clock_tree_4dd4689.png
+   :width: 260
+
+Attempt 22: far tree buffers on lines of their own
+--------------------------------------------------
+
+Commit 4f90a38 treats the tree builder's buffers as the far clock gates of
+attempt 20: a tree buffer more than 40 um from the buffer that drives it
+moves, with that buffer's other far loads within 30 um of it, onto a
+buffered line of its own (BUFx12f every 60 um at most) from that buffer's
+input net. The stage's balance on the same placement::
+
+   fed 15 far clock gates and 58 far tree buffers from 37 lines of their own, 0 emptied buffers removed
+   top flops at 454.1 to 531.6 ps, mean 479.0 ps at ss
+   root step 0: top flops at 458.9 to 536.4 ps, tile pins at 277.8 to 286.1 ps, tile flops at 536.3 to 573.2 ps (flat), middles -57.1 ps apart, window 114.3 ps
+   root step 1: top flops at 480.7 to 558.2 ps, tile pins at 241.6 to 249.9 ps, tile flops at 500.1 to 537.0 ps (flat), middles 0.9 ps apart, window 77.5 ps
+   after 1 root delays: top flops at 505.7 ps on average
+   4_cts_tree: 11058 flops at ss clk, insertion 476.5 to 556.7 ps (mean 503.5), skew 80.2 ps, within the 595/100 ps budget
+
+and after the stage's repair::
+
+   4_cts: 11058 flops at ss clk, insertion 475.1 to 555.3 ps (mean 501.5), skew 80.3 ps, within the 595/100 ps budget
+   4_cts: 11058 flops at ff clk, insertion 290.0 to 358.8 ps (mean 307.8), skew 68.8 ps, within the 595/100 ps budget
+   4_cts: u_tile_0/clk at ss clk 250.8 ps, within 336 ps
+   4_cts: worst hold 8.2 ps at ss
+   4_cts: worst hold -11.6 ps at ff
+   4_cts: 1824 tree buffers, 5617 hold buffers
+   4_cts: WNS -25.6 ps, TNS -192.0 ps at ss
+
+(``THREADS=14 make signoff``, 24 minutes for the stage; the tiles' pins at
+242.4 to 258.2 ps at SS after repair.)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - At the tree stage, SS, placement estimates
+     - Attempt 20 (d08c822)
+     - Attempt 21 (4dd4689)
+     - Attempt 22 (4f90a38)
+   * - Top flops after the leaf balance
+     - 435.2 to 506.4 ps
+     - 446.6 to 561.0 ps
+     - 454.1 to 531.6 ps
+   * - Root delays; window across both levels
+     - 2; 71.2 ps
+     - 0; 121.7 ps
+     - 1; 77.5 ps
+   * - Top flops after repair
+     - 482.8 to 560.9 ps, 78.1 ps
+     - 450.4 to 560.8 ps, 110.4 ps
+     - 475.1 to 555.3 ps, 80.3 ps
+   * - Hold after repair, SS / FF
+     - +5.7 / +3.0 ps
+     - +5.2 / +0.9 ps
+     - +8.2 / -11.6 ps
+   * - Setup after repair
+     - -4.0 ps
+     - -25.5 ps
+     - -25.6 ps
+
+The setup misses after the tree are input-port paths into the intake
+(``ray_valid`` to the frame queue's count and to the intake's leaf gates),
+whose budgets follow the tree; the routing and repair stages take them on.
+The hold miss at FF is left to the routing stage's hold repair.
+
+.. image:: kickapoo_rti_clock_tree_4f90a38.png
+   :width: 260
+
+.. _third-rebuild: third-rebuild.rst
