@@ -77,6 +77,17 @@ already were::
    4_cts: worst hold -11.6 ps at ff
    4_cts: WNS -25.6 ps, TNS -192.0 ps at ss
 
+The own floorplan check (``flow/check_floorplan.tcl`` with
+``CHECK_STAGE=4_cts``, run by hand on the stage's database) passed every
+item there, the repeaters and the supply pins among them::
+
+   PASS supply_layer: supply pins on {M8 M9}, plan M8 M9
+   PASS repeaters: 160 repeaters, 0 more than 20 um from their tile pins, farthest 13.4 um
+
+The same check on a scratch copy of ``2_floorplan.odb`` whose supply pins
+kept only their M9 shapes, as the earlier builds had them, failed that item
+(``FAIL supply_layer: supply pins on {M9}, plan M8 M9``).
+
 Routing started at 22:33 on 14 threads.
 
 .. _top-clock-tree: top-clock-tree.rst

@@ -36,6 +36,20 @@ signoff` run from an empty folder (see Release 1.0). Every own check passes
 but one: 6 tile repeaters that the floorplan keeps more than 20 um from
 their tile pins. The open items are listed in `signoff/pending`.
 
+That build folder is gone with the machine that held it, and the design
+has changed since in three places: the spine's SRAM pairs stand 4.32 um
+further in, so that rows lie between them and the tiles for the tile
+repeaters (88de64b); the top's supply pins are on M8 and M9 (4dd4689); and
+the top's tree stage puts far tree buffers on buffered lines of their own
+(4f90a38). A third build from an empty folder, with `THREADS=14 make
+signoff` in a fresh clone, has these changes and has reached the top's
+routing ([third-rebuild](runs/third-rebuild.rst)): the tile's figures equal
+the earlier ones, and at the top's tree stage the skew is 80.3 ps and the
+own floorplan check passes every item, the repeaters (farthest 13.4 um)
+and the supply pins among them. The top figures in the table below are
+still those of e5ac815, with the earlier floorplan, until that build
+finishes.
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit, run |
@@ -94,14 +108,17 @@ floorplan check's repeaters.
 Open, with the best figure and its cause (`signoff/pending`):
 
 - 6 of 160 tile repeaters more than 20 um from their tile pins (farthest
-  24.2 um): the vertex SRAMs stand 4.3 um in front of the pins of tiles 0
-  and 4, so the nearest rows lie past them; the floorplan must change. A
-  probe that moved the spine's SRAM pairs 4.32 um inward met the check
-  after the tree stage's repeater move (farthest 13.4 um), at 13 ps worse
-  WNS at placement; it needs a new build of the top from the floorplan
-  ([second-rebuild](runs/second-rebuild.rst)).
-- The top's abstract has its supply pins on M9 only (the locked
-  `top_supply_layer`), while the hand-off asks for power pins on M8 and M9.
+  24.2 um) on the e5ac815 views: the vertex SRAMs stood 4.3 um in front of
+  the pins of tiles 0 and 4, so the nearest rows lay past them. The
+  floorplan now moves the spine's SRAM pairs 4.32 um inward (88de64b); the
+  third rebuild meets the check at its tree stage (0 over 20 um, farthest
+  13.4 um) at 13 ps worse WNS at placement (-17.5 ps); the item stays open
+  until its final views pass ([third-rebuild](runs/third-rebuild.rst)).
+- The top's abstract had its supply pins on M9 only on the e5ac815 views,
+  while the hand-off asks for power pins on M8 and M9. The floorplan now
+  makes both layers pins (4dd4689), and the own floorplan check and the
+  hand-off's abstract check expect both; open until the final views show
+  them.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
 
