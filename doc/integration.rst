@@ -634,9 +634,13 @@ these are the ones that matter.
   Flat timing reads the same hold and +4.9 ps of setup, whose input
   budgets there count from a mean clock that takes in the tiles' flops
   (see Clocks).
-- 6 of the 160 repeaters by the tiles stand more than 20 um from their
-  tile pins, since the vertex SRAMs stand in front of the pins of tiles 0
-  and 4.
+- On the e5ac815 views, 6 of the 160 repeaters by the tiles stood more
+  than 20 um from their tile pins, since the vertex SRAMs stood in front of
+  the pins of tiles 0 and 4. The floorplan now moves the spine's SRAM pairs
+  4.32 um inward (88de64b), and makes the M8 straps supply pins beside the
+  M9 ones (4dd4689); the build that has both changes has reached the top's
+  routing, and meets the repeater distance there (farthest 13.4 um). The
+  figures in these notes are those of e5ac815 until it finishes.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is
