@@ -88,6 +88,47 @@ The same check on a scratch copy of ``2_floorplan.odb`` whose supply pins
 kept only their M9 shapes, as the earlier builds had them, failed that item
 (``FAIL supply_layer: supply pins on {M9}, plan M8 M9``).
 
-Routing started at 22:33 on 14 threads.
+Routing started at 22:33 on 14 threads. On the global routes, the
+slew and setup repair met setup (220 endpoints from -90.0 ps to +0.002 ps)
+and the hold repair with 10 ps in hand inserted 2,584 buffers over 2,727
+endpoints in about 100 minutes; after the global route again in full::
+
+   5_route: global route overflow 0 after repair
+   5_route: WNS -15.3 ps at ss on global routes
+   5_route: worst hold 13.4 ps at ss on global routes
+   5_route: worst hold 6.2 ps at ff on global routes
+   5_route: 0 antenna violations on global routes
+
+against -15.6 ps and +1.6 ps at FF on attempt 20's global routes in the
+second rebuild. Detailed routing began at 00:24 and took 56 minutes
+(peak 35.5 GB): 22,722, 2,430, 1,437, 65, 8, 5, 5 and 0 markers::
+
+   5_route: 0 DRC violations after detailed routing
+   5_route: 0 antenna violations on detailed routes
+
+The routing stage took 2 h 50 min in all. The repair stage began at
+01:23. Its report up to the detailed routing of every signal net (WNS here
+is against inputs held 20 ps tighter than the SDC)::
+
+   5_eco_before: WNS -37.1 ps at ss
+   5_eco_before: worst hold -3.7 ps at ss
+   5_eco_before: worst hold -15.5 ps at ff
+   5_eco_before: clk at flops 445.7 to 545.1 ps at ss, skew 99.4 ps
+   5_eco_before: 9 slew and 0 capacitance misses
+   5_eco: 169 cells swapped to another Vt (118 slower for hold, 1 more swapped back)
+   5_eco_swap_after: WNS -16.8 ps at ss
+   5_eco_swap_after: worst hold 1.9 ps at ss
+   5_eco_swap_after: worst hold -8.6 ps at ff
+   5_eco: not met after the Vt swaps; the repair goes on from the swapped database
+   5_eco: 0 tile repeaters more than 18 um from their tile pins placed onto them, to be legalized
+   5_eco: 5 buffers for clock slew
+   5_eco: u_intake_gate.u_cell_leaf_5 needs 16.5 ps later for input-port setup, but its flops launch with 15.5 ps and its latest lies 80.9 ps before the window's end
+   5_eco: 12 leaves clocked later
+   5_eco: 27 buffers and inverters over 300 ps of slew at ss upsized
+   5_eco: 164 new or resized cells; 90852 signal nets freed for routing, all of them
+
+against -23.4 ps before and -7.8 ps after the swaps in the second
+rebuild's repair of 023010a: this routed top starts 14 ps further from
+closure, led by the same input-port paths into the intake.
 
 .. _top-clock-tree: top-clock-tree.rst
