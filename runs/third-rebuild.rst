@@ -129,6 +129,10 @@ is against inputs held 20 ps tighter than the SDC)::
 
 against -23.4 ps before and -7.8 ps after the swaps in the second
 rebuild's repair of 023010a: this routed top starts 14 ps further from
-closure, led by the same input-port paths into the intake.
+closure. The worst endpoint before the swaps was
+``u_hit_writer.hit_data[19]``, and after them the enable of
+``u_intake_gate.u_cell_leaf_50`` (16 endpoints left, all input-port paths
+into the intake's leaf gates); the stage's setup repair on the swapped
+database then read -2.1 ps (5 endpoints) on its estimates.
 
 .. _top-clock-tree: top-clock-tree.rst
