@@ -135,4 +135,10 @@ closure. The worst endpoint before the swaps was
 into the intake's leaf gates); the stage's setup repair on the swapped
 database then read -2.1 ps (5 endpoints) on its estimates.
 
+Its detailed routing of every signal net had passed 22,874, 2,399, 1,429,
+48, 14 and 14 markers, and was in its seventh pass, when the build was
+stopped with the working session; the stage's result, the views, sign-off and the own checks of
+this build are still to come. The build folder keeps every finished stage's
+stamp, so ``THREADS=14 make signoff`` there goes on from the repair stage.
+
 .. _top-clock-tree: top-clock-tree.rst

@@ -42,11 +42,14 @@ further in, so that rows lie between them and the tiles for the tile
 repeaters (88de64b); the top's supply pins are on M8 and M9 (4dd4689); and
 the top's tree stage puts far tree buffers on buffered lines of their own
 (4f90a38). A third build from an empty folder, with `THREADS=14 make
-signoff` in a fresh clone, has these changes and has reached the top's
-routing ([third-rebuild](runs/third-rebuild.rst)): the tile's figures equal
-the earlier ones, and at the top's tree stage the skew is 80.3 ps and the
-own floorplan check passes every item, the repeaters (farthest 13.4 um)
-and the supply pins among them. The top figures in the table below are
+signoff` in a fresh clone, has these changes and has routed the top
+with 0 markers; its repair stage had not finished when the build was
+stopped ([third-rebuild](runs/third-rebuild.rst)). The tile's figures equal
+the earlier ones; at the top's tree stage the skew is 80.3 ps and the own
+floorplan check passes every item, the repeaters (farthest 13.4 um) and
+the supply pins among them; the routed top read -37.1 ps of setup against
+inputs held 20 ps tighter before its repair, 14 ps worse than the routed
+top of e5ac815's line, so its closure is not yet known. The top figures in the table below are
 still those of e5ac815, with the earlier floorplan, until that build
 finishes.
 
