@@ -141,4 +141,11 @@ stopped with the working session; the stage's result, the views, sign-off and th
 this build are still to come. The build folder keeps every finished stage's
 stamp, so ``THREADS=14 make signoff`` there goes on from the repair stage.
 
+The routing stage's database (``5_route.odb``, before the repair stage),
+drawn with ``flow/picture.tcl`` and ``flow/picture.py`` after the build was
+stopped, shows the rows between each SRAM pair and the tiles:
+
+.. image:: kickapoo_rti_route_4f90a38.png
+   :width: 260
+
 .. _top-clock-tree: top-clock-tree.rst

@@ -14,7 +14,10 @@ The picture is the second rebuild's top after its repair stage (drawn from
 20's tree, d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells
 named by their unit are coloured, the rest grey; see [runs](runs/runs.rst);
 the drawing of 4aed030's database gave the same file). Its final database
-is that repair with fill added.
+is that repair with fill added. The third rebuild's routed top, with the
+SRAM pairs further in and before its repair stage, is drawn in
+[runs/kickapoo_rti_route_4f90a38.png](runs/kickapoo_rti_route_4f90a38.png)
+([third-rebuild](runs/third-rebuild.rst)); it is not signed off.
 
 Both levels were rebuilt from an empty build folder twice, the second time
 on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
