@@ -2,7 +2,8 @@
 source [file dirname [info script]]/platform.tcl
 
 read_libraries $::env(CORNERS)
-read_db $build/5_eco.odb
+# The top's database has its clock leaves balanced across the hierarchy
+read_db $build/[dict get {rti_tile 5_eco kickapoo_rti 5_balance} $level].odb
 set_wire_models
 set summary [open $build/reports/6_final.txt w]
 proc note {text} {

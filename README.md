@@ -150,7 +150,7 @@ default `/opt/orfs/flow`).
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
-| `make place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `gds-tile`, and the same for `-top` | One level up to a stage; the `eco` stage extracts the routed database and repairs timing on it, or passes it through when timing and skew are met: threshold-voltage swaps first, applied to the routed database with every wire kept, then, where those do not meet everything, clock-slew buffers, later clock leaves, upsized slow drivers and hold buffers on the swapped database, after which the top routes every signal net again (`ECO_STOP_BEFORE_ROUTE=1`, outside make, stops before routing with the repaired placement in `5_eco_placed.odb`); where the routed result still misses setup or hold on its extracted wires, the threshold-voltage swaps run once more on it, again keeping every wire (`5_eco_routed.odb` is the routed database before them, `reports/5_eco_last.txt` their report). With `ECO_PASS=1` the top's `eco` stage takes the routed database as it is, without repair, and with `ECO_PASS=swap` it keeps the stage's threshold-voltage swaps alone, which keep every routed wire (`flow/apply_swaps.tcl` applies them to the routed database); the stage's stamp records the setting, so every later `make` on that build folder needs the same setting or the stage runs again |
+| `make place-tile`, `cts-tile`, `route-tile`, `eco-tile`, `gds-tile`, and the same for `-top`, with `balance-top` | One level up to a stage; the `eco` stage extracts the routed database and repairs timing on it, or passes it through when timing and skew are met: threshold-voltage swaps first, applied to the routed database with every wire kept, then, where those do not meet everything, clock-slew buffers, later clock leaves, upsized slow drivers and hold buffers on the swapped database, after which the top routes every signal net again (`ECO_STOP_BEFORE_ROUTE=1`, outside make, stops before routing with the repaired placement in `5_eco_placed.odb`); where the routed result still misses setup or hold on its extracted wires, the threshold-voltage swaps run once more on it, again keeping every wire (`5_eco_routed.odb` is the routed database before them, `reports/5_eco_last.txt` their report). With `ECO_PASS=1` the top's `eco` stage takes the routed database as it is, without repair, and with `ECO_PASS=swap` it keeps the stage's threshold-voltage swaps alone, which keep every routed wire (`flow/apply_swaps.tcl` applies them to the routed database); the stage's stamp records the setting, so every later `make` on that build folder needs the same setting or the stage runs again. The top's `balance` stage follows: where the routed top's clock window across the hierarchy (earliest top flop to the latest tile flop, estimated from the tile's slow view) is over 96 ps at SS, the leaf clock buffers of the earliest flops go one Vt slower, on the routed database with every wire kept, where their flops keep 12 ps of setup and hold slack; otherwise it passes the database through (`reports/5_balance.txt`) |
 | `CTS_TREE_ONLY=1` in the environment of `flow/cts.tcl` | Stops the clock-tree stage after the tree, before repair, writing `4_cts_tree.odb`, the tree report `reports/4_cts_tree_clock.txt` and its picture `reports/4_cts_tree_clock_tree.png`, to judge a tree; the tree attempts in `runs/` were run so on copies of the placement, outside make, since the stage then writes no `4_cts.odb` |
 | `make own-checks` | The own checks on the final views: `floorplan-final`, `scan-shift`, `xstate`, `flat-sta`, `clock-tree`, `vt-share`, `power-ratio`. All but the floorplan check have a `-selftest` target that must see the check fail on a broken copy; the floorplan check was seen to fail on a broken database (see the tile placement record) |
 | `python3 tests/cases/gen_bench_vectors.py` | Regenerates the bench's vectors from the reference model |
