@@ -1,4 +1,5 @@
 # Clock balance across the hierarchy on the routed top
+# (after the clock slew stage, flow/clock_slew.tcl)
 # The repair stage balances the top's clock leaves against the window
 # across the hierarchy before it routes every signal net again, but the
 # routed result can come out earlier than its estimate: at 4f90a38 the
@@ -7,8 +8,9 @@
 # window's end of 545.1 ps inside tile 4, and the own clock-tree check read
 # 100.2 ps of skew against 100. This stage delays such leaves by a slower
 # threshold voltage of their leaf clock buffer, which keeps every routed
-# wire (a cell's LVT, RVT and SLVT variants share outline and pins), and
-# passes the database through where the window is already met.
+# wire (a cell's LVT, RVT and SLVT variants share outline and pins). It
+# then moves clock gates whose enables are short of setup one Vt faster
+# (below), and passes the database through where neither move is needed.
 source [file dirname [info script]]/platform.tcl
 if {$level ne "kickapoo_rti"} {
   utl::error FLW 80 "the balance stage is the top's, not $level's"
@@ -30,10 +32,10 @@ proc read_extracted {database spef} {
 }
 
 read_libraries $::env(CORNERS)
-read_db $build/5_eco.odb
+read_db $build/5_clock_slew.odb
 set block [ord::get_db_block]
 set_wire_models
-read_extracted $build/5_eco.odb $build/5_balance_in.spef
+read_extracted $build/5_clock_slew.odb $build/5_balance_in.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -93,25 +95,21 @@ proc note_timing {label} {
 
 note_timing 5_balance_before
 set skew [window 5_balance_before]
-if {$skew <= $skew_limit} {
-  note "5_balance: the window is met, nothing to balance"
-  close $summary
-  file copy -force $build/5_eco.odb $build/5_balance.odb
-  file mtime $build/5_balance.odb [clock seconds]
-  exit
-}
 set setup_before [sta::worst_slack -corner ss -max]
 set hold_before {}
 foreach corner $::env(CORNERS) {
   dict set hold_before $corner [sta::worst_slack -corner $corner -min]
 }
 
-# A leaf clock buffer's next slower variant, within the flow's Vt list
-proc slower {master} {
-  if {![regexp {^((BUF|INV|CLKBUF)\S*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base - vt]} {
+# A clock cell's variant one Vt slower (step 1) or faster (step -1), within
+# the flow's Vt list: leaf buffers and inverters go slower, clock gates
+# faster
+proc vt_step {master step} {
+  if {![regexp {^((BUF|INV|CLKBUF|ICG)\S*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base - vt]} {
     return NULL
   }
-  set next [dict get {SL L L R R ""} $vt]
+  set order {SL L R}
+  set next [lindex $order [expr {[lsearch $order $vt] + $step}]]
   if {$next eq "" || $next ni $::env(REPAIR_VT)} {
     return NULL
   }
@@ -139,7 +137,7 @@ for {set round 1} {$round <= 2 && $skew > $skew_limit} {incr round} {
   set swaps {}
   dict for {leaf names} $leaves {
     set inst [$block findInst $leaf]
-    set variant [slower [$inst getMaster]]
+    set variant [vt_step [$inst getMaster] 1]
     if {$variant eq "NULL"} {
       note "5_balance: $leaf ([[$inst getMaster] getName]) has no slower variant"
       continue
@@ -192,6 +190,135 @@ for {set round 1} {$round <= 2 && $skew > $skew_limit} {incr round} {
   set skew $new_skew
 }
 
+# Clock gates whose enable is short of setup, one Vt faster
+# A gate's enable is timed against the gate's own clock pin, which lies
+# about 120 ps ahead of the flops' mean; an input's budget counts from that
+# mean, and flat timing (the own flat-sta check) puts the mean 20 ps or so
+# later than the top's own flops do, since it counts the tiles' flops. At
+# 4f90a38 the enables of the cluster intake's leaf gates, from ray_valid,
+# met sign-off by 7.8 ps and missed flat timing by 12.6 ps. A faster gate
+# has a shorter setup time (about 11 ps there). Each gate whose enable keeps
+# less than 23 ps on a path from an input (the 20 ps of the repair stage's
+# held inputs, and 3), or less than 3 ps from a register, is swapped; the swaps are taken back together if setup or hold at some
+# corner comes out worse than before and below zero, or the window over its
+# limit. The repair stage's last step makes the same move, but takes it
+# back whenever the window is over its limit before the move, as it was
+# there (101.0 ps).
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [sta::find_pin [$inst getName]/ENA]
+  if {$enable eq "NULL" || [get_property $enable slack_max] >= 23.0} continue
+  set path [lindex [find_timing_paths -to $enable -path_delay max] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  if {[get_property $enable slack_max] >= ([llength [get_ports -quiet $start]] ? 23.0 : 3.0)} continue
+  set variant [vt_step [$inst getMaster] -1]
+  if {$variant ne "NULL"} {
+    dict set gates [$inst getName] [list [$inst getMaster] $variant]
+  }
+}
+if {[dict size $gates]} {
+  dict for {gate masters} $gates {
+    [$block findInst $gate] swapMaster [lindex $masters 1]
+  }
+  sta::delays_invalid
+  set gate_skew [window 5_balance_gates]
+  set worse [expr {$gate_skew > max($skew, $skew_limit) || [sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
+      set worse 1
+    }
+  }
+  if {$worse} {
+    dict for {gate masters} $gates {
+      [$block findInst $gate] swapMaster [lindex $masters 0]
+    }
+    sta::delays_invalid
+    note [format "5_balance: %d clock gates one Vt faster for their enables broke the window or timing, taken back" \
+      [dict size $gates]]
+  } else {
+    dict for {gate masters} $gates {
+      dict set original $gate [[lindex $masters 0] getName]
+    }
+    note [format "5_balance: %d clock gates one Vt faster for their enables" [dict size $gates]]
+    set skew $gate_skew
+  }
+}
+
+# Input paths still short of the flat reference: the capture clock later
+# Each endpoint of a path from an input that keeps less than 23 ps (as
+# above) has the buffer that drives its clock pin, a flop's leaf or a clock
+# gate's driver, moved one Vt slower. The moves are taken back together
+# unless the worst of the register paths' slack and the input paths' slack
+# less 20 ps comes out better than before, setup and hold stay above zero
+# or their earlier figure, and the window within its limit.
+proc worst_from {from} {
+  set worst 1e9
+  foreach path [find_timing_paths -from $from -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc flat_slack {} {
+  return [expr {min([worst_from [all_registers -clock_pins]], [worst_from [all_inputs -no_clocks]] - 20.0)}]
+}
+set flat_before [flat_slack]
+set drivers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 23.0 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  set driver [$driver getInst]
+  set variant [vt_step [$driver getMaster] 1]
+  if {$variant ne "NULL" && ![dict exists $drivers [$driver getName]]} {
+    dict set drivers [$driver getName] [list [$driver getMaster] $variant]
+  }
+}
+if {[dict size $drivers]} {
+  dict for {driver masters} $drivers {
+    [$block findInst $driver] swapMaster [lindex $masters 1]
+  }
+  sta::delays_invalid
+  set input_skew [window 5_balance_inputs]
+  set flat_after [flat_slack]
+  set worse [expr {$flat_after <= $flat_before || $input_skew > max($skew, $skew_limit) ||
+    [sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
+      set worse 1
+    }
+  }
+  if {$worse} {
+    dict for {driver masters} $drivers {
+      [$block findInst $driver] swapMaster [lindex $masters 0]
+    }
+    sta::delays_invalid
+    note [format "5_balance: %d clock drivers of short input paths one Vt slower took the held-input figure from %.1f to %.1f ps or broke the window or hold, taken back" \
+      [dict size $drivers] $flat_before $flat_after]
+  } else {
+    dict for {driver masters} $drivers {
+      if {![dict exists $original $driver]} {
+        dict set original $driver [[lindex $masters 0] getName]
+      }
+    }
+    note [format "5_balance: %d clock drivers of short input paths one Vt slower, held-input figure %.1f to %.1f ps" \
+      [dict size $drivers] $flat_before $flat_after]
+    set skew $input_skew
+  }
+}
+
+# Pass the database through where nothing was swapped
+if {![dict size $original]} {
+  note "5_balance: the window and the clock gates' enables are met, nothing to swap"
+  close $summary
+  file copy -force $build/5_clock_slew.odb $build/5_balance.odb
+  file mtime $build/5_balance.odb [clock seconds]
+  exit
+}
+
 # Apply the swaps to the routed database in a session with no router, which
 # keeps every wire, and judge the result on wires extracted again.
 set list $build/reports/5_balance_swaps.txt
@@ -203,11 +330,11 @@ dict for {leaf master} $original {
   }
 }
 close $handle
-exec env DATABASE_IN=$build/5_eco.odb DATABASE_OUT=$build/5_balance.odb SWAPS=$list \
+exec env DATABASE_IN=$build/5_clock_slew.odb DATABASE_OUT=$build/5_balance.odb SWAPS=$list \
   [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
 read_extracted $build/5_balance.odb $build/5_balance.spef
 note_timing 5_balance_after
 set skew [window 5_balance_after]
-note [format "5_balance: %d leaf clock buffers one Vt slower; window %s" [dict size $original] \
+note [format "5_balance: %d clock cells swapped; window %s" [dict size $original] \
   [expr {$skew <= $skew_limit ? "met" : "still over $skew_limit ps"}]]
 close $summary
