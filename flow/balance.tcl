@@ -1,5 +1,4 @@
 # Clock balance across the hierarchy on the routed top
-# (after the clock slew stage, flow/clock_slew.tcl)
 # The repair stage balances the top's clock leaves against the window
 # across the hierarchy before it routes every signal net again, but the
 # routed result can come out earlier than its estimate: at 4f90a38 the
@@ -32,10 +31,10 @@ proc read_extracted {database spef} {
 }
 
 read_libraries $::env(CORNERS)
-read_db $build/5_clock_slew.odb
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 set_wire_models
-read_extracted $build/5_clock_slew.odb $build/5_balance_in.spef
+read_extracted $build/5_eco.odb $build/5_balance_in.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -314,7 +313,7 @@ if {[dict size $drivers]} {
 if {![dict size $original]} {
   note "5_balance: the window and the clock gates' enables are met, nothing to swap"
   close $summary
-  file copy -force $build/5_clock_slew.odb $build/5_balance.odb
+  file copy -force $build/5_eco.odb $build/5_balance.odb
   file mtime $build/5_balance.odb [clock seconds]
   exit
 }
@@ -330,7 +329,7 @@ dict for {leaf master} $original {
   }
 }
 close $handle
-exec env DATABASE_IN=$build/5_clock_slew.odb DATABASE_OUT=$build/5_balance.odb SWAPS=$list \
+exec env DATABASE_IN=$build/5_eco.odb DATABASE_OUT=$build/5_balance.odb SWAPS=$list \
   [info nameofexecutable] -no_init -no_splash -exit $flow_dir/apply_swaps.tcl >@ stdout 2>@ stderr
 read_extracted $build/5_balance.odb $build/5_balance.spef
 note_timing 5_balance_after

@@ -5,7 +5,6 @@ CTS_SCRIPTS := $(OPENROAD_SCRIPTS) flow/cts.tcl
 TOP_CTS_SCRIPTS := flow/clock_tree_top.tcl
 ROUTE_SCRIPTS := $(OPENROAD_SCRIPTS) flow/route.tcl
 ECO_SCRIPTS := $(OPENROAD_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/apply_swaps.tcl
-CLOCK_SLEW_SCRIPTS := $(OPENROAD_SCRIPTS) flow/clock_slew.tcl flow/extract.tcl
 BALANCE_SCRIPTS := $(OPENROAD_SCRIPTS) flow/balance.tcl flow/extract.tcl flow/apply_swaps.tcl
 FINISH_SCRIPTS := $(OPENROAD_SCRIPTS) flow/finish.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
@@ -17,7 +16,7 @@ TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_BUILD)/$(TO
 TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
   $(TOP_BUILD)/6_final.spef
 
-.PHONY: cts-tile route-tile eco-tile finish-tile gds-tile cts-top route-top eco-top clock-slew-top balance-top finish-top gds-top \
+.PHONY: cts-tile route-tile eco-tile finish-tile gds-tile cts-top route-top eco-top balance-top finish-top gds-top \
   abstract-top views
 
 cts-tile: $(TILE_BUILD)/4_cts.odb
@@ -28,7 +27,6 @@ gds-tile: $(TILE_BUILD)/6_final.gds
 cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_route.odb
 eco-top: $(TOP_BUILD)/5_eco.odb
-clock-slew-top: $(TOP_BUILD)/5_clock_slew.odb
 balance-top: $(TOP_BUILD)/5_balance.odb
 finish-top: $(TOP_FINAL)
 gds-top: $(TOP_BUILD)/6_final.gds
@@ -57,10 +55,8 @@ $(TOP_BUILD)/route.sha: $(TOP_BUILD)/4_cts.odb FORCE
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/5_route.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TILE_VIEWS) $(ECO_SCRIPTS) -- $(CORNERS) $(REPAIR_VT) \
 	  $(if $(filter 1,$(ECO_PASS)),eco-pass)$(if $(filter swap,$(ECO_PASS)),eco-swaps-only)
-$(TOP_BUILD)/clock_slew.sha: $(TOP_BUILD)/5_eco.odb FORCE
-	@flow/stamp.sh $@ $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(CLOCK_SLEW_SCRIPTS) -- $(CORNERS)
-$(TOP_BUILD)/balance.sha: $(TOP_BUILD)/5_clock_slew.odb FORCE
-	@flow/stamp.sh $@ $(TOP_BUILD)/5_clock_slew.odb $(TOP_SDC) $(TILE_VIEWS) $(BALANCE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
+$(TOP_BUILD)/balance.sha: $(TOP_BUILD)/5_eco.odb FORCE
+	@flow/stamp.sh $@ $(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TILE_VIEWS) $(BALANCE_SCRIPTS) -- $(CORNERS) $(REPAIR_VT)
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/5_balance.odb FORCE
 	@flow/stamp.sh $@ $(TOP_BUILD)/5_balance.odb $(TOP_SDC) $(TILE_VIEWS) $(FINISH_SCRIPTS) -- $(CORNERS)
 $(TOP_BUILD)/abstract.sha: $(TOP_BUILD)/6_final.odb FORCE
@@ -114,12 +110,6 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.sha
 	else \
 	  $(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_eco.log $(OPENROAD_RUN) flow/eco.tcl && cat $(TOP_BUILD)/reports/5_eco.txt; \
 	fi
-
-# Register clock pins over the clock slew limit on the routed top get a
-# buffer, and only the changed nets are routed (passed through where none is)
-$(TOP_BUILD)/5_clock_slew.odb: $(TOP_BUILD)/clock_slew.sha
-	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/5_clock_slew.log $(OPENROAD_RUN) flow/clock_slew.tcl
-	@cat $(TOP_BUILD)/reports/5_clock_slew.txt
 
 # The top's clock leaves balanced across the hierarchy on the routed
 # database, every wire kept (passed through where the window is met)
