@@ -137,9 +137,129 @@ database then read -2.1 ps (5 endpoints) on its estimates.
 
 Its detailed routing of every signal net had passed 22,874, 2,399, 1,429,
 48, 14 and 14 markers, and was in its seventh pass, when the build was
-stopped with the working session; the stage's result, the views, sign-off and the own checks of
-this build are still to come. The build folder keeps every finished stage's
-stamp, so ``THREADS=14 make signoff`` there goes on from the repair stage.
+stopped with the working session. The next session pulled the clone to
+cea7ed1 (records only) and ran ``THREADS=14 make signoff`` again, which
+ran the repair stage from its start (its input had not changed, and it
+repeated its figures to the digit: 22,874 markers after the first pass,
+the same 164 cells). Its detailed routing took about an hour, to 0
+markers, and the routed result read, against inputs held 20 ps tighter::
+
+   5_eco: 0 DRC violations after detailed routing
+   5_eco: 0 antenna violations
+   5_eco_after: WNS -34.9 ps at ss
+   5_eco_after: worst hold 10.4 ps at ss
+   5_eco_after: worst hold 1.4 ps at ff
+   5_eco_after: clk at flops 444.9 to 545.8 ps at ss, skew 101.0 ps
+   5_eco: 10 clock gates at a faster Vt broke hold or skew, swapped back
+   5_eco: 15 cells swapped to another Vt (9 slower for hold, 0 more swapped back)
+   5_eco_last_after: WNS -12.2 ps at ss
+   5_eco_last_after: worst hold 10.4 ps at ss
+   5_eco_last_after: worst hold 1.4 ps at ff
+   5_eco_last_after: clk at flops 444.9 to 545.8 ps at ss, skew 101.0 ps
+   5_eco: the last Vt swaps kept, with every routed wire
+
+The stage's estimate before its routing had been -2.1 ps; the routed
+wires of every signal net came out 33 ps worse. Against the SDC's own
+budgets, in an OpenROAD session on ``5_eco_last.odb`` with its SPEF at SS,
+the worst setup slack was +5.3 ps (the enable of clock gate ``_130437_``;
+the worst register path +6.3 ps, into setup's lane 0). The finish stage
+read +5.3 ps at SS and +1.4 ps of hold at FF.
+
+What the views of that result failed
+------------------------------------
+
+make went on to the views and sign-off. In the clone, which has no lock
+beside it, sign-off compares no lock (``N/A lock``); its verdicts are
+those of the checks themselves::
+
+   SIGNOFF PASS rti_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL kickapoo_rti (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       14 of 16 items passed, 1016 s
+           fail slew/func/TT: 71.195 ps (at most 60), u_merge.bank_triangle[235]$_DFFE_PP_/CLK; 18 of 11195 pins over
+           fail slew/shift/TT: 71.195 ps (at most 60), u_merge.bank_triangle[235]$_DFFE_PP_/CLK; 18 of 11195 pins over
+
+Slack passed there (setup +5.273 ps, hold +1.412 ps). Two own checks, run
+by hand on the same views with their own output folders (``make clock-tree``
+and ``make flat-sta`` with ``STA_OUT`` in a scratch folder), failed::
+
+   FAIL clock-tree: clk skew 100.2 ps at ss (limit 100)
+   FAIL flat-sta: setup slack -12.6 ps at ss func (limit 0)
+
+The causes, read from the paths and the nets:
+
+- **Skew.** The earliest flops were 75 flops of setup's lane 0 on seven
+  leaf buffers (``clkbuf_3_7__f__028840_`` and its neighbours under gate
+  ``_093407_``) at 444.9 to 448.9 ps, against 545.1 ps at
+  ``u_tile_4/valid[6]``. The repair stage had clocked other leaves of the
+  same gates later before its routing, where its estimate put these at
+  445.7 ps and above; the routed wires took them earlier.
+- **Flat setup.** ``ray_valid`` reaches the 96 enables of the cluster
+  intake's leaf gates through four buffers (166 ps, every cell SLVT) and
+  the gates' setup time (51.2 ps at LVT); the gates' clock pins lie about
+  120 ps ahead of the flops' mean. Sign-off's reference flop sits at 475.9
+  ps, flat timing's at 497.4 ps (it counts the tiles' flops), so the worst
+  enable met sign-off by 8.9 ps and missed flat timing by 12.6 ps. The
+  repair stage's last step had tried those gates at SLVT and taken them
+  back, since the window was over its limit before the move. The frame
+  queue's ``count[2]``, from the same input, missed by 4.9 ps.
+- **Clock slew.** 18 register clock pins over 60 ps at TT, on four leaf
+  nets whose far flops lie 28 to 45 um from their driver
+  (``clknet_1_1__leaf__016507_``, up to 71.2 ps; the ray intake's flops
+  under leaf gate ``u_cell_leaf_6``, up to 65.4 ps). The repair stage
+  buffers clock pins over 75 ps at SS on the routing stage's wires, and
+  its own routing of every signal net changed these.
+
+The balance stage, and a clock slew stage that did not converge
+----------------------------------------------------------------
+
+``flow/balance.tcl`` (``make balance-top``, b87b824 and bbe51f8) runs
+after the repair stage on the routed database and keeps every wire (a
+cell's LVT, RVT and SLVT variants share outline and pins). Where the
+window across the hierarchy is over 96 ps at SS, the leaf buffers of the
+earliest flops go one Vt slower, where each of their flops keeps 12 ps of
+setup and hold slack; clock gates whose enables keep less than 23 ps from
+an input (the repair stage's 20 ps of held inputs, and 3) or 3 ps from a
+register go one Vt faster; and the clock drivers of input paths still
+under 23 ps go one Vt slower. Each move is taken back where setup or hold
+at a corner, or the window, comes out worse. The finish stage of the top
+reads its result.
+
+``flow/clock_slew.tcl`` (bbe51f8, taken out again at 6cb82ca) was to
+give register clock pins over 55 ps at TT a ``BUFx4f`` beside them on the
+routed database, place the buffers with every other cell locked, and
+route only the changed nets. On this build's repaired top it found 29
+pins over 55 ps (worst 71.2 ps) on four leaf nets and placed five buffers
+(legalized within 2.3 um); the global router rerouted the nine changed
+nets (375 um), but the detailed router, with every other wire kept, left
+1,370 markers after its first pass and 1,303 after its second (about 15
+and 18 minutes each on 14 threads, peak 31 GB), and was stopped: it was not
+converging. The repair stage records the same on this top for partial
+routing (DRT-1231 after 195 to 900 changed cells), which is why it routes
+every signal net again. The clock slew misses stay open; the cause to fix
+is that the repair stage frees the clock nets' wires too when it routes
+every signal net again, so that the leaves that it judged on the routing
+stage's wires come out different.
+
+A trial of the balance stage on the repaired database (``5_eco.odb``, in a
+scratch build folder) swapped seven leaf buffers (``BUFx16f`` LVT to RVT)
+and ten of the intake's leaf gates (``ICGx5`` LVT to SLVT)::
+
+   5_balance_before: clk at flops 444.9 to 545.8 ps at ss, skew 101.0 ps
+   5_balance_round_1: clk at flops 450.4 to 545.8 ps at ss, skew 95.4 ps
+   5_balance: 10 clock gates one Vt faster for their enables
+   5_balance: 4 clock drivers of short input paths one Vt slower took the held-input figure from -4.5 to -4.5 ps or broke the window or hold, taken back
+   5_balance_after: WNS 5.3 ps at ss
+   5_balance_after: worst hold 1.4 ps at ff
+   5_balance_after: clk at flops 450.4 to 545.8 ps at ss, skew 95.4 ps
+
+The held-input figure there (the worse of the register paths' slack and
+the input paths' slack less 20 ps) is -4.5 ps: flat timing will still
+miss on input paths by about that much. A first version of the stage
+moved every gate whose enable kept less than 23 ps, 28 gates with the
+unit gates among them (RVT by design, moved to LVT): the window went to
+107.3 ps (``5_balance_gates: clk at flops 438.6 to 545.8 ps``) and the
+stage took the move back. The stage now moves a gate by its register
+paths' margin of 3 ps unless the enable's worst path starts at an input.
 
 The routing stage's database (``5_route.odb``, before the repair stage),
 drawn with ``flow/picture.tcl`` and ``flow/picture.py`` after the build was
