@@ -173,7 +173,9 @@ set skew [clock_window $stage_name]
 
 # Register clock pins over the clock slew limit (the top alone: the tile's
 # sign-off passes its clock slew)
-set clock_slew_limit 75.0
+# Every register clock pin that read under 72 ps at SS at b6afbb4 met the
+# sign-off limit of 60 ps at TT; this stage holds them to 70 ps at SS.
+set clock_slew_limit 70.0
 proc slow_clock_pins {} {
   global clock_slew_limit level
   set slow {}
@@ -221,6 +223,23 @@ if {$swap_step && [timing_met $skew]} {
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+# and which pins every clock net joins, so that the full routing below can
+# keep the wires of the clock nets that nothing changed
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set clock_nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets_before [$net getName] [net_pins $net]
+  }
 }
 
 # Swap threshold voltages first, on the routed wires
@@ -534,7 +553,7 @@ if {$level eq "kickapoo_rti"} {
 # and [4], [7] and tile_load_data[73]), and six flops of the cluster intake
 # 90 um from their leaf gate. On the extracted wires those read 88 to 170 ps
 # at SS, every other register clock pin under 72 ps. Each register whose clock
-# slew at SS exceeds 75 ps gets a buffer: the pins of one net within 15 um of
+# slew at SS exceeds the limit above gets a buffer: the pins of one net within 15 um of
 # each other share one, placed at their centre.
 set groups {}
 foreach iterm [slow_clock_pins] {
@@ -759,13 +778,77 @@ foreach inst [$block getInsts] {
   }
 }
 set full_route [expr {$level eq "kickapoo_rti" || [llength $changed_cells] > 200}]
-set freed {}
-if {$full_route} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-      dict set freed [$net getName] $net
+# A clock net keeps its routed wires where it joins the same pins as before
+# the repair and none of its cells changed or stands within 2 um of a changed
+# cell (a new cell beside a pin can take that pin's access point, DRT-1231).
+# The third clean rebuild's top (6cb82ca) freed its clock nets too, and the
+# leaf wires routed again among every signal net came out slower: its
+# sign-off found 18 register clock pins at 65 to 71.2 ps against the 60 ps
+# clock slew limit at TT, after this stage's buffers had brought every pin
+# under its limit at SS on the routing stage's wires.
+proc near_changed_cells {changed_cells} {
+  global block
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set bin [expr {10 * $dbu}]
+  set bins {}
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+      }
     }
   }
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set areas {}
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        if {[dict exists $bins $bx,$by]} {
+          lappend areas {*}[dict get $bins $bx,$by]
+        }
+      }
+    }
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set near [$inst getName] 1
+        break
+      }
+    }
+  }
+  return $near
+}
+set freed {}
+set kept_clock_nets 0
+if {$full_route} {
+  set near [near_changed_cells $changed_cells]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" &&
+        [dict exists $clock_nets_before [$net getName]] &&
+        [dict get $clock_nets_before [$net getName]] eq [net_pins $net]} {
+      set touched 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $near [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+      if {!$touched} {
+        incr kept_clock_nets
+        continue
+      }
+    }
+    dict set freed [$net getName] $net
+  }
+  note "5_eco: $kept_clock_nets clock nets keep their wires"
 } else {
   foreach inst $changed_cells {
     foreach iterm [$inst getITerms] {
@@ -780,7 +863,7 @@ dict for {name net} $freed {
   free_net $net
 }
 note [format "5_eco: %d new or resized cells; %d signal nets freed for routing, %s" \
-  [llength $changed_cells] [dict size $freed] [expr {$full_route ? "all of them" : "those on the changed cells"}]]
+  [llength $changed_cells] [dict size $freed] [expr {$full_route ? "all but the clock nets kept" : "those on the changed cells"}]]
 
 # ECO_STOP_BEFORE_ROUTE=1 (outside make) writes the repaired, legalized
 # placement to 5_eco_placed.odb and stops, to judge a repair before its
