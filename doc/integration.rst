@@ -638,9 +638,17 @@ these are the ones that matter.
   than 20 um from their tile pins, since the vertex SRAMs stood in front of
   the pins of tiles 0 and 4. The floorplan now moves the spine's SRAM pairs
   4.32 um inward (88de64b), and makes the M8 straps supply pins beside the
-  M9 ones (4dd4689); the build that has both changes has reached the top's
-  routing, and meets the repeater distance there (farthest 13.4 um). The
-  figures in these notes are those of e5ac815 until it finishes.
+  M9 ones (4dd4689). A third build from an empty folder with both changes
+  met the repeater distance on its final databases (farthest 13.4 um) and
+  had its supply pins on M8 and M9; the tile passed sign-off there, and the
+  top failed it only on clock slew (18 register clock pins at up to
+  71.2 ps against 60 ps at TT), with setup +5.3 ps at SS and hold +1.4 ps
+  at FF (record Third clean rebuild). Its own flat timing missed setup by
+  12.6 ps on the enables of the cluster intake's leaf clock gates from
+  ``ray_valid``, which the input budget in flat timing counts from a later
+  reference than sign-off's. A fourth build with the fix for the clock
+  slew is running (record Fourth clean rebuild). The figures in these notes
+  are those of e5ac815 until a build of the current flow is signed off.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is

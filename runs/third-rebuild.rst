@@ -209,6 +209,17 @@ The causes, read from the paths and the nets:
   buffers clock pins over 75 ps at SS on the routing stage's wires, and
   its own routing of every signal net changed these.
 
+The own floorplan check (``flow/check_floorplan.tcl`` with
+``CHECK_STAGE=6_final``, run by hand on the final database of each level)
+passed every item at both levels, among them::
+
+   PASS repeaters: 160 repeaters, 0 more than 20 um from their tile pins, farthest 13.4 um
+   PASS supply_layer: supply pins on {M8 M9}, plan M8 M9
+
+and the top's abstract LEF, read by hand, has ``VDD`` and ``VSS`` pins on
+M8 and M9. The other own checks (``scan-shift``, ``xstate``, ``vt-share``,
+``power-ratio``) were not run on these views.
+
 The balance stage, and a clock slew stage that did not converge
 ----------------------------------------------------------------
 
@@ -269,3 +280,17 @@ stopped, shows the rows between each SRAM pair and the tiles:
    :width: 260
 
 .. _top-clock-tree: top-clock-tree.rst
+
+The end of this build
+---------------------
+
+The balance stage was not run by make on this build: the machine that
+held the build folder was replaced before ``make views`` reached it, and
+nothing of the folder was left. So the balance stage has only the scratch
+trial above, and its views were never made or signed off. The figures of
+this build that stand are those above: the tile's, the top's up to the
+repair stage, and the sign-off and own checks of the views without the
+balance stage. The fourth build from an empty folder (`fourth-rebuild`_)
+has the balance stage and the repair stage's kept clock wires.
+
+.. _fourth-rebuild: fourth-rebuild.rst

@@ -45,16 +45,24 @@ further in, so that rows lie between them and the tiles for the tile
 repeaters (88de64b); the top's supply pins are on M8 and M9 (4dd4689); and
 the top's tree stage puts far tree buffers on buffered lines of their own
 (4f90a38). A third build from an empty folder, with `THREADS=14 make
-signoff` in a fresh clone, has these changes and has routed the top
-with 0 markers; its repair stage had not finished when the build was
-stopped ([third-rebuild](runs/third-rebuild.rst)). The tile's figures equal
-the earlier ones; at the top's tree stage the skew is 80.3 ps and the own
-floorplan check passes every item, the repeaters (farthest 13.4 um) and
-the supply pins among them; the routed top read -37.1 ps of setup against
-inputs held 20 ps tighter before its repair, 14 ps worse than the routed
-top of e5ac815's line, so its closure is not yet known. The top figures in the table below are
-still those of e5ac815, with the earlier floorplan, until that build
-finishes.
+signoff` in a fresh clone at 6cb82ca's flow, reached the views and
+sign-off ([third-rebuild](runs/third-rebuild.rst)): `SIGNOFF PASS rti_tile:
+26 passed` and `SIGNOFF FAIL kickapoo_rti: 27 passed; failed: clocks`, in
+the clone, where sign-off compares no lock. The top's slack passed there
+(setup +5.273 ps at SS, hold +1.412 ps at FF); its clock slew failed, 18 of
+11,195 register clock pins at up to 71.2 ps against 60 ps at TT, because
+the repair stage routed the clock nets again among every signal net after
+it had judged them. The own `clock-tree` check failed on a skew of 100.2
+ps at SS and `flat-sta` on setup at -12.6 ps on paths from `ray_valid`;
+the floorplan check passed every item on its final databases, the
+repeaters (farthest 13.4 um) and the supply pins on M8 and M9 among them.
+That folder too was lost with its machine before the balance stage, which
+moves the window and the clock gates' Vt on the routed top, was run by
+make. A fourth build from an empty folder, at 07db742, where the repair
+stage keeps the unchanged clock nets' wires, is running
+([fourth-rebuild](runs/fourth-rebuild.rst)). The top figures in the table
+below are still those of e5ac815, with the earlier floorplan, until a build
+of the current flow is signed off.
 
 ## Targets and measured results
 
@@ -75,7 +83,7 @@ finishes.
 | Total cells | about 234,000 | 244,336 at synthesis; 267,791 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); e5ac815 views (repair stage with the last swaps), own `vt-share` |
 | Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 6 of 160 tile repeaters more than 20 um from their tile pins (farthest 24.2 um; the vertex SRAMs stand in front of tiles 0 and 4), open | e5ac815 views (repair stage with the last swaps), own `floorplan-final` |
+| Plain channels between tiles | at most 10 um | none over 10 um; 0 of 160 tile repeaters more than 20 um from their tile pins (farthest 13.4 um), pass | 6cb82ca flow, third rebuild's final databases, own floorplan check run by hand ([third-rebuild](runs/third-rebuild.rst)); on the e5ac815 views 6 were over (farthest 24.2 um) |
 | Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at e5ac815: 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
 | SLVT share | at most 32% of cells | 0.12% of 267,791 cells over all levels | e5ac815 views (repair stage with the last swaps), own `vt-share` |
@@ -113,20 +121,29 @@ floorplan check's repeaters.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
-- 6 of 160 tile repeaters more than 20 um from their tile pins (farthest
-  24.2 um) on the e5ac815 views: the vertex SRAMs stood 4.3 um in front of
-  the pins of tiles 0 and 4, so the nearest rows lay past them. The
-  floorplan now moves the spine's SRAM pairs 4.32 um inward (88de64b); the
-  third rebuild meets the check at its tree stage (0 over 20 um, farthest
-  13.4 um) at 13 ps worse WNS at placement (-17.5 ps); the item stays open
-  until its final views pass ([third-rebuild](runs/third-rebuild.rst)).
-- The top's abstract had its supply pins on M9 only on the e5ac815 views,
-  while the hand-off asks for power pins on M8 and M9. The floorplan now
-  makes both layers pins (4dd4689), and the own floorplan check and the
-  hand-off's abstract check expect both; open until the final views show
-  them.
+- The top's register clock pins over the 60 ps clock slew limit at TT on
+  the third rebuild's views: 18 of 11,195, up to 71.2 ps, since the repair
+  stage routed the clock nets again after judging their slew. The repair
+  stage keeps those wires since 07db742; open until a build of it is
+  signed off.
+- The own `flat-sta` check on the third rebuild's views: setup -12.6 ps at
+  SS in func on the enables of the cluster intake's leaf clock gates from
+  `ray_valid` (a fan-out of 96 through four buffers, 166 ps, into gates
+  clocked about 120 ps ahead of the flops' mean); flat timing counts the
+  input budgets from a reference 21.5 ps later than sign-off's. The
+  balance stage's faster gates took about 11 ps back in a scratch trial
+  (held-input figure -4.5 ps). The cause lies in the RTL: `ray_valid`
+  feeds the intake's clock enable directly.
+- The own `clock-tree` check on the same views: skew 100.2 ps at SS
+  against 100 ps; the balance stage's trial took the window to 95.4 ps.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
+
+Closed since the e5ac815 views, on the third rebuild's final databases
+(own floorplan check, run by hand on `6_final.odb` of both levels): every
+tile repeater within 20 um of its tile pins (0 of 160 over, farthest
+13.4 um), and the top's supply pins on M8 and M9 (`supply_layer` pass, and
+the abstract LEF's `VDD` and `VSS` with pins on both layers).
 
 ## RTL freeze
 
