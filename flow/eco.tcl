@@ -779,8 +779,9 @@ foreach inst [$block getInsts] {
 }
 set full_route [expr {$level eq "kickapoo_rti" || [llength $changed_cells] > 200}]
 # A clock net keeps its routed wires where it joins the same pins as before
-# the repair and none of its cells changed or stands within 2 um of a changed
-# cell (a new cell beside a pin can take that pin's access point, DRT-1231).
+# the repair and none of its cells changed or stands beside a changed cell,
+# within 2 um in its row or the rows above and below (a new cell beside a
+# pin can take that pin's access point, DRT-1231).
 # The third clean rebuild's top (6cb82ca) freed its clock nets too, and the
 # leaf wires routed again among every signal net came out slower: its
 # sign-off found 18 register clock pins at 65 to 71.2 ps against the 60 ps
@@ -789,15 +790,16 @@ set full_route [expr {$level eq "kickapoo_rti" || [llength $changed_cells] > 200
 proc near_changed_cells {changed_cells} {
   global block
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set margin [expr {2 * $dbu}]
+  set margin_x [expr {2 * $dbu}]
+  set margin_y [expr {round(0.3 * $dbu)}]
   set bin [expr {10 * $dbu}]
   set bins {}
   foreach inst $changed_cells {
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
+    set x0 [expr {[$box xMin] - $margin_x}]
+    set y0 [expr {[$box yMin] - $margin_y}]
+    set x1 [expr {[$box xMax] + $margin_x}]
+    set y1 [expr {[$box yMax] + $margin_y}]
     for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
       for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
         dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]

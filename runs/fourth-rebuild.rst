@@ -21,3 +21,49 @@ Against the third build's scripts (6cb82ca), two stages changed:
 Logs are in ``build/<level>/logs``.
 
 .. _third-rebuild: third-rebuild.rst
+
+Tile
+----
+
+Synthesis, floorplan, placement, the tree stage, routing (on 14
+threads), the repair stage, the final stage and the three timing views
+(one session a corner) ran in 23 minutes, from 06:19 to 06:42. Every
+figure equals those of the earlier clean rebuilds::
+
+   3_place: WNS 146.6 ps, TNS 0.0 ps at ss
+   4_cts: 1575 flops at ss clk, insertion 264.2 to 289.7 ps (mean 275.2), skew 25.4 ps, within the 330/35 ps budget
+   4_cts: 210 tree buffers, 689 hold buffers
+   5_route: WNS 56.8 ps at ss on global routes
+   5_route: 0 DRC violations after detailed routing
+   5_eco_before: WNS 98.0 ps at ss
+   5_eco_before: worst hold 5.8 ps at ff
+   5_eco_before: clk at flops 256.8 to 285.4 ps at ss, skew 28.6 ps
+   5_eco: timing, skew, clock slew and the electrical limits met on extracted wires, nothing to repair
+   6_final: WNS 98.0 ps, worst hold 18.4 ps at ss
+   6_final: WNS 424.2 ps, worst hold 5.8 ps at ff
+
+Top
+---
+
+Synthesis gave 72,175 cells without buffers and ties, as before; the
+floorplan::
+
+   die 212.976 x 340.740 um, core 208.656 x 336.420 um, spine 86.292 um, SRAMs in the spine
+   free row area 23016 um2, starting utilization 45.4% with scan flops
+
+A trial of the kept clock wires
+-------------------------------
+
+Before the top reached its repair stage, a scratch session on a copy of
+the tile's routed database (``5_route.odb`` of this build) freed the wires
+of every signal net but the 231 clock nets (22,351 nets), then ran pin
+access, the incremental global route and detailed routing as the repair
+stage does, on 4 threads. It converged in 20 minutes (2,159, 206, 105, 2
+and 0 markers), and none of the 231 clock nets' wires changed length. A
+second scratch session checked which clock nets the repair stage would
+free after a change: with a new buffer placed beside a flop and one flop's
+clock pin moved to a new net, it freed the net that lost the pin, the new
+net and the four clock nets of the cells beside the buffer, and kept the
+other 226. Its first version counted every cell within 2 um in any
+direction as beside a change (up to seven rows above and below); it now
+takes 2 um in the row and 0.3 um across, the rows above and below.
