@@ -100,6 +100,27 @@ foreach corner $::env(CORNERS) {
   dict set hold_before $corner [sta::worst_slack -corner $corner -min]
 }
 
+# Swap each named cell to one of its two masters ({before after}, index 0
+# or 1), and tell whether setup or hold at some corner came out worse than
+# before the stage and below zero
+proc swap_to {swaps index} {
+  global block
+  dict for {name masters} $swaps {
+    [$block findInst $name] swapMaster [lindex $masters $index]
+  }
+  sta::delays_invalid
+}
+proc timing_worse {} {
+  global setup_before hold_before
+  set worse [expr {[sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
+      set worse 1
+    }
+  }
+  return $worse
+}
+
 # A clock cell's variant one Vt slower (step 1) or faster (step -1), within
 # the flow's Vt list: leaf buffers and inverters go slower, clock gates
 # faster
@@ -160,22 +181,10 @@ for {set round 1} {$round <= 2 && $skew > $skew_limit} {incr round} {
     dict set swaps $leaf [list [$inst getMaster] $variant]
   }
   if {![dict size $swaps]} break
-  dict for {leaf masters} $swaps {
-    [$block findInst $leaf] swapMaster [lindex $masters 1]
-  }
-  sta::delays_invalid
+  swap_to $swaps 1
   set new_skew [window "5_balance_round_$round"]
-  set worse [expr {$new_skew >= $skew || [sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
-      set worse 1
-    }
-  }
-  if {$worse} {
-    dict for {leaf masters} $swaps {
-      [$block findInst $leaf] swapMaster [lindex $masters 0]
-    }
-    sta::delays_invalid
+  if {$new_skew >= $skew || [timing_worse]} {
+    swap_to $swaps 0
     note [format "5_balance: round %d's %d swaps taken back (window or timing worse)" $round [dict size $swaps]]
     break
   }
@@ -217,22 +226,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $gates]} {
-  dict for {gate masters} $gates {
-    [$block findInst $gate] swapMaster [lindex $masters 1]
-  }
-  sta::delays_invalid
+  swap_to $gates 1
   set gate_skew [window 5_balance_gates]
-  set worse [expr {$gate_skew > max($skew, $skew_limit) || [sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
-      set worse 1
-    }
-  }
-  if {$worse} {
-    dict for {gate masters} $gates {
-      [$block findInst $gate] swapMaster [lindex $masters 0]
-    }
-    sta::delays_invalid
+  if {$gate_skew > max($skew, $skew_limit) || [timing_worse]} {
+    swap_to $gates 0
     note [format "5_balance: %d clock gates one Vt faster for their enables broke the window or timing, taken back" \
       [dict size $gates]]
   } else {
@@ -277,24 +274,11 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -s
   }
 }
 if {[dict size $drivers]} {
-  dict for {driver masters} $drivers {
-    [$block findInst $driver] swapMaster [lindex $masters 1]
-  }
-  sta::delays_invalid
+  swap_to $drivers 1
   set input_skew [window 5_balance_inputs]
   set flat_after [flat_slack]
-  set worse [expr {$flat_after <= $flat_before || $input_skew > max($skew, $skew_limit) ||
-    [sta::worst_slack -corner ss -max] < min(0.0, $setup_before)}]
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -min] < min(0.0, [dict get $hold_before $corner])} {
-      set worse 1
-    }
-  }
-  if {$worse} {
-    dict for {driver masters} $drivers {
-      [$block findInst $driver] swapMaster [lindex $masters 0]
-    }
-    sta::delays_invalid
+  if {$flat_after <= $flat_before || $input_skew > max($skew, $skew_limit) || [timing_worse]} {
+    swap_to $drivers 0
     note [format "5_balance: %d clock drivers of short input paths one Vt slower took the held-input figure from %.1f to %.1f ps or broke the window or hold, taken back" \
       [dict size $drivers] $flat_before $flat_after]
   } else {
