@@ -67,3 +67,26 @@ net and the four clock nets of the cells beside the buffer, and kept the
 other 226. Its first version counted every cell within 2 um in any
 direction as beside a change (up to seven rows above and below); it now
 takes 2 um in the row and 0.3 um across, the rows above and below.
+
+Placement gave the same figures as the third build (``3_place: WNS -17.5
+ps, TNS -543.6 ps at ss``, 78,740 cells), and so did the tree stage::
+
+   4_cts: worst hold 8.2 ps at ss
+   4_cts: worst hold -11.6 ps at ff
+   4_cts: 1824 tree buffers, 5617 hold buffers
+   4_cts: WNS -25.6 ps, TNS -192.0 ps at ss
+
+Routing began at 07:24. Its repair on the global routes found the same
+394 slew misses and 220 setup endpoints, and 2,727 hold endpoints. Where
+the hold repair spends its time (about 100 minutes in the third build,
+while 13 of the 14 threads wait) was read from six stack samples of the
+running process taken with gdb at 07:55: each sample was in the global
+router (``grt::FastRouteCore::run``, in its congestion history and
+overflow passes over the whole grid) under
+``est::EstimateParasitics::updateParasitics``, called from
+``rsz::RepairHold::makeHoldDelay``. Each hold buffer is followed by an
+incremental global route of the nets that it touched, and each of those
+walks the whole routing grid. A hold repair on placement estimates at the
+tree stage, with a margin for the difference to global routes, and a
+short pass on global routes would avoid most of it; that is a change for
+a later build, not this one.
