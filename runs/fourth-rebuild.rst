@@ -90,3 +90,56 @@ walks the whole routing grid. A hold repair on placement estimates at the
 tree stage, with a margin for the difference to global routes, and a
 short pass on global routes would avoid most of it; that is a change for
 a later build, not this one.
+
+After the repair on global routes the figures equal the third build's::
+
+   5_route: global route overflow 0 after repair
+   5_route: WNS -15.3 ps at ss on global routes
+   5_route: worst hold 13.4 ps at ss on global routes
+   5_route: worst hold 6.2 ps at ff on global routes
+
+Detailed routing passed 14,872, 1,866, 1,126, 33, 5, 5 and 0 markers
+(peak about 34 GB) and wrote ``5_route.odb`` at 10:35, 3 hours 11 minutes
+after the stage began::
+
+   5_route: 0 DRC violations after detailed routing
+   5_route: 0 antenna violations on detailed routes
+
+The markers of the passes differ from the third build's (22,722, 2,430,
+1,437, ...), and so the routed wires do: the repair stage, which began at
+10:37, read against inputs held 20 ps tighter::
+
+   5_eco_before: WNS -39.4 ps at ss
+   5_eco_before: worst hold -3.5 ps at ss
+   5_eco_before: worst hold -15.3 ps at ff
+   5_eco_before: clk at flops 446.1 to 545.2 ps at ss, skew 99.1 ps
+   5_eco_before: 9 slew and 0 capacitance misses
+   5_eco: 167 cells swapped to another Vt (116 slower for hold, 1 more swapped back)
+   5_eco_swap_after: WNS -16.8 ps at ss
+   5_eco_swap_after: worst hold 2.1 ps at ss
+   5_eco_swap_after: worst hold -8.4 ps at ff
+   5_eco: not met after the Vt swaps; the repair goes on from the swapped database
+
+against -37.1 ps before and -16.8 ps after the swaps in the third build.
+
+The repair on the swapped database then ran as in the third build, with
+the new limit for clock slew::
+
+   5_eco: 3 clock pins on split_234_0_clk over 70 ps at ss get 2 buffers
+   5_eco: 3 clock pins on net12386 over 70 ps at ss get 2 buffers
+   5_eco: 14 clock pins on clknet_2_3__leaf_intake_clk_regs over 70 ps at ss get 2 buffers
+   5_eco: 4 clock pins on clknet_1_1__leaf__016507_ over 70 ps at ss get 1 buffers
+   5_eco: 7 buffers for clock slew
+   5_eco_clock_slew: clk at flops 446.1 to 545.2 ps at ss, skew 99.1 ps
+   5_eco: 12 leaves clocked later
+   5_eco: 27 buffers and inverters over 300 ps of slew at ss upsized
+   5_eco: 2192 clock nets keep their wires
+   5_eco: 164 new or resized cells; 88660 signal nets freed for routing, all but the clock nets kept
+
+The ray intake's leaf gate ``u_cell_leaf_5`` again could not be clocked
+later for its input-port setup (16.7 ps needed, 15.6 ps of launch slack at
+its flops). The detailed routing of the freed nets, with the kept clock
+wires, began at about 10:56 and passed 15,051 markers after its first pass
+(22,874 in the third build, which freed every net); it was still running
+when this record was written at 11:35, and its result, the balance stage,
+the views and sign-off are to come from the same build folder.

@@ -58,9 +58,13 @@ the floorplan check passed every item on its final databases, the
 repeaters (farthest 13.4 um) and the supply pins on M8 and M9 among them.
 That folder too was lost with its machine before the balance stage, which
 moves the window and the clock gates' Vt on the routed top, was run by
-make. A fourth build from an empty folder, at 07db742, where the repair
-stage keeps the unchanged clock nets' wires, is running
-([fourth-rebuild](runs/fourth-rebuild.rst)). The top figures in the table
+make. A fourth build from an empty folder, at 07db742 (brought to b71f9b6
+before its top reached the repair stage, whose scripts those commits
+change), where the repair stage keeps the unchanged clock nets' wires and
+holds clock pins to 70 ps at SS, has repeated the tile's figures and the
+top's up to the routing stage, and was in the repair stage's detailed
+routing (2,192 clock nets kept, 15,051 markers after the first pass) when
+this README was last written ([fourth-rebuild](runs/fourth-rebuild.rst)). The top figures in the table
 below are still those of e5ac815, with the earlier floorplan, until a build
 of the current flow is signed off.
 
