@@ -143,3 +143,36 @@ wires, began at about 10:56 and passed 15,051 markers after its first pass
 (22,874 in the third build, which freed every net); it was still running
 when this record was written at 11:35, and its result, the balance stage,
 the views and sign-off are to come from the same build folder.
+
+The end of the build
+--------------------
+
+The routing of the repair stage reached 0 markers (15,051, 1,796, 1,014,
+46, 9, 8, 8, 0), and make ran on through the balance stage, the views and
+sign-off in the clone, where sign-off compares no lock::
+
+   5_eco_after: WNS -51.9 ps at ss
+   5_eco_after: worst hold -1.5 ps at ff
+   5_eco_after: clk at flops 444.2 to 544.3 ps at ss, skew 100.0 ps
+   5_eco: 6 cells swapped to another Vt (0 slower for hold, 0 more swapped back)
+   5_eco_last_after: WNS -23.4 ps at ss
+   5_balance: 5 clock drivers of short input paths one Vt slower, held-input figure -12.2 to -7.3 ps
+   5_balance_after: WNS 3.8 ps at ss
+   5_balance_after: worst hold -1.5 ps at ff
+   5_balance_after: clk at flops 448.7 to 544.3 ps at ss, skew 95.5 ps
+   5_balance: 20 clock cells swapped; window met
+
+(WNS in the repair stage is against inputs held 20 ps tighter; the balance
+stage reads the SDC's own budgets.) Sign-off::
+
+   SIGNOFF PASS rti_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL kickapoo_rti (not signed off): 26 passed; failed: slack; open: clocks
+     fail hold/func/FF: -0.001486 ns, u_hit_writer.count[1][1]$_DFFE_PP_/QN to feeder_reset_n$_DFF_P_/SI; 1 of 24948 endpoints
+     fail slew/func/TT: 66.255 ps (at most 60), u_intake.u_ray_intake.slot[4]$_SDFFE_PP0P_/CLK; 13 of 11195 pins over
+     figures: setup_slack_ns=0.003829 power_mw=147.64 wire_length_um=6.7151e+05 synth_cells=75690 die_area_um2=72569
+
+Keeping the clock wires took the clock slew from 18 pins at up to 71.2 ps
+to 13 pins at up to 66.3 ps; it is not closed. One scan path misses hold
+at FF by 1.5 ps. make stopped at the top's sign-off, so the own checks did
+not run on these views, and sign-off was not run with the lock compared.
+Both misses are in ``signoff/pending`` with their next steps.

@@ -59,12 +59,13 @@ repeaters (farthest 13.4 um) and the supply pins on M8 and M9 among them.
 That folder too was lost with its machine before the balance stage, which
 moves the window and the clock gates' Vt on the routed top, was run by
 make. A fourth build from an empty folder, at 07db742 (brought to b71f9b6
-before its top reached the repair stage, whose scripts those commits
-change), where the repair stage keeps the unchanged clock nets' wires and
-holds clock pins to 70 ps at SS, has repeated the tile's figures and the
-top's up to the routing stage, and was in the repair stage's detailed
-routing (2,192 clock nets kept, 15,051 markers after the first pass) when
-this README was last written ([fourth-rebuild](runs/fourth-rebuild.rst)). The top figures in the table
+before its top reached the repair stage), where the repair stage keeps the
+unchanged clock nets' wires, finished in the clone
+([fourth-rebuild](runs/fourth-rebuild.rst)): `SIGNOFF PASS rti_tile` and
+`SIGNOFF FAIL kickapoo_rti` on slack (hold -1.486 ps at FF on one scan
+path) with clocks open (13 clock pins at up to 66.3 ps against 60 ps at
+TT); setup +3.8 ps, skew window 95.5 ps at the balance stage. Its own
+checks did not run. The top figures in the table
 below are still those of e5ac815, with the earlier floorplan, until a build
 of the current flow is signed off.
 
