@@ -10,6 +10,7 @@ module rti_cluster_intake (
   input  logic [127:0]     clu_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             queue_empty,
+  input  logic             queue_single,
   input  logic [7:0]       head_tag,
   input  logic [2:0][15:0] head_origin,
   input  logic [1:0]       head_axis,
@@ -66,6 +67,8 @@ module rti_cluster_intake (
   logic [50:0]        vertex_entry;
   logic [24:0]        index_entry;
   logic               can_start;
+  logic               sample;
+  logic               cut_waits;
   logic               accept;
   logic               interrupt;
   logic               body;
@@ -90,10 +93,15 @@ module rti_cluster_intake (
   assign can_start = ~queue_empty & ~cluster_full[bank];
 
   // Every header is registered and checked in the next cycle, to keep the
-  // tag compare off the input path. A header that cuts a body short waits
-  // there until its group and bank pair are ready, so that body beats
-  // always flow and clu_ready never depends on the beat.
-  assign clu_ready = rst_n & ((state == RECEIVE_BODY) | ((state == WAIT_HEADER) & can_start));
+  // tag compare off the input path. Body beats always flow. A header that
+  // cuts a body short is taken only while a group waits for it: when the
+  // body is the last cluster of the only group in the queue, the header
+  // stays at the port until the next group is accepted, so clu_ready then
+  // depends on bit 127 of the beat. A header taken there waits in
+  // HOLD_HEADER until its group and bank pair are ready.
+  assign sample = rst_n & ((state == RECEIVE_BODY) | ((state == WAIT_HEADER) & can_start));
+  assign cut_waits = (state == RECEIVE_BODY) & cluster_last[bank] & queue_single;
+  assign clu_ready = sample & ~(cut_waits & clu_data[127]);
 
   assign accept = clu_valid & clu_ready;
   assign header = accept & clu_data[127];
@@ -136,11 +144,12 @@ module rti_cluster_intake (
     end
   end
 
-  // Sample every beat that can be taken, so that clu_valid only drives the
-  // control flops. The held header is safe because clu_ready is low in
+  // Sample every beat that can be taken, so that clu_valid and bit 127 only
+  // drive the control flops. A header left at the port is sampled again
+  // until it is taken. The held header is safe because clu_ready is low in
   // HOLD_HEADER.
   always_ff @(posedge clk) begin
-    if (clu_ready) begin
+    if (sample) begin
       held_tag <= clu_data[125:118];
       held_last <= clu_data[126];
       held_id <= clu_data[117:102];

@@ -12,6 +12,7 @@ module rti_frame_queue (
   input  logic            pop,
   output logic            empty,
   output logic            full,
+  output logic            single,
   output logic [7:0]      head_tag,
   output logic [2:0][15:0] head_origin,
   output logic [1:0]      head_axis,
@@ -51,6 +52,7 @@ module rti_frame_queue (
 
   assign empty = (count == 3'd0);
   assign full = (count == 3'd4);
+  assign single = (count == 3'd1);
 
   // Keep the free entry loaded from the port, so that push only moves the
   // pointers

@@ -38,6 +38,7 @@ module rti_intake #(
 
   logic             queue_empty;
   logic             queue_full;
+  logic             queue_single;
   logic             frame_push;
   logic             frame_pop;
   logic [7:0]       push_tag;
@@ -91,6 +92,7 @@ module rti_intake #(
     .pop         (frame_pop),
     .empty       (queue_empty),
     .full        (queue_full),
+    .single      (queue_single),
     .head_tag    (head_tag),
     .head_origin (head_origin),
     .head_axis   (head_axis),
@@ -105,6 +107,7 @@ module rti_intake #(
     .clu_ready             (clu_ready),
     .clu_data              (clu_data),
     .queue_empty           (queue_empty),
+    .queue_single          (queue_single),
     .head_tag              (head_tag),
     .head_origin           (head_origin),
     .head_axis             (head_axis),
