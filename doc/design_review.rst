@@ -139,9 +139,8 @@ Findings
        best before the first batch's write and loses the closer hit
      - wrong closest hit
      - Every batch lasts at least three cycles, the distance from the
-       running-best read to its write. Setup also loads at most one batch
-       ahead, and eight loads take eight cycles, so the next batch of a
-       small group cannot start sooner
+       running-best read to its write. Setup, which makes one triangle
+       every four cycles in each lane, holds batches further apart
      - ``small``
    * - S3
      - After a core reset a cluster stream that was ahead of the ray stream

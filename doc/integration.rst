@@ -325,7 +325,9 @@ intake's leaf clock gates (own ``flat-sta``).
 
 ``ring_clk`` enters on the west edge in the ring channel and has a small
 tree of its own at the ring node, on the west side of the spine. It is
-asynchronous to ``clk``, and the two may come from unrelated sources. Its
+asynchronous to ``clk``, and the two may come from unrelated sources.
+``ring_clk`` may stop outside a reset. The core runs on, and ring accesses
+resume when it runs again. Its
 137 flops are clocked at 132.5 to 153.0 ps (mean 147.8 ps, skew 20.5 ps)
 at SS, 96.9 to 112.8 ps at TT and 77.7 to 91.3 ps at FF (own
 ``clock-tree`` check at e5ac815).
@@ -406,8 +408,8 @@ therefore run while a reset is low.
        on the third ``ring_clk`` cycle after the pin falls and ends on the
        third after it rises
    * - Minimum low
-     - 8 ``ring_clk`` cycles (32 ns)
-     - 8 ``ring_clk`` cycles (32 ns)
+     - 8 cycles of the slower of ``clk`` and ``ring_clk`` (32 ns)
+     - 8 cycles of the slower of ``clk`` and ``ring_clk`` (32 ns)
    * - Timing at the pin
      - At most one ``clk`` period (943 ps) to the first stage, no hold
        check
@@ -428,8 +430,9 @@ with both clocks running for at least 32 ns, then release them in either
 order. Until both sides are out of reset, a ring request for this node is
 answered with status 1 or 3, so a requester retries it.
 
-During a core reset and for a few cycles after it, ``clu_ready``,
-``ray_ready`` and ``hit_valid`` are low. The own ``xstate`` check, with
+``clu_ready``, ``ray_ready`` and ``hit_valid`` are low while a core reset
+acts, as the interface document gives in its section Resets. The own
+``xstate`` check, with
 every flop starting unknown, found ``clu_ready``, ``ray_ready``,
 ``hit_valid`` and ``ring_out_valid`` known in all 1,617 samples after
 reset (final views of b6afbb4).
@@ -494,6 +497,10 @@ derates early and late on cells and wires.
      - see Resets
      - 
      - no hold check
+
+One path runs from port to port: bit 127 of ``clu_data`` reaches
+``clu_ready`` in the same cycle, in the 183 ps that the cluster port's two
+380 ps budgets leave of the 943 ps cycle.
 
 The hold assumption is the same at every clocked port. An input must not
 change before the block's mean clock arrival, because the block's hold

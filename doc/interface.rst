@@ -109,7 +109,9 @@ in every cycle in which valid and ready are both high. Once the sender raises
 valid it must hold valid and the data unchanged until the transfer. The block
 follows the same rule on the hit port. Ready may rise and fall in any cycle,
 and the block never makes ``clu_ready`` or ``ray_ready`` depend on the
-matching valid in the same cycle.
+matching valid in the same cycle. ``clu_ready`` can depend on bit 127 of
+``clu_data`` in the same cycle (see Clusters), so that bit must not depend on
+``clu_ready``.
 
 Ray groups
 ----------
@@ -149,7 +151,8 @@ of every beat is the header marker.
 A count of 0 is taken as 1, and a count above ``RAYS_PER_GROUP`` is taken as
 ``RAYS_PER_GROUP``. The group then has exactly that many rays, which arrive in
 ceil(n/2) ray beats. Ray 2k is in bits 63:0 of beat k and ray 2k+1 in bits
-119:64. In the last beat of an odd count the upper ray is ignored.
+119:64. In the last beat of an odd count the upper ray is ignored. Bits
+126:120 of a ray beat are ignored.
 
 .. list-table:: Ray entry (64 bits, within a ray beat)
    :header-rows: 1
@@ -264,8 +267,11 @@ accepted is still waiting for clusters, so ``clu_ready`` stays low while the
 cluster port is ahead of the ray port. A header that arrives before the body
 of the current cluster is complete starts a new cluster. The interrupted
 cluster is then processed with the counts of its header and with unspecified
-data in the entries that were not sent, so the records of its group are
-unspecified.
+data in the entries that were not sent, so the depth, triangle and cluster id
+of its group's records are unspecified. When the interrupted cluster is the
+last of the only group waiting, ``clu_ready`` is low for the header beat
+until the next group's header has been accepted, and the interrupted cluster
+ends when the header is taken.
 
 Hit records
 -----------
@@ -373,13 +379,18 @@ The node treats flits as follows:
      - Nothing in that cycle; the request is passed to the core, and its
        reply leaves later in the first cycle without an incoming flit
 
+A waiting reply always leaves first. A request taken in its place while the
+core is in reset is answered with status 1 later.
+
 A reply keeps the request's address and has hop 0. A read reply carries the
-register's value, and a write reply carries the written data. Replies with
+register's value, and a write reply carries the request's data. Replies with
 status 1 or 3 carry the request's data unchanged. Bad addresses give status 2
 with data 0, and a write to them changes nothing. A write to a read-only
 register is answered with status 0 and changes nothing. The node holds at
 most one request in the core, so a requester that waits for each reply before
-its next request never sees status 3 outside a ring reset.
+its next request never sees status 3 outside a ring reset. After a ring
+reset, the next request for this node is taken as usual and served once the
+core has finished the request that the reset cut.
 
 The node samples ``ring_rst_n`` through a three-stage synchronizer, so a ring
 reset takes effect three ``ring_clk`` cycles after the pin falls and ends
@@ -418,12 +429,13 @@ Registers live in the core clock domain and are reset by ``rst_n`` alone.
      - read, write clears
      - 0
      - Bits 15:0: clusters discarded for a tag mismatch, saturating at
-       0xFFFF
+       0xFFFF; other bits read 0
    * - 3
      - GROUPS
      - read, write clears
      - 0
-     - Bits 15:0: groups whose last record has been taken, wrapping
+     - Bits 15:0: groups whose last record has been taken, wrapping;
+       other bits read 0
    * - 4
      - SCRATCH
      - read, write
@@ -433,25 +445,40 @@ Registers live in the core clock domain and are reset by ``rst_n`` alone.
      - PARAMS
      - read
      - ``RAYS_PER_GROUP``
-     - Bits 5:0: rays per group of this build
+     - Bits 5:0: rays per group of this build; other bits read 0
 
 A write to DISCARDS or GROUPS clears it whatever the data. An event in the same
-cycle as the clearing write is lost.
+cycle as the clearing write is lost. DISCARDS counts a discarded cluster no
+later than the ``clk`` edge that takes its first body beat. GROUPS counts a
+group on the edge after the one that takes its last record.
 
 Resets
 ------
 
-Each reset must be held low for at least eight ``ring_clk`` cycles (32 ns), so
-that the other domain sees it. Both resets may be applied alone, in any order,
-at any time. During a core reset and for a few cycles after it ``clu_ready``,
-``ray_ready`` and ``hit_valid`` are low.
+Each reset must be held low for at least eight cycles of the slower of
+``clk`` and ``ring_clk`` (32 ns at the rated clocks). Both resets may be
+applied alone, in any order, at any time.
+
+A core reset acts on the fourth ``clk`` edge that samples ``rst_n`` low and
+ends on the fourth that samples it high. Beats taken up to that edge are
+forgotten. ``clu_ready`` and ``ray_ready`` are low from that edge, and
+``hit_valid`` from the next, until the reset ends.
 
 A core reset alone clears the pipeline and the registers, and forgets every
 group and cluster whose header was accepted before it. Their remaining hit
 records are not sent, even a record that was being offered on the hit port.
 After the reset the cluster and ray intakes drop beats until they see a
 header, so a source may finish or abandon a beat sequence that the reset cut.
-A ring request that was open at the reset gets a reply with status 1.
+After a core reset, ``clu_ready`` stays low until a group header has been
+accepted. The cluster beats taken then, up to the next header, are dropped.
+
+The ring node sees a core reset through a two-flop synchronizer on
+``ring_clk``, from the second ``ring_clk`` edge after the fifth ``clk`` edge
+that samples ``rst_n`` low, to the second ``ring_clk`` edge after the fifth
+``clk`` edge that samples it high. A request for this node in that window gets
+a reply with status 1. A request taken before it is served as usual or, if
+the reset cuts it, answered with status 1. One whose reply already waits in
+the node keeps that reply.
 
 A ring reset alone clears the ring node. The core keeps running with its
 registers. A request that was open at the ring reset gets no reply and may or
@@ -478,8 +505,10 @@ Ordering
    * - Hit port held off
      - The pipeline does not stall. A finished group waits in its bank of
        running bests; the block stops issuing rays only when both banks hold
-       groups that are not yet drained, and stops accepting rays when both
-       ray-state banks are full or four group headers wait for clusters
+       groups that are not yet drained. The ray port takes a group header
+       once the previous group's rays are in, and holds its rays until a
+       ray-state bank is free, so at most three group headers wait for
+       clusters
    * - Cluster port ahead of the ray port
      - ``clu_ready`` stays low until the group that the next cluster belongs
        to has its header accepted

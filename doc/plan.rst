@@ -36,19 +36,20 @@ The ray feeder processes a pair (group, cluster) batch by batch. During a
 batch it reads the group's rays from the ray-state SRAM, one per cycle, and
 broadcasts them to all tiles. The first ray of each batch carries the swap
 flag, which makes the tiles switch to the coefficients that setup has just
-loaded. A batch takes max(n, 3) cycles for n rays, so a 32-ray group against a
-64-triangle cluster takes 8 x 32 = 256 cycles. Each tile returns a candidate
+loaded. A batch takes max(n, 32) cycles for n rays with one setup lane
+(``RAYS_PER_GROUP`` of 32 or more), and max(n, 16) with two, so a 32-ray group
+against a 64-triangle cluster takes 8 x 32 = 256 cycles. Each tile returns a candidate
 (hit and depth code) for each ray. The reduction picks the best of the eight,
 and the merge keeps it if it beats the ray's running best. When a group's last
 batch has left the pipeline, the hit writer sends one record per ray from the
 group's bank of running bests, while the next group runs in the other bank.
 
-There are no bubbles at batch, cluster or group boundaries when the sources
-keep up. The sustained rate holds for every legal ``RAYS_PER_GROUP`` (16 to
-48) under these conditions:
+The sustained rate holds for every legal ``RAYS_PER_GROUP`` (16 to 48) when
+the sources keep up and under these conditions:
 
-- a cluster's body, max(V, T) beats, is no longer than its pair, which is
-  8 x n cycles for 64 triangles (128 cycles at n = 16, 384 at n = 48);
+- clusters have 64 triangles, and a cluster's header and body, max(V, T) + 2
+  cycles at the cluster port, are at least four cycles shorter than its pair.
+  Shorter clusters can add cycles at their boundaries;
 - triangles are in strip order, so that the projected-vertex cache holds two
   of each triangle's three vertices and setup reads at most two vertices per
   triangle;
@@ -160,9 +161,9 @@ id, triangle index, bound) travels with the ray from stage 2, so a batch or
 cluster boundary never mixes one ray's fields with the next batch's. The
 running best is read in stage 12 and written at the end of stage 14, so the
 same ray slot must not be issued twice within three cycles. The feeder keeps
-every batch at least three cycles long, which only slows groups of one or two
-rays. In practice the next batch is later still, because setup loads only one
-batch ahead and its eight loads take eight cycles.
+every batch at least three cycles long. Setup sets a longer floor, because it
+makes one triangle every four cycles in each lane, so a batch takes at least
+32 cycles with one lane and 16 with two.
 
 The feeder starts a group only when the group's ray-state bank is loaded and
 its bank of running bests has been drained. It starts a batch only when setup
