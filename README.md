@@ -152,11 +152,15 @@ the abstract LEF's `VDD` and `VSS` with pins on both layers).
 
 ## RTL freeze
 
-The RTL is frozen at commit 59b0e50: nothing in `rtl/` has changed since,
-and the outline is fixed in the plan's floorplan section (212.976 x 340.740
-um, 1.6:1). Coverage runs in CI with the bench: 100% of lines and 99.65% of
-branches at commit 412ef7e. A later change to the RTL needs a reason from a
-report, a review or a failing test, and names it in its commit.
+The RTL was frozen at commit 59b0e50, with the outline fixed in the plan's
+floorplan section (212.976 x 340.740 um, 1.6:1). It has changed once since,
+at 7636735: the cluster intake took a header that cut the last cluster of
+the only waiting group while no other group waited, so a core reset then
+lost it and the block stopped answering. `clu_ready` now stays low for such
+a header until the next group is accepted. The tile's RTL is unchanged.
+Coverage runs in CI with the bench. A later change to the RTL needs a
+reason from a report, a review or a failing test, and names it in its
+commit.
 
 ## Using the repository
 
