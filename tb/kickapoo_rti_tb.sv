@@ -8,6 +8,7 @@ module kickapoo_rti_tb;
   localparam int ERROR_LIMIT = 30;
   localparam int MAX_SEGMENTS = 4;
   localparam int RESET_GRACE = 8;
+  localparam int RESET_RING_CYCLES = 8;
   localparam int RING_SYNC_STAGES = 3;
   localparam int RING_TIMEOUT = 200;
   localparam int SETTLE_TRIES = 40;
@@ -79,6 +80,10 @@ module kickapoo_rti_tb;
   int cut_clu = 0;
   int cut_ray = 0;
   int cut_records = 0;
+  int unspecified_first = -1;
+  int unspecified_count = 0;
+  int cut_header_clu [2] = '{default: 0};
+  int cut_header_ray [2] = '{default: 0};
   int watchdog_cycles = 0;
   bit settings_loaded = 1'b0;
 
@@ -252,6 +257,12 @@ module kickapoo_rti_tb;
         cut_clu = value[0];
         cut_ray = value[1];
         cut_records = value[2];
+      end else if (key == "unspecified" && fields == 3) begin
+        unspecified_first = value[0];
+        unspecified_count = value[1];
+      end else if (key == "cut_header" && fields == 5) begin
+        cut_header_clu = '{value[0], value[2]};
+        cut_header_ray = '{value[1], value[3]};
       end else if (key == "watchdog_cycles" && fields == 2)
         watchdog_cycles = value[0];
       else if (key == "end" && fields == 1)
@@ -350,7 +361,12 @@ module kickapoo_rti_tb;
       fail($sformatf("unexpected record %016h (%s)", record, describe(record)));
       return;
     end
-    if (record !== expected[exp_next][63:0])
+    if (exp_next >= unspecified_first && exp_next < unspecified_first + unspecified_count) begin
+      if (record[61:48] !== expected[exp_next][61:48])
+        fail($sformatf("record %0d after a cut cluster: expected tag %02h slot %0d, got %016h (%s)",
+                       exp_next, expected[exp_next][61:54], expected[exp_next][53:48], record,
+                       describe(record)));
+    end else if (record !== expected[exp_next][63:0])
       fail($sformatf("record %0d mismatch: expected %016h (%s), got %016h (%s)", exp_next,
                      expected[exp_next][63:0], describe(expected[exp_next][63:0]), record,
                      describe(record)));
@@ -902,6 +918,76 @@ module kickapoo_rti_tb;
     check_counters(segment_groups[0], segment_discards[0]);
     check_write(DISCARDS, 32'h0000_FFFF, "DISCARDS");
     check_read(DISCARDS, '0, "DISCARDS after clearing");
+    run_cut_header();
+  endtask
+
+  // send a header that cuts the last cluster of the only waiting group, and watch it wait
+  task automatic hold_cut_header(int part, int cycles);
+    int beat = cut_header_clu[part];
+    int held = 0;
+    @(negedge clk);
+
+    // every earlier group has been answered, so none waits for clusters
+    open_tags.delete();
+    clu_stop = beat + 1;
+    ray_stop = cut_header_ray[part];
+    exp_end = exp_next;
+    while (clu_next < beat || ray_next < ray_stop)
+      @(negedge clk);
+    if (!clu_beats[beat][127] || clu_beats[beat - 1][127] || !ray_beats[ray_stop][127])
+      fail($sformatf("cluster beat %0d and ray beat %0d are not a cut and a group header",
+                     beat, ray_stop));
+
+    // no group waits for clusters, so the header waits and the cut cluster stays open
+    while (held < cycles && clu_next == beat) begin
+      @(posedge clk);
+      if (clu_valid && clu_ready)
+        fail($sformatf("clu_ready high while cluster header %032h waits with no group waiting",
+                       clu_data));
+      @(negedge clk);
+      held++;
+    end
+    if (clu_next != beat)
+      fail($sformatf("cut header %032h taken after %0d cycles with no group waiting",
+                     clu_beats[beat], held));
+    else
+      $display("[%0.1f ns] cut header %032h held for %0d cycles, %0d records so far", $realtime,
+               clu_beats[beat], held, records_taken);
+  endtask
+
+  task automatic run_cut_header();
+    if (segments != MAX_SEGMENTS || unspecified_count == 0 || cut_header_clu[1] == 0) begin
+      fail($sformatf("%s.cfg lacks the segments, unspecified or cut_header lines", stem));
+      return;
+    end
+
+    // Run both sources at full rate with hit_ready high, the traffic in which the header cuts
+    // the cluster while the group's rays still arrive.
+    clu_gap_chance = 0;
+    ray_gap_chance = 0;
+    pause_chance = 0;
+    stall_chance = 0;
+    holdoff_chance = 0;
+
+    // the header waits for its group, and then ends the cut cluster
+    hold_cut_header(0, 300);
+    start_segment(1);
+    wait_segment(1);
+    check_counters(segment_groups[0] + segment_groups[1], segment_discards[1]);
+
+    // the same with a core reset while the header waits; it stays at the port through the reset
+    hold_cut_header(1, 50);
+    $display("[%0.1f ns] core reset with the cut header at the cluster port", $realtime);
+    @(negedge clk);
+    rst_n = 1'b0;
+
+    // at least eight whole ring_clk cycles
+    repeat (RESET_RING_CYCLES + 1) @(negedge ring_clk);
+    open_tags.delete();
+    core_reset_release();
+    start_segment(3);
+    wait_segment(3);
+    check_counters(segment_groups[3], segment_discards[3]);
   endtask
 
   task automatic run_reset_core();

@@ -18,10 +18,10 @@
 #
 #     rays_per_group R            RAYS_PER_GROUP that the files were made for
 #     bias B                      BIAS value written before any traffic
-#     segment C Y E G D           traffic between two core resets: cumulative
-#                                 ends of the cluster beats, ray beats and
-#                                 records, and the GROUPS and DISCARDS values
-#                                 expected after the segment
+#     segment C Y E G D           traffic up to a core reset or a check of the
+#                                 counters: cumulative ends of the cluster
+#                                 beats, ray beats and records, and the GROUPS
+#                                 and DISCARDS counts of the segment's traffic
 #     gaps C Y M                  per-mille chance of an idle gap before a
 #                                 cluster or ray beat, longest gap in cycles
 #     ray_pause P N               per-mille chance of an N-cycle pause before
@@ -34,6 +34,13 @@
 #     cut C Y N                   reset runs: the cluster and ray beat at which
 #                                 the sources pause, and the record count
 #                                 after which the reset is applied
+#     unspecified F N             records F to F+N-1 belong to a group whose
+#                                 last cluster was cut, so only their tag and
+#                                 slot are checked
+#     cut_header C Y K Z          mismatch: the cluster beat of a header that
+#                                 cuts the last cluster of the only waiting
+#                                 group, and the ray beat of the next group's
+#                                 header; C Y without a core reset, K Z with one
 #     watchdog_cycles N           core cycles after which the run fails
 #     end                         last line; a file without it is truncated
 
@@ -42,6 +49,7 @@ import math
 import random
 import sys
 import zlib
+from dataclasses import dataclass
 from fractions import Fraction
 from pathlib import Path
 
@@ -213,6 +221,41 @@ def cluster_from_points(frame, tag, cluster_id, last, points, triangles):
     return model.Cluster(tag, cluster_id, [frame.world(p) for p in points], triangles, last)
 
 
+@dataclass
+class CutCluster(model.Cluster):
+    """A cluster of which only the header and the first `sent` body beats go
+    out before the next header."""
+    sent: int = 0
+
+
+def cluster_words(cluster):
+    words = model.cluster_beats(cluster)
+    return words[:1 + cluster.sent] if isinstance(cluster, CutCluster) else words
+
+
+def fan_cluster(rng, frame, tag, vertex_count, triangle_count):
+    """A fan of triangles around vertex 0 over a ring of the other vertices,
+    with the shared flag, wrapping around the ring when it is short."""
+    ring_count = vertex_count - 1
+    while True:
+        depth = rng.randint(3000, 9000)
+        reach = depth // 3
+        a, b = rng.randint(-depth // 4, depth // 4), rng.randint(-depth // 4, depth // 4)
+        points = [(a, b, depth - rng.randint(200, 800))]
+        for k in range(ring_count):
+            angle = 2 * math.pi * (k + rng.uniform(-0.2, 0.2)) / ring_count
+            points.append((round(a + reach * math.cos(angle)), round(b + reach * math.sin(angle)),
+                           depth + rng.randint(-300, 300)))
+        triangles = [(1 + k % ring_count, 0, 1 + (k + 1) % ring_count, k > 0)
+                     for k in range(triangle_count)]
+        try:
+            cluster = cluster_from_points(frame, tag, rng.randrange(1, 1 << 16), True, points,
+                                          triangles)
+        except OutOfRange:
+            continue
+        return cluster, points
+
+
 # Expected results
 
 def candidates(group, clusters, rays_per_group, bias=(0, 0)):
@@ -259,6 +302,18 @@ class Run:
         assert len(records) == wanted, f"{self.name}: a group has no last cluster"
         self.segments.append((groups, clusters, records, discarded))
 
+    def add_cut_segment(self, group, cluster, groups, clusters):
+        """A group whose last cluster is cut, then the groups that follow.
+        The cut group's records hold only its tag and slot, and it has none
+        when no group follows, as a core reset then comes before the header
+        that ends its cluster."""
+        records, discarded = model.run_stream(groups, clusters, self.rays_per_group)
+        if groups:
+            count = model.group_ray_count(group, self.rays_per_group)
+            records = [model.record_word(False, group.tag, slot, 0, 0, 0)
+                       for slot in range(count)] + records
+        self.segments.append(([group] + groups, [cluster] + clusters, records, discarded))
+
     def setting(self, key, *values):
         self.settings.append((key, values))
 
@@ -266,7 +321,7 @@ class Run:
         clusters, rays, records, ends = [], [], [], []
         for groups, cluster_list, expected, discarded in self.segments:
             for cluster in cluster_list:
-                clusters += model.cluster_beats(cluster)
+                clusters += cluster_words(cluster)
             for group in groups:
                 rays += model.group_beats(group, self.rays_per_group)
             records += expected
@@ -1228,7 +1283,48 @@ def mismatch(r):
     run.setting("gaps", 100, 100, 4)
     run.setting("ray_pause", 250, 400)
     run.setting("hit_stall", 100, 0, 0, 0)
+    cut_header(run)
     return run
+
+
+def cut_header(run):
+    """The header of group 2's cluster cuts the only cluster of group 1 after
+    five of its 13 body beats, before the ray source sends group 2's header.
+    Group 3 follows. The run sends this once as it is and once with a core
+    reset while the header waits."""
+    r = run.rays_per_group
+    rng = run.rng
+    frame = random_frame(rng)
+    cluster, points = fan_cluster(rng, frame, 0x01, 4, 13)
+    cut = CutCluster(**vars(cluster), sent=5)
+    rays = [aim(rng, [points[0], points[1 + k % 3], points[1 + (k + 1) % 3]]) for k in range(13)]
+    cut_group = frame.group(0x01, rays)
+
+    frame = random_frame(rng)
+    second, points = fan_cluster(rng, frame, 0x02, 15, 13)
+    rays = []
+    for _ in range(r):
+        k = rng.randrange(13)
+        rays.append(aim(rng, [points[0], points[1 + k], points[2 + k]]))
+    groups = [frame.group(0x02, rays)]
+
+    frame = random_frame(rng)
+    third, points = bipyramid_cluster(rng, frame, 0x03, rng.randrange(1, 1 << 16), True)
+    rays = [aim(rng, [points[0], points[2 + rng.randrange(32)], points[1]]) for _ in range(r)]
+    groups.append(frame.group(0x03, rays))
+    clusters = [second, third]
+
+    first_record = sum(len(records) for _, _, records, _ in run.segments)
+    run.add_cut_segment(cut_group, cut, groups, clusters)
+    run.add_cut_segment(cut_group, cut, [], [])
+    run.add_segment(groups, clusters)
+    _, _, _, ends = run.beats()
+    sent = len(cluster_words(cut))
+    rays_sent = len(model.group_beats(cut_group, r))
+    run.setting("unspecified", first_record, model.group_ray_count(cut_group, r))
+    run.setting("cut_header", ends[0][0] + sent, ends[0][1] + rays_sent, ends[2][0], ends[2][1])
+    hits = sum(record >> 63 for _, _, records, _ in run.segments[-1:] for record in records)
+    run.notes.append(f"a cut last cluster, then {hits} hits in groups 2 and 3, twice")
 
 
 def mixed_groups(run, count, shadows=True):
