@@ -28,6 +28,6 @@ floorplan-final: views
 	@for level in $(TILE) $(TOP); do \
 	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level BUILD_ROOT=$(BUILD) CHECK_STAGE=6_final \
 	    $(OPENROAD_RUN) flow/check_floorplan.tcl > $(BUILD)/$$level/logs/check_final.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)|floorplan check" $(BUILD)/$$level/logs/check_final.log; \
+	  status=$$?; grep -E "^(PASS|FAIL|SKIP)|floorplan check" $(BUILD)/$$level/logs/check_final.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done

@@ -121,4 +121,49 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.sha
 	@$(TOP_ENV) $(RUN) $(TOP_BUILD)/logs/3_place.log $(OPENROAD_RUN) flow/place.tcl
 	@tail -n 2 $(TOP_BUILD)/reports/3_place_timing.txt
 
+# CI: the top placed on views of the placed tile
+# CI builds no routed tile. Its top reads views written from the tile's
+# placement into a folder of their own, so that they never stand in for the
+# release views, and is laid out there too, from the top's synthesis.
+CI_BUILD := $(BUILD)/ci
+CI_TILE_BUILD := $(CI_BUILD)/$(TILE)
+CI_TOP_BUILD := $(CI_BUILD)/$(TOP)
+CI_TILE_VIEWS := $(CI_TILE_BUILD)/$(TILE).lef $(foreach corner,ss tt ff,$(CI_TILE_BUILD)/$(TILE)_$(corner).lib)
+CI_TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(CI_TOP_BUILD) BUILD_ROOT=$(CI_BUILD) SDC_FILE=$(TOP_SDC) \
+  RTL_FILES="$(TOP_RTL)" BLACKBOXES="$(TILE)" MACRO_LIBS="$(SRAM_LIBS)" \
+  MACRO_LEFS="$(SRAM_LEFS) $(CI_TILE_BUILD)/$(TILE).lef" \
+  BLOCK_LIBS_SS=$(CI_TILE_BUILD)/$(TILE)_ss.lib BLOCK_LIBS_TT=$(CI_TILE_BUILD)/$(TILE)_tt.lib \
+  BLOCK_LIBS_FF=$(CI_TILE_BUILD)/$(TILE)_ff.lib
+
+.PHONY: ci-abstract-tile ci-floorplan-top ci-place-top
+
+ci-abstract-tile: $(CI_TILE_VIEWS)
+ci-floorplan-top: $(CI_TOP_BUILD)/2_floorplan.odb
+ci-place-top: $(CI_TOP_BUILD)/3_place.odb
+
+$(CI_TILE_BUILD)/abstract.sha: $(TILE_BUILD)/3_place.odb FORCE
+	@flow/stamp.sh $@ $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(OPENROAD_SCRIPTS) flow/placed_abstract.tcl
+$(CI_TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/1_synth.v $(CI_TILE_VIEWS) FORCE
+	@flow/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(CI_TILE_VIEWS) \
+	  $(FLOORPLAN_SCRIPTS) flow/floorplan_$(TOP).tcl -- $(CORNERS)
+$(CI_TOP_BUILD)/place.sha: $(CI_TOP_BUILD)/2_floorplan.odb $(CI_TILE_VIEWS) FORCE
+	@flow/stamp.sh $@ $(CI_TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(CI_TILE_VIEWS) $(PLACE_SCRIPTS) \
+	  -- $(CORNERS) $(REPAIR_VT)
+
+$(CI_TILE_VIEWS) &: $(CI_TILE_BUILD)/abstract.sha
+	@for corner in ss tt ff; do \
+	  $(TILE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(CI_TILE_BUILD) $(RUN) $(CI_TILE_BUILD)/logs/4_abstract_$$corner.log \
+	    $(OPENROAD_RUN) flow/placed_abstract.tcl || exit 1; \
+	done
+
+$(CI_TOP_BUILD)/2_floorplan.odb: $(CI_TOP_BUILD)/floorplan.sha
+	@mkdir -p $(CI_TOP_BUILD)/reports
+	@cp $(TOP_BUILD)/1_synth.v $(CI_TOP_BUILD)/1_synth.v
+	@$(CI_TOP_ENV) $(RUN) $(CI_TOP_BUILD)/logs/2_floorplan.log $(OPENROAD_RUN) flow/floorplan.tcl
+	@cat $(CI_TOP_BUILD)/reports/floorplan.txt
+
+$(CI_TOP_BUILD)/3_place.odb: $(CI_TOP_BUILD)/place.sha
+	@$(CI_TOP_ENV) $(RUN) $(CI_TOP_BUILD)/logs/3_place.log $(OPENROAD_RUN) flow/place.tcl
+	@tail -n 2 $(CI_TOP_BUILD)/reports/3_place_timing.txt
+
 include flow/route.mk

@@ -9,9 +9,11 @@ RING_RTL := rtl/rti_sync.sv rtl/rti_reset_sync.sv rtl/rti_regs.sv rtl/rti_ring_b
   rtl/rti_ring_node.sv rtl/rti_register_ring.sv
 
 .PHONY: test-checks test test-unit test-tile test-setup test-ring test-idle-clock test-signoff \
-  test-signoff-top test-signoff-tile test-flow test-early test-floorplan
+  test-signoff-top test-signoff-tile test-flow test-early test-floorplan test-floorplan-tile \
+  test-floorplan-top floorplan-selftest
 
-test: test-unit test-signoff test-flow test-early test-floorplan test-checks
+# The layout goes first, since the top's placement is the longest job
+test: test-flow test-unit test-signoff test-early test-floorplan test-checks
 	@echo "make test: every check passed"
 
 test-unit: test-tile test-setup test-ring test-idle-clock
@@ -98,19 +100,60 @@ test-signoff-top:
 test-signoff-tile:
 	$(SIGNOFF) run signoff/rti_tile.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_tile
 
-# The tile through placement, and the top through synthesis
-test-flow: place-tile synth-top
+# The tile through placement, and the top through placement on the placed
+# tile's views, with the floorplan's and placement's guards
+test-flow: place-tile synth-top ci-place-top
 
 # Constraints and taps in every mode and corner
-test-early: test-flow
+test-early: place-tile synth-top
 	$(SIGNOFF) run signoff/rti_tile.toml --early $(TILE_BUILD)/3_place.odb -j 4 --out $(BUILD)/signoff/early_tile
 	$(SIGNOFF) run signoff/kickapoo_rti.toml --early $(TOP_BUILD)/1_synth.v -j 4 --out $(BUILD)/signoff/early_top
 
-# The placed tile against the floorplan and scan targets
-test-floorplan: test-flow
-	LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) BUILD_ROOT=$(BUILD) $(OPENROAD_RUN) flow/check_floorplan.tcl \
-	  > $(TILE_BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)" $(TILE_BUILD)/logs/check_floorplan.log; exit 1; }
-	@grep -E "^(PASS|FAIL)|floorplan check" $(TILE_BUILD)/logs/check_floorplan.log
+# Both placed levels against the floorplan and scan targets, and the top's
+# check seen to fail on faults
+test-floorplan: test-floorplan-tile test-floorplan-top floorplan-selftest
+
+# Run the floorplan check: level, build folder, build root, stage, log
+define floorplan_check
+	@LEVEL=$(1) BUILD_DIR=$(2) BUILD_ROOT=$(3) CHECK_STAGE=$(4) $(OPENROAD_RUN) flow/check_floorplan.tcl > $(5) 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|SKIP) |^floorplan check" $(5); \
+	  if ! grep -q "^floorplan check: " $(5); then tail -n 20 $(5); echo "the floorplan check stopped, see $(5)"; exit 1; fi; \
+	  exit $$status
+endef
+
+test-floorplan-tile: place-tile
+	@echo "== floorplan check of the placed tile"
+	$(call floorplan_check,$(TILE),$(TILE_BUILD),$(BUILD),3_place,$(TILE_BUILD)/logs/check_floorplan.log)
+
+test-floorplan-top: ci-place-top
+	@echo "== floorplan check of the top placed on the placed tile's views"
+	$(call floorplan_check,$(TOP),$(CI_TOP_BUILD),$(CI_BUILD),3_place,$(CI_TOP_BUILD)/logs/check_floorplan.log)
+
+# A copy of the placed top with one SRAM moved, a tile turned, a north pin on
+# the south edge and chains 2 and 3 merged must fail exactly the items that
+# these faults break, each naming its fault
+FLOORPLAN_FAULT_ITEMS := keep_outs macro_orientation macro_places pin_sides scan_chains
+
+floorplan-selftest: ci-place-top
+	@echo "== floorplan check of the placed top with four faults: expecting FAIL"
+	@LEVEL=$(TOP) BUILD_DIR=$(CI_TOP_BUILD) $(RUN) $(CI_TOP_BUILD)/logs/floorplan_faults.log \
+	  $(OPENROAD_RUN) tests/cases/floorplan_faults.tcl
+	@grep -E "^(moved|turned|merged)" $(CI_TOP_BUILD)/logs/floorplan_faults.log
+	@log=$(CI_TOP_BUILD)/logs/check_floorplan_faults.log; \
+	LEVEL=$(TOP) BUILD_DIR=$(CI_TOP_BUILD) BUILD_ROOT=$(CI_BUILD) CHECK_STAGE=3_place_faults \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl > $$log 2>&1; \
+	status=$$?; grep -E "^FAIL |^floorplan check" $$log; \
+	failed=$$(grep "^FAIL " $$log | cut -d" " -f2 | tr -d : | LC_ALL=C sort | xargs); \
+	if [ $$status -eq 0 ] || [ "$$failed" != "$(FLOORPLAN_FAULT_ITEMS)" ] \
+	  || ! grep -q "^FAIL keep_outs: .* by u_ray_bank_0" $$log \
+	  || ! grep -q "^FAIL macro_places: .*u_ray_bank_0.* moved" $$log \
+	  || ! grep -q "^FAIL macro_places: .*u_tile_5 moved" $$log \
+	  || ! grep -q "^FAIL macro_orientation: .*u_tile_5 R0" $$log \
+	  || ! grep -q "^FAIL pin_sides: .*clu_valid south, not north" $$log \
+	  || ! grep -q "^FAIL scan_chains: .*chain 2 " $$log; then \
+	  echo "FAIL floorplan-selftest: the faults were not each reported, see $$log"; exit 1; \
+	fi; \
+	echo "PASS floorplan-selftest: the moved SRAM, the turned tile, the pin on the south edge and the merged chains fail"
 
 # The own timing checks against their small two-level case, on which each must fail once
 test-checks: flat-sta-selftest clock-tree-selftest vt-share-selftest
