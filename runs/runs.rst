@@ -311,6 +311,36 @@ the stage's own report in ``build/<level>/reports``.
      - 
      - 
      - 
+   * - `fourth-rebuild`_
+     - b71f9b6
+     - ``kickapoo_rti``
+     - to sign-off, from an empty folder (FAIL: hold at FF, clock slew open)
+     - +3.8
+     - 
+     - -1.5 (FF)
+     - 0
+     - 0
+     - 
+   * - `fifth-rebuild`_
+     - 7636735
+     - ``rti_tile``
+     - to sign-off, from an empty folder (PASS, figures as before)
+     - +98.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 
+   * - `fifth-rebuild`_
+     - 7636735
+     - ``kickapoo_rti``
+     - clock tree (cluster header fix)
+     - -44.8
+     - -2715.1
+     - +0.9 (FF)
+     - 
+     - 
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -366,3 +396,5 @@ squares.
 .. _clean-rebuild: clean-rebuild.rst
 .. _second-rebuild: second-rebuild.rst
 .. _third-rebuild: third-rebuild.rst
+.. _fourth-rebuild: fourth-rebuild.rst
+.. _fifth-rebuild: fifth-rebuild.rst

@@ -1,0 +1,74 @@
+Fifth clean rebuild (cluster header fix)
+========================================
+
+The cluster intake took a cluster header that cut the last cluster of the
+only waiting group while no other group had been accepted. A core reset
+before the next group's header then lost the header, the next group waited
+for clusters that were checked against it and discarded, and the block
+answered nothing more until the next core reset. At 7636735 the frame queue
+reports when it holds a single group, and ``clu_ready`` falls for a header
+beat while the body in progress is that group's last cluster, so the header
+waits at the port until the next group is accepted. ``clu_ready`` now
+depends on bit 127 of ``clu_data`` in the same cycle. The tile's RTL is
+unchanged.
+
+Bench
+-----
+
+The ``mismatch`` run goes on with two parts at full rate (bb2e805): group
+0x01's only cluster is cut after five of its 13 body beats by the header of
+group 0x02's cluster before group 0x02's header is sent, and the second
+time a core reset comes while the header waits. The case rides in an
+existing run because sign-off allows twelve bench runs. On the RTL before
+the fix (58e5be9), built by hand from sign-off's command lines::
+
+   ERROR [4118.6 ns] cluster header c0947241e0d000000000000000000000 accepted while no group waits for clusters
+   ERROR [4839.0 ns] cluster header c0947241e0d000000000000000000000 accepted while no group waits for clusters
+   ERROR [8932.1 ns] watchdog: no transfer on any port for 4213 cycles
+   BENCH FAIL: 5 errors in mismatch
+
+It fails the same way at 16 and 48 rays per group. On bb2e805,
+``signoff run --only design,bench,coverage,mutants``::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.647%)
+   PASS  mutants      2 of 2 items passed      (29 of 30; control 20 of 20)
+
+The one surviving mutant holds a tile root gate's test enable at 1, which
+the idle clock-gate unit test catches.
+
+Build
+-----
+
+``THREADS=12 make signoff`` runs in a fresh clone of 7636735 outside the
+project's checkout, from an empty build folder, started at 22:16 UTC.
+
+The tile's figures equal those of every earlier build (WNS 56.8 ps on global
+routes, 98.0 ps and hold +5.8 ps at FF on extracted wires, nothing to
+repair). Sign-off, run from the project's checkout at bb2e805 on these
+views, with the lock compared::
+
+   SIGNOFF PASS rti_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its recorded figures are unchanged in ``runs/signoff.csv``.
+
+The top synthesizes to 72,193 cells without buffers and ties (72,175
+before the fix). Floorplan and placement::
+
+   free row area 23016 um2, starting utilization 45.4% with scan flops
+   3_place: WNS -2.4 ps, TNS -2.4 ps at ss
+   3_place: 77748 cells, LVT 50.0%, RVT 50.0%, SLVT 0.0%
+
+The tree stage::
+
+   4_cts: 11058 flops at ss clk, insertion 476.0 to 537.9 ps (mean 502.3), skew 61.9 ps, within the 595/100 ps budget
+   4_cts: worst hold 4.9 ps at ss
+   4_cts: worst hold 0.9 ps at ff
+   4_cts: 1784 tree buffers, 5818 hold buffers
+   4_cts: WNS -44.8 ps, TNS -2715.1 ps at ss
+
+The worst paths run from ``ray_valid`` into the enables of the cluster
+intake's leaf clock gates, as in every earlier build (-25.6 ps there). The
+routing stage began at 23:29; its repair on global routes found 201 setup
+and 2,647 hold endpoints.

@@ -9,77 +9,48 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
 <img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the second rebuild's top after its repair stage (drawn from
-`5_eco.odb` of the signed-off repair at e5ac815 on the routing of attempt
-20's tree, d08c822, with `flow/picture.tcl` and `flow/picture.py`; cells
-named by their unit are coloured, the rest grey; see [runs](runs/runs.rst);
-the drawing of 4aed030's database gave the same file). Its final database
-is that repair with fill added. The third rebuild's routed top, with the
-SRAM pairs further in and before its repair stage, is drawn in
-[runs/kickapoo_rti_route_4f90a38.png](runs/kickapoo_rti_route_4f90a38.png)
-([third-rebuild](runs/third-rebuild.rst)); it is not signed off.
+The picture is the top after its repair stage at e5ac815, the last top that
+was signed off (drawn from `5_eco.odb` with `flow/picture.tcl` and
+`flow/picture.py`; cells named by their unit are coloured, the rest grey;
+see [runs](runs/runs.rst)).
 
-Both levels were rebuilt from an empty build folder twice, the second time
-on a new machine ([second-rebuild](runs/second-rebuild.rst)). `rti_tile` is
-signed off from both builds (SIGNOFF PASS at 46542c0 and 4d27402 on the
-first, at 8d242f8 and fbc35bd on the second, with the same figures). The top
-is signed off on the second rebuild's build folder: `signoff run --record`
-at e5ac815 gave `SIGNOFF PASS kickapoo_rti: 29 passed` (and at 4aed030 before it), on the routing of
-attempt 20's tree, repaired by the repair stage (slow drivers upsized,
-inputs held 20 ps tighter, every signal net routed again) and, where the
-routed result still missed, by threshold-voltage swaps that keep every wire,
-clock gates included
-([second-rebuild](runs/second-rebuild.rst), "Top: slow drivers, held
-inputs and the last swaps" and "Top: the intake's leaf clock gates at
-SLVT"; the tree in
-[top-clock-tree](runs/top-clock-tree.rst), attempt 20). That repair's last
-step was run by hand on the stage's earlier routed result, and the stage's
-stamp written by make, so that result has not yet come from one `make
-signoff` run from an empty folder (see Release 1.0). Every own check passes
-but one: 6 tile repeaters that the floorplan keeps more than 20 um from
-their tile pins. The open items are listed in `signoff/pending`.
+## Status
 
-That build folder is gone with the machine that held it, and the design
-has changed since in three places: the spine's SRAM pairs stand 4.32 um
-further in, so that rows lie between them and the tiles for the tile
-repeaters (88de64b); the top's supply pins are on M8 and M9 (4dd4689); and
-the top's tree stage puts far tree buffers on buffered lines of their own
-(4f90a38). A third build from an empty folder, with `THREADS=14 make
-signoff` in a fresh clone at 6cb82ca's flow, reached the views and
-sign-off ([third-rebuild](runs/third-rebuild.rst)): `SIGNOFF PASS rti_tile:
-26 passed` and `SIGNOFF FAIL kickapoo_rti: 27 passed; failed: clocks`, in
-the clone, where sign-off compares no lock. The top's slack passed there
-(setup +5.273 ps at SS, hold +1.412 ps at FF); its clock slew failed, 18 of
-11,195 register clock pins at up to 71.2 ps against 60 ps at TT, because
-the repair stage routed the clock nets again among every signal net after
-it had judged them. The own `clock-tree` check failed on a skew of 100.2
-ps at SS and `flat-sta` on setup at -12.6 ps on paths from `ray_valid`;
-the floorplan check passed every item on its final databases, the
-repeaters (farthest 13.4 um) and the supply pins on M8 and M9 among them.
-That folder too was lost with its machine before the balance stage, which
-moves the window and the clock gates' Vt on the routed top, was run by
-make. A fourth build from an empty folder, at 07db742 (brought to b71f9b6
-before its top reached the repair stage), where the repair stage keeps the
-unchanged clock nets' wires, finished in the clone
-([fourth-rebuild](runs/fourth-rebuild.rst)): `SIGNOFF PASS rti_tile` and
-`SIGNOFF FAIL kickapoo_rti` on slack (hold -1.486 ps at FF on one scan
-path) with clocks open (13 clock pins at up to 66.3 ps against 60 ps at
-TT); setup +3.8 ps, skew window 95.5 ps at the balance stage. Its own
-checks did not run. The top figures in the table
-below are still those of e5ac815, with the earlier floorplan, until a build
-of the current flow is signed off.
+- `rti_tile` is signed off at the current RTL: `SIGNOFF PASS rti_tile: 27
+  passed`, lock compared, at bb2e805 on the views of the fifth build from an
+  empty folder ([fifth-rebuild](runs/fifth-rebuild.rst)). Its RTL has not
+  changed since it was first signed off, and its figures are those of every
+  earlier build.
+- `kickapoo_rti` is not signed off at the current RTL. The RTL changed at
+  7636735: the cluster intake took a header that cut the last cluster of the
+  only waiting group while no other group waited, so that a core reset then
+  lost it and the block stopped answering (see RTL freeze). The bench, its
+  coverage and its mutants pass at bb2e805. The fifth build of the top
+  is under way outside the repository; its figures so far are in
+  [fifth-rebuild](runs/fifth-rebuild.rst).
+- The last top that was signed off is e5ac815's, with the RTL before
+  7636735 and an earlier floorplan (`SIGNOFF PASS kickapoo_rti: 29 passed`,
+  [second-rebuild](runs/second-rebuild.rst)). Builds of the current flow
+  since ([third-rebuild](runs/third-rebuild.rst),
+  [fourth-rebuild](runs/fourth-rebuild.rst)) missed the top's clock slew at
+  TT on up to 18 pins and, on the fourth, hold at FF on one scan path by
+  1.5 ps. The top figures in the table below are e5ac815's until a build of
+  the current RTL is signed off.
+
+The open items are listed in `signoff/pending`, with the best figure and
+cause of each.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | 12 of 12; gate level 24 of 24 at both levels | da606fc, [tile-signoff](runs/tile-signoff.rst); bd17802, [top-signoff](runs/top-signoff.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 96.7%, 100% in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | aa3c8d7, CI (`signoff run --only coverage`) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst) (tile built from an empty build folder); again at 4d27402 on the same databases; 8d242f8 and fbc35bd, [second-rebuild](runs/second-rebuild.rst) (built again from an empty build folder, same figures) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | PASS (29 checks, lock compared); release bars pass (see Release 1.0) | e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) (not yet from a build of one `make signoff` run) |
+| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists; the top's netlists of the current RTL not yet run | bb2e805, `signoff run --only design,bench,coverage,mutants` and the tile's sign-off, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | bb2e805, `signoff run --only mutants`, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | bb2e805, `signoff run --only coverage`, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | open at the current RTL; PASS (29 checks, lock compared) at e5ac815, with the RTL before 7636735 | e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst); fifth build under way, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top +7.0 ps; flat +4.9 ps (own `flat-sta`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
 | Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +11.5 ps (SS), +7.2 ps (TT), +1.6 ps (FF); flat +11.5, +7.2, +1.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
 | Clock insertion delay, block pin to any flop | at most 595 ps | 553.7 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | e5ac815 views (repair stage with the last swaps), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
@@ -103,52 +74,27 @@ The open items are listed in `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 has not been made: one `make signoff` run from a clean
-checkout, end to end, has not yet been finished, and no figure here comes
-from such a run. The release bars pass on the second rebuild's build
-folder: `signoff run --release` gave `SIGNOFF PASS kickapoo_rti: 30 passed` at e5ac815's
-databases (commit 3988566, with the record of e5ac815 compared), and
-`SIGNOFF PASS rti_tile: 28 passed` at b4f6a11 on the same tile databases.
-The figures above for the top come from commit e5ac815 (its views built
-from the routing of attempt 20's tree of d08c822, repaired by the repair
-stage, whose last step was run by hand on the stage's routed result of
-023010a and its stamp written by make), and those for the tile from
-46542c0, 4d27402, 8d242f8 and fbc35bd, whose tile figures are the same.
-That build folder was started empty on a new machine and brought up stage
-by stage as the flow changed. A third build from an empty folder, at
-68908f4 with `THREADS=14 make cts-top`, gave tile and top databases byte
-for byte equal to it up to the top's clock tree (`4_cts.odb`); its top
-routing stage, started again at 4aed030, was stopped before it finished.
-
-Signed off: `rti_tile` and `kickapoo_rti` (SIGNOFF PASS, and the release
-bars above), on that build folder. Every own check passes there except the
-floorplan check's repeaters.
+Release 1.0 has not been made. It needs one `make signoff` run from a clean
+checkout that ends with both levels signed off, and no build of the current
+RTL has reached the top's sign-off yet. The release bars last passed on
+e5ac815's databases (`signoff run --release` at 3988566: `SIGNOFF PASS
+kickapoo_rti: 30 passed`; at b4f6a11: `SIGNOFF PASS rti_tile: 28
+passed`), with the RTL before 7636735.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
-- The top's register clock pins over the 60 ps clock slew limit at TT on
-  the third rebuild's views: 18 of 11,195, up to 71.2 ps, since the repair
-  stage routed the clock nets again after judging their slew. The repair
-  stage keeps those wires since 07db742; open until a build of it is
-  signed off.
-- The own `flat-sta` check on the third rebuild's views: setup -12.6 ps at
-  SS in func on the enables of the cluster intake's leaf clock gates from
-  `ray_valid` (a fan-out of 96 through four buffers, 166 ps, into gates
-  clocked about 120 ps ahead of the flops' mean); flat timing counts the
-  input budgets from a reference 21.5 ps later than sign-off's. The
-  balance stage's faster gates took about 11 ps back in a scratch trial
-  (held-input figure -4.5 ps). The cause lies in the RTL: `ray_valid`
-  feeds the intake's clock enable directly.
-- The own `clock-tree` check on the same views: skew 100.2 ps at SS
-  against 100 ps; the balance stage's trial took the window to 95.4 ps.
+- The top's register clock pins over the 60 ps clock slew limit at TT:
+  13 of 11,195, up to 66.3 ps, on the fourth rebuild's views.
+- Hold at FF on the fourth rebuild's top: -1.5 ps on one scan path, from
+  a flop's output straight into the next flop's scan input.
+- The own `flat-sta` check: setup at SS in func on the enables of the
+  cluster intake's leaf clock gates from `ray_valid` (-12.6 ps on the third
+  rebuild's views). The cause lies in the RTL: `ray_valid` feeds the
+  intake's clock enable directly.
+- The own `clock-tree` check: skew 100.2 ps at SS against 100 ps on the
+  third rebuild's views; the balance stage now runs in the flow.
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
-
-Closed since the e5ac815 views, on the third rebuild's final databases
-(own floorplan check, run by hand on `6_final.odb` of both levels): every
-tile repeater within 20 um of its tile pins (0 of 160 over, farthest
-13.4 um), and the top's supply pins on M8 and M9 (`supply_layer` pass, and
-the abstract LEF's `VDD` and `VSS` with pins on both layers).
 
 ## RTL freeze
 
