@@ -725,6 +725,35 @@ repair_design -slew_margin 5
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 3 -repair_tns 100
 
+# Scan inputs near their hold limit get a delay buffer
+# A shift path runs from one flop's output straight into the next flop's SI
+# pin, so the last Vt swaps find no cell on it but the launching flop, and
+# the routing below moves its wires by a few ps. On the fourth clean
+# rebuild's top one such path, u_hit_writer.count[1][1] into
+# feeder_reset_n/SI, read -1.5 ps at FF after this repair's 5 ps in hand.
+# Every SI pin under 10 ps of hold here gets an RVT BUFx2 beside it, since a
+# shift path has a whole shift cycle for setup.
+set scan_hold_margin 10.0
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+  set slack [get_property [sta::find_pin [$inst getName]/SI] slack_min]
+  if {$slack eq "" || $slack >= $scan_hold_margin} continue
+  lassign [$si getAvgXY] found x y
+  set name scan_hold_$scan_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect [$si getNet]
+  [$buffer findITerm Y] connect $net
+  $si disconnect
+  $si connect $net
+  incr scan_buffers
+}
+note [format "5_eco: %d scan inputs under %.0f ps of hold get a delay buffer" $scan_buffers $scan_hold_margin]
+
 # Legalize the new, resized and moved cells alone
 # Every cell that keeps its place and outline, unchanged or swapped to
 # another Vt, is locked, so that no routed net moves.
