@@ -555,9 +555,25 @@ if {$level eq "kickapoo_rti"} {
 # at SS, every other register clock pin under 72 ps. Each register whose clock
 # slew at SS exceeds the limit above gets a buffer: the pins of one net within 15 um of
 # each other share one, placed at their centre.
+# A net that loses pins to such a buffer is routed again below, and its
+# other far pins can come out slower: on the fourth clean rebuild's top, 14
+# pins of the ray intake's leaf net clknet_2_3__leaf_intake_clk_regs got
+# buffers, and 13 flops of the ray intake then read 60 to 66.3 ps at TT in
+# sign-off, each of which had read under 70 ps at SS here. So every pin of
+# such a net over 50 ps at SS moves to a buffer with them.
+set near_slew_limit 50.0
 set groups {}
 foreach iterm [slow_clock_pins] {
-  dict lappend groups [[$iterm getNet] getName] $iterm
+  dict set groups [[$iterm getNet] getName] {}
+}
+foreach net_name [dict keys $groups] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal] || ![flop [$iterm getInst]]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && [get_property $pin slew_max] > $near_slew_limit} {
+      dict lappend groups $net_name $iterm
+    }
+  }
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slew_buffers 0
@@ -598,8 +614,8 @@ dict for {net_name iterms} $groups {
     }
     incr slew_buffers
   }
-  note [format "5_eco: %d clock pins on %s over %.0f ps at ss get %d buffers" \
-    [llength $iterms] $net_name $clock_slew_limit [llength $clusters]]
+  note [format "5_eco: %d clock pins on %s over %.0f ps at ss, with those over %.0f ps, get %d buffers" \
+    [llength $iterms] $net_name $clock_slew_limit $near_slew_limit [llength $clusters]]
 }
 note "5_eco: $slew_buffers buffers for clock slew"
 if {$slew_buffers} {
