@@ -72,3 +72,27 @@ The worst paths run from ``ray_valid`` into the enables of the cluster
 intake's leaf clock gates, as in every earlier build (-25.6 ps there). The
 routing stage began at 23:29; its repair on global routes found 201 setup
 and 2,647 hold endpoints.
+
+The new path from ``clu_data[127]`` to ``clu_ready`` has 183 ps of the
+cycle between the two 380 ps budgets, less 30 ps of setup uncertainty. On
+the tree stage's database with placement estimates it met by 10.7 ps at SS
+(report_checks by hand): 142.4 ps through the input buffer, an AND3, a
+NAND2, an AND2 and the output buffer. The repair stage holds inputs 20 ps
+tighter than the SDC for the sake of flat timing, whose later reference
+does not move a path from port to port, so that stage reads this path 20
+ps worse than sign-off does.
+
+Global routing after the repair on global routes::
+
+   5_route: global route overflow 0 after repair
+   5_route: WNS -20.8 ps at ss on global routes
+   5_route: worst hold 10.7 ps at ss on global routes
+   5_route: worst hold 3.7 ps at ff on global routes
+
+The hold repair on global routes inserted 2,502 buffers for 2,647
+endpoints; its log was in the first iteration at 23:49 and at the full
+global route that follows it at 00:03, against about 100 minutes for the
+same step in the third build. Why it ran so much faster here was not
+looked into.
+Detailed routing began at about 00:20 (23,164 markers after its first
+pass).
