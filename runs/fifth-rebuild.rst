@@ -96,3 +96,38 @@ same step in the third build. Why it ran so much faster here was not
 looked into.
 Detailed routing began at about 00:20 (23,164 markers after its first
 pass).
+
+Detailed routing passed 23,164, 2,394, 1,512, 54, 19, 19 and 0 markers and
+wrote ``5_route.odb`` at 01:36, 2 hours 7 minutes after the stage began
+(3 hours 11 minutes in the fourth build)::
+
+   5_route: 0 DRC violations after detailed routing
+   5_route: 0 antenna violations on detailed routes
+
+``kickapoo_rti_route_7636735.png`` is drawn from that database with
+``flow/picture.tcl`` and ``flow/picture.py`` (500 pixels wide), before the
+repair stage. The repair stage began at 01:40.
+
+The repair stage, with the two changes of 4c72953 and 879ffd5 (WNS is
+against inputs held 20 ps tighter)::
+
+   5_eco_before: WNS -38.1 ps at ss
+   5_eco_before: worst hold 10.8 ps at ss
+   5_eco_before: worst hold -13.5 ps at ff
+   5_eco_before: clk at flops 453.6 to 559.0 ps at ss, skew 105.4 ps
+   5_eco: 170 cells swapped to another Vt (151 slower for hold, 1 more swapped back)
+   5_eco_swap_after: worst hold -2.8 ps at ff
+   5_eco: 14 clock pins on clknet_2_3__leaf_intake_clk_regs over 70 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 10 clock pins on clknet_2_2__leaf_intake_clk_regs over 70 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 6 clock pins on net11055 over 70 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 11 leaves clocked later
+   5_eco: 40 buffers and inverters over 300 ps of slew at ss upsized
+   5_eco: 450 scan inputs under 10 ps of hold get a delay buffer
+   5_eco: 1165 clock nets keep their wires
+   5_eco: 575 new or resized cells; 89129 signal nets freed for routing, all but the clock nets kept
+
+The scan inputs' delay buffers stand beside flops, and a clock net with a
+cell beside a changed cell is routed again, so 1,165 clock nets kept their
+wires against 2,192 in the fourth build. Routing them again is what the
+fourth build's change of 07db742 avoided, so this trades clock slew against
+the hold of the shift paths; the routed result decides it.
