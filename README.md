@@ -12,7 +12,9 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 The picture is the top after its repair stage at e5ac815, the last top that
 was signed off (drawn from `5_eco.odb` with `flow/picture.tcl` and
 `flow/picture.py`; cells named by their unit are coloured, the rest grey;
-see [runs](runs/runs.rst)).
+see [runs](runs/runs.rst)). The fifth build's routed top, of the current
+RTL and before its repair stage, is drawn in
+[runs/kickapoo_rti_route_7636735.png](runs/kickapoo_rti_route_7636735.png).
 
 ## Status
 
