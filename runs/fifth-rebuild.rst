@@ -131,3 +131,32 @@ cell beside a changed cell is routed again, so 1,165 clock nets kept their
 wires against 2,192 in the fourth build. Routing them again is what the
 fourth build's change of 07db742 avoided, so this trades clock slew against
 the hold of the shift paths; the routed result decides it.
+
+The repair stage's detailed routing passed 23,128 markers after its first
+pass (15,051 in the fourth build, which kept more clock wires) and was in
+its second pass at 02:50, at 6,624 markers with 80% done and 34 GB in use.
+The session stopped before it ended, so this build has no routed repair,
+no balance stage, no views of the top and no top sign-off. Whether the
+scan delay buffers close the shift paths' hold, and whether the clock nets
+routed again keep every register clock pin under the limit, is still to be
+read from a routed result.
+
+What was not kept
+-----------------
+
+A repair on the routed database itself, with buffers for the last hold
+misses and slow clock pins and only their nets routed again, was tried on
+a copy of the tile's routed database with the margins raised so that 27
+hold endpoints qualified (4 threads, in a scratch folder). Each detailed
+routing attempt worked over the whole block (about 6 minutes a pass): the
+first stopped in its third pass with DRT-1231 on a neighbour's SI pin, and
+the second, with that net freed and the new cells a site clear of their
+neighbours, went from 207 to 166 to 170 markers and was stopped. On the top
+that would cost hours, so the repair stage keeps routing every signal net
+again, and the fixes were put ahead of that routing instead.
+
+A hold repair on global-route parasitics written to SPEF and read back was
+tried on the tile to avoid the incremental global routes: the read-back
+parasitics put hold 9 ps worse at SS than the estimate they came from
+(-3.8 against +5.5 ps), and the top's hold repair on global routes took
+minutes in this build, so it was not pursued.

@@ -27,9 +27,9 @@ RTL and before its repair stage, is drawn in
   7636735: the cluster intake took a header that cut the last cluster of the
   only waiting group while no other group waited, so that a core reset then
   lost it and the block stopped answering (see RTL freeze). The bench, its
-  coverage and its mutants pass at bb2e805. The fifth build of the top
-  is under way outside the repository; its figures so far are in
-  [fifth-rebuild](runs/fifth-rebuild.rst).
+  coverage and its mutants pass at bb2e805. The fifth build from an empty
+  folder routed the top with 0 markers and stopped in its repair stage's
+  routing; its figures are in [fifth-rebuild](runs/fifth-rebuild.rst).
 - The last top that was signed off is e5ac815's, with the RTL before
   7636735 and an earlier floorplan (`SIGNOFF PASS kickapoo_rti: 29 passed`,
   [second-rebuild](runs/second-rebuild.rst)). Builds of the current flow
