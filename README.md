@@ -7,14 +7,15 @@ that projects clusters into each ray group's frame, sets up triangles, feeds
 rays, keeps each ray's closest hit and writes hit records. It is built for
 ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
-<img src="runs/kickapoo_rti_route.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
+<img src="runs/kickapoo_rti_route_7636735.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the top after its repair stage at e5ac815, the last top that
-was signed off (drawn from `5_eco.odb` with `flow/picture.tcl` and
-`flow/picture.py`; cells named by their unit are coloured, the rest grey;
-see [runs](runs/runs.rst)). The fifth build's routed top, of the current
-RTL and before its repair stage, is drawn in
-[runs/kickapoo_rti_route_7636735.png](runs/kickapoo_rti_route_7636735.png).
+The picture is the current RTL's top after detailed routing, before its
+repair stage (`5_route.odb` of the fifth build from an empty folder at
+7636735, drawn with `flow/picture.tcl` and `flow/picture.py`; cells named by
+their unit are coloured, the rest grey; see
+[fifth-rebuild](runs/fifth-rebuild.rst)). The last top that was signed off,
+e5ac815's after its repair stage, is drawn in
+[runs/kickapoo_rti_route.png](runs/kickapoo_rti_route.png).
 
 ## Status
 
