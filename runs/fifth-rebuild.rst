@@ -135,11 +135,77 @@ the hold of the shift paths; the routed result decides it.
 The repair stage's detailed routing passed 23,128 markers after its first
 pass (15,051 in the fourth build, which kept more clock wires) and was in
 its second pass at 02:50, at 6,624 markers with 80% done and 34 GB in use.
-The session stopped before it ended, so this build has no routed repair,
-no balance stage, no views of the top and no top sign-off. Whether the
-scan delay buffers close the shift paths' hold, and whether the clock nets
-routed again keep every register clock pin under the limit, is still to be
-read from a routed result.
+The session stopped before it ended. The build folder kept
+``5_route.odb``, and the next session ran the repair stage again from it.
+
+Repair stage, routed
+--------------------
+
+The next session pulled the clone to cffa959 (records only after 879ffd5)
+and ran ``THREADS=12 make signoff`` at 03:36. The tile's repair stage ran
+again, since its script had changed after the tile's build, and found
+nothing to repair (WNS 98.0 ps, hold +5.8 ps at FF); its later stages and
+views kept their content. The top's repair stage ran from ``5_route.odb``
+for 6,483 s (1 h 48 min). Its placement repair came out as in the stopped
+run but for two cells (577 new or resized cells and 89,131 nets freed,
+against 575 and 89,129), at the same thread count. Its detailed routing
+took 83 min and passed 15,495, 1,712, 1,162, 75, 8, 7, 7 and 0 markers,
+with a peak of 36.0 GB::
+
+   5_eco: 0 DRC violations after detailed routing
+   5_eco: 0 antenna violations
+   5_eco_after: WNS -35.8 ps at ss
+   5_eco_after: worst hold 13.4 ps at ss
+   5_eco_after: worst hold -0.4 ps at ff
+   5_eco_after: clk at flops 463.2 to 558.3 ps at ss, skew 95.0 ps
+   5_eco: 75 clock gates swapped to a faster Vt for their enables' setup
+   5_eco: 81 cells swapped to another Vt (2 slower for hold, 0 more swapped back)
+   5_eco_last_after: WNS -26.2 ps at ss
+   5_eco_last_after: worst hold 10.1 ps at ss
+   5_eco_last_after: worst hold 2.7 ps at ff
+   5_eco: the last Vt swaps kept, with every routed wire
+
+The balance stage (197 s) swapped 17 clock drivers of short input paths
+one Vt slower (WNS -0.2 ps at SS, against the SDC's budgets; hold +2.2 ps
+at FF; window 95.0 ps), and the finishing stage read WNS -0.8 ps and hold
++10.1 ps at SS, WNS 82.9 ps and hold +2.3 ps at FF on its extraction. The
+GDS and the three views of the top followed.
+
+Sign-off of that top
+--------------------
+
+The clone's own sign-off compares no lock, so the make was stopped when it
+reached sign-off, and both levels were signed off from the checkout at
+cffa959 with the lock (``signoff run ... --record``, the tile with ``-j 3``
+and the top with ``-j 9`` side by side, at 05:37)::
+
+   SIGNOFF PASS rti_tile: 27 passed
+   SIGNOFF FAIL kickapoo_rti (not signed off): 26 passed; failed: slack, clocks, levels
+   FAIL  slack   fail pending/hold/func/FF: nothing fails under the pending row ...: remove the row
+                 fail pending/hold/shift/FF: nothing fails under the pending row ...: remove the row
+   FAIL  clocks  fail slew/shift/TT: 63.076 ps (at most 60), u_core_reset_sync.u_pin_sync.q$_SDFF_PN0_/CLK; 4 of 11195 pins over
+                 fail slew/func/TT: 63.076 ps (at most 60), u_core_reset_sync.u_pin_sync.q$_SDFF_PN0_/CLK; 4 of 11195 pins over
+   FAIL  levels  fail rti_tile: no run of its own has judged this GDS
+
+- Hold is met at every corner in both modes: the sign-off figure is
+  +2.64 ps (``hold_slack_ns`` 0.00264), setup +0.006 ps. The scan inputs'
+  delay buffers of 4c72953 closed the fourth build's shift-path miss, so
+  the two hold rows of ``signoff/pending`` were removed.
+- ``levels`` read the tile's sign-off while the tile's run, started at the
+  same time, had emptied its folder; the top's ``power_mw`` of 66.031 in
+  that run leaves out the tiles for the same reason. The top is signed off
+  after the tile from here on.
+- Clock slew: four register clock pins over 60 ps at TT, none of them the
+  fourth build's. A session with TT loaded on ``6_final.odb`` and its SPEF
+  read the same figures and named the nets: the core reset synchronizer's
+  three flops hang on an upper tree net, ``clknet_3_2_0_clk_regs``, whose
+  BUFx12f driver stands 68 um away (driver slew 22.9 ps, 63.1 ps at the
+  flops at TT, 68.7 ps at SS), and ``u_merge.bank_triangle[253]`` is at the
+  far end of the leaf net ``clknet_1_0__leaf__016526_`` (driver slew 12.5
+  ps, 60.0 ps at TT). Their slew is the wire's, nearly the same at TT as at
+  SS, so the repair stage's limit of 70 ps at SS passed them. The 13 ray
+  intake flops of the fourth build's miss are under the limit in this
+  build.
 
 What was not kept
 -----------------
