@@ -173,9 +173,15 @@ set skew [clock_window $stage_name]
 
 # Register clock pins over the clock slew limit (the top alone: the tile's
 # sign-off passes its clock slew)
-# Every register clock pin that read under 72 ps at SS at b6afbb4 met the
-# sign-off limit of 60 ps at TT; this stage holds them to 70 ps at SS.
-set clock_slew_limit 70.0
+# The sign-off limit is 60 ps at TT, and this stage holds them to 60 ps at
+# SS. On the fifth clean rebuild's final top (7636735) every register clock
+# pin read 1.8 to 13 ps more at SS than at TT: the most where a net's slew
+# comes from its driver, the least where it comes from a long wire. There
+# the core reset synchronizer's flops, 68 um from their driver, read 68.7
+# ps at SS and 63.1 ps at TT, and a frame merge flop 61.8 and 60.0 ps, which
+# the earlier limit of 70 ps at SS passed; 5 of 11,058 register clock pins
+# were over 60 ps at SS, these four among them.
+set clock_slew_limit 60.0
 proc slow_clock_pins {} {
   global clock_slew_limit level
   set slow {}

@@ -207,6 +207,83 @@ and the top with ``-j 9`` side by side, at 05:37)::
   intake flops of the fourth build's miss are under the limit in this
   build.
 
+Sign-off of the top as built
+----------------------------
+
+With the hold rows removed and the clock slew rows set to this build's
+pins (027f3f7), the top was signed off again after the tile's run, from
+the checkout with the lock (``-j 10``, 07:01 to 07:29)::
+
+   SIGNOFF OPEN kickapoo_rti (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==========================================
+Figure (sign-off)              Value
+=============================  ==========================================
+setup, func, SS / TT / FF      +0.006 / +62.0 / +82.9 ps
+hold, func and shift           +10.1 (SS) / +9.4 (TT) / +2.6 (FF) ps
+port skew                      39.5 ps
+clock slew at TT               63.076 ps, 4 of 11,195 pins (open)
+power on the workload, TT      147.3 mW with the tiles
+static IR drop                 1.313% (9.19 mV)
+wire                           6.6813e+05 um, 0 router violations
+cells (synthesis)              75,710; all levels 235,763
+=============================  ==========================================
+
+The own checks on the same views (``make -k own-checks STA_THREADS=3
+POWER_THREADS=3``, 07:02 to 07:29):
+
+- ``floorplan-final``: pass on both levels (top 45.5% at the floorplan, 160
+  repeaters, farthest 13.4 um from its tile pins).
+- ``scan-shift``: pass, 23,795 of 23,795 flops over 9 top chains and 1,575
+  over 4 in the tile. ``xstate``: pass.
+- ``flat-sta``: FAIL, setup -14.7 ps at SS in func (TNS -450.8 ps, 44
+  endpoints), all on the enables of the cluster intake's leaf clock gates
+  (``u_intake_gate.u_cell_leaf_*/ENA``), the known cause from
+  ``ray_valid``; hold +10.1, +9.4 and +4.7 ps at SS, TT and FF.
+- ``clock-tree``: FAIL, skew 101.2 ps at SS against 100 (463.2 ps at
+  ``u_setup.u_fetch.offer_bias_constant[5]`` to 564.5 ps at a flop in tile
+  4), 91.6 ps at TT, 84.1 ps at FF; insertion at most 564.5 ps against
+  595; tile pins 233.3 to 271.4 ps at SS. The balance stage estimated the
+  window at 95.0 ps: it puts the tiles' flops 6.2 ps earlier than flat
+  timing does on this build.
+- ``vt-share``: pass, SLVT 0.17% of 268,118 cells. ``power-ratio``: pass,
+  1.42% (1.697 over 119.356 mW).
+
+Clock slew at SS and TT
+-----------------------
+
+Sessions with one corner loaded each read every register clock pin of the
+final database (``6_final.odb`` with its SPEF): all 11,058 flop clock pins
+read 1.8 to 13.0 ps more at SS than at TT. The four pins over 60 ps at TT
+read 68.7, 68.7, 68.6 and 61.8 ps at SS; 5 pins are over 60 ps at SS, 3
+over 62 and none over 70. So a limit of 60 ps at SS in the repair stage
+takes those four and one more, where 70 ps took none. The repair stage
+now holds 60 ps at SS. Its placement repair with that limit was run on a
+copy of ``5_route.odb`` up to its routing (``ECO_STOP_BEFORE_ROUTE=1``,
+12 threads, in a scratch folder, 07:31 to 07:40). It judges the slew on
+the extracted wires of the first routing, before the nets are routed
+again::
+
+   5_eco: 5 clock pins on clknet_3_2_0_clk_regs over 60 ps at ss, with those over 50 ps, get 2 buffers
+   5_eco: 10 clock pins on clknet_2_2__leaf_intake_clk_regs over 60 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 14 clock pins on clknet_2_3__leaf_intake_clk_regs over 60 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 6 clock pins on net11055 over 60 ps at ss, with those over 50 ps, get 1 buffers
+   5_eco: 10 clock pins on clknet_1_0__leaf__016526_ over 60 ps at ss, with those over 50 ps, get 2 buffers
+   5_eco: 7 buffers for clock slew
+   5_eco: 448 scan inputs under 10 ps of hold get a delay buffer
+   5_eco: 1159 clock nets keep their wires
+   5_eco: 578 new or resized cells; 89138 signal nets freed for routing, all but the clock nets kept
+   5_eco_placed: WNS 3.3 ps at ss
+   5_eco_placed: worst hold 14.4 ps at ss
+   5_eco_placed: worst hold 5.1 ps at ff
+   5_eco_placed: clk at flops 463.2 to 559.0 ps at ss, skew 95.8 ps
+
+The two nets of this build's slow pins now get buffers (4 of the 7,
+against 3 buffers on the other three nets with the limit of 70 ps). Whether
+the routed result keeps every pin under 60 ps at TT is for the next routed
+build to show: the repair stage's routing takes about 85 minutes at 12
+threads and could not be run again in this session.
+
 What was not kept
 -----------------
 
@@ -220,6 +297,33 @@ the second, with that net freed and the new cells a site clear of their
 neighbours, went from 207 to 166 to 170 markers and was stopped. On the top
 that would cost hours, so the repair stage keeps routing every signal net
 again, and the fixes were put ahead of that routing instead.
+
+A clock slew stage on the routed top, between the balance stage and
+finishing, was tried on a copy of ``5_balance.odb`` in a scratch folder
+(6 threads, 06:03). It loaded TT beside SS and FF, extracted the database
+again, and was meant to give the register clock pins over 57 ps at TT, with
+the other pins of their net over 50 ps within 15 um, an LVT BUFx4f at their
+centre; only the new cells were legalized and only their nets were freed.
+It read each pin's slew with ``get_property slew_max``, which with several
+corners loaded gives the slowest corner's, so its figures labelled TT below
+are SS figures (68.7 ps for the reset synchronizer's flops, as a session
+with SS alone read on the final database), and it chose pins over 57 ps at
+SS::
+
+   5_slew_before: WNS -0.6 ps at ss
+   5_slew_before: worst hold 2.2 ps at ff
+   5_slew_before: 5 register clock pins over 60 ps at tt, worst 68.7 ps
+   5_slew: clock_slew_routed_0 on clknet_3_2_0_clk_regs takes 3 clock pins
+   5_slew: clock_slew_routed_1 on clknet_2_0__leaf_intake_clk_regs takes 11 clock pins
+   5_slew: clock_slew_routed_2 on clknet_1_0__leaf__016526_ takes 2 clock pins
+   5_slew: clock_slew_routed_3 on clknet_1_0__leaf__016526_ takes 8 clock pins
+   5_slew: 4 buffers; 7 nets routed again
+
+Detailed routing worked over the whole block as in the tile's trial
+above: 1,380 markers after its first pass (36 min, 31 GB) and 1,315 after
+its second (29 min). It was stopped at 07:01 as not converging, and the
+script is not in the tree. The top was signed off as built, with the four
+pins in the pending rows.
 
 A hold repair on global-route parasitics written to SPEF and read back was
 tried on the tile to avoid the incremental global routes: the read-back

@@ -341,6 +341,16 @@ the stage's own report in ``build/<level>/reports``.
      - 
      - 
      - 
+   * - `fifth-rebuild`_
+     - 7636735
+     - ``kickapoo_rti``
+     - to sign-off, from an empty folder (OPEN: clock slew, 4 pins up to 63.1 ps at TT; hold met)
+     - +0.006
+     - 
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 11959.2
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,

@@ -7,14 +7,13 @@ that projects clusters into each ray group's frame, sets up triangles, feeds
 rays, keeps each ray's closest hit and writes hit records. It is built for
 ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
-<img src="runs/kickapoo_rti_route_7636735.png" alt="kickapoo_rti routed: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
+<img src="runs/kickapoo_rti_final_7636735.png" alt="kickapoo_rti final: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the current RTL's top after detailed routing, before its
-repair stage (`5_route.odb` of the fifth build from an empty folder at
-7636735, drawn with `flow/picture.tcl` and `flow/picture.py`; cells named by
-their unit are coloured, the rest grey; see
-[fifth-rebuild](runs/fifth-rebuild.rst)). The last top that was signed off,
-e5ac815's after its repair stage, is drawn in
+The picture is the current RTL's final top (`6_final.odb` of the fifth
+build from an empty folder at 7636735, drawn with `flow/picture.tcl` and
+`flow/picture.py`; cells named by their unit are coloured, the rest grey;
+see [fifth-rebuild](runs/fifth-rebuild.rst)). The last top that was signed
+off, e5ac815's, is drawn in
 [runs/kickapoo_rti_route.png](runs/kickapoo_rti_route.png).
 
 ## Status
@@ -27,18 +26,18 @@ e5ac815's after its repair stage, is drawn in
 - `kickapoo_rti` is not signed off at the current RTL. The RTL changed at
   7636735: the cluster intake took a header that cut the last cluster of the
   only waiting group while no other group waited, so that a core reset then
-  lost it and the block stopped answering (see RTL freeze). The bench, its
-  coverage and its mutants pass at bb2e805. The fifth build from an empty
-  folder routed the top with 0 markers and stopped in its repair stage's
-  routing; its figures are in [fifth-rebuild](runs/fifth-rebuild.rst).
+  lost it and the block stopped answering (see RTL freeze). The fifth build
+  from an empty folder reached sign-off: `SIGNOFF OPEN kickapoo_rti (not
+  signed off): 28 passed; open: clocks`, lock compared, at 027f3f7. Four
+  register clock pins read up to 63.1 ps against the 60 ps clock slew limit
+  at TT, in func and shift mode; everything else passes, hold at every corner
+  included ([fifth-rebuild](runs/fifth-rebuild.rst)). Since then the repair
+  stage holds register clock pins to 60 ps at SS instead of 70, which no
+  routed build has judged yet.
 - The last top that was signed off is e5ac815's, with the RTL before
   7636735 and an earlier floorplan (`SIGNOFF PASS kickapoo_rti: 29 passed`,
-  [second-rebuild](runs/second-rebuild.rst)). Builds of the current flow
-  since ([third-rebuild](runs/third-rebuild.rst),
-  [fourth-rebuild](runs/fourth-rebuild.rst)) missed the top's clock slew at
-  TT on up to 18 pins and, on the fourth, hold at FF on one scan path by
-  1.5 ps. The top figures in the table below are e5ac815's until a build of
-  the current RTL is signed off.
+  [second-rebuild](runs/second-rebuild.rst)). The top figures in the table
+  below are the fifth build's, at the current RTL.
 
 The open items are listed in `signoff/pending`, with the best figure and
 cause of each.
@@ -48,54 +47,56 @@ cause of each.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists; the top's netlists of the current RTL not yet run | bb2e805, `signoff run --only design,bench,coverage,mutants` and the tile's sign-off, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists and 24 of 24 on the top's | bb2e805, `signoff run --only design,bench,coverage,mutants`; the tile's and the top's sign-off at 027f3f7 (fifth build), [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | bb2e805, `signoff run --only mutants`, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | bb2e805, `signoff run --only coverage`, [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | open at the current RTL; PASS (29 checks, lock compared) at e5ac815, with the RTL before 7636735 | e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst); fifth build under way, [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top +7.0 ps; flat +4.9 ps (own `flat-sta`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` on the same views |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +11.5 ps (SS), +7.2 ps (TT), +1.6 ps (FF); flat +11.5, +7.2, +1.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst); own `flat-sta` |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 553.7 ps at SS (flat, routed, tile flops included), 425.5 ps TT, 353.1 ps FF | e5ac815 views (repair stage with the last swaps), own `clock-tree`, [second-rebuild](runs/second-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 94.1 ps at SS (459.6 ps at a merge flop to 553.7 ps inside a tile), 80.8 ps TT, 72.3 ps FF, pass; port skew 30.9 ps against 47.15 ps and clock-pin slew 54.5 ps against 60 ps at TT in sign-off, pass | e5ac815 views (repair stage with the last swaps), own `clock-tree`; e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 242.2 to 267.7 ps at SS / 281.7 to 287.0 ps and 28.6 ps inside each tile (flat) | e5ac815 views (repair stage with the last swaps), own `clock-tree` |
-| Total cells | about 234,000 | 244,336 at synthesis; 267,791 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); e5ac815 views (repair stage with the last swaps), own `vt-share` |
-| Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,690 (sign-off's count; 72,175 without buffers and ties), pass | 84a6edd synthesis, `signoff run --only size` at c8f99f7 |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805 and again at cffa959 on the same views, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN at the current RTL (28 checks pass, lock compared; clocks open: 4 of 11,195 register clock pins up to 63.1 ps against 60 ps at TT); PASS (29 checks) at e5ac815, with the RTL before 7636735 | 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top +0.006 ps; flat -14.7 ps (own `flat-sta`, open: 44 endpoints, the enables of the cluster intake's leaf clock gates from `ray_valid`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); own checks on the fifth build's views at 027f3f7 |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +10.1 ps (SS), +9.4 ps (TT), +2.6 ps (FF) in func and shift; flat +10.1, +9.4, +4.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); own checks on the fifth build's views at 027f3f7 (`flat-sta`) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 564.5 ps at SS (flat, routed, tile flops included), 436.3 ps TT, 362.8 ps FF | own checks on the fifth build's views at 027f3f7 (`clock-tree`), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 101.2 ps at SS, open (463.2 ps at a setup flop to 564.5 ps inside tile 4; the balance stage's estimate was 95.0 ps), 91.6 ps TT, 84.1 ps FF; port skew 39.5 ps against 47.15 ps in sign-off, pass; clock-pin slew 63.1 ps against 60 ps at TT in sign-off, open | own checks on the fifth build's views at 027f3f7 (`clock-tree`); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 233.3 to 271.4 ps at SS / 281.4 to 293.1 ps and 28.6 ps inside each tile (flat) | own checks on the fifth build's views at 027f3f7 (`clock-tree`) |
+| Total cells | about 234,000 | 244,336 at synthesis; 268,118 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); own checks on the fifth build's views at 027f3f7 (`vt-share`) |
+| Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,710 (sign-off's count; 72,193 without buffers and ties), pass | 027f3f7 sign-off on the fifth build (7636735); 7636735 synthesis, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 0 of 160 tile repeaters more than 20 um from their tile pins (farthest 13.4 um), pass | 6cb82ca flow, third rebuild's final databases, own floorplan check run by hand ([third-rebuild](runs/third-rebuild.rst)); on the e5ac815 views 6 were over (farthest 24.2 um) |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at e5ac815: 72,569 um2, pass |
+| Plain channels between tiles | at most 10 um | none over 10 um; 0 of 160 tile repeaters more than 20 um from their tile pins (farthest 13.4 um), pass | own checks on the fifth build's views at 027f3f7 (`floorplan-final`), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at 027f3f7 (fifth build): 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.12% of 267,791 cells over all levels | e5ac815 views (repair stage with the last swaps), own `vt-share` |
-| Idle power over full load | at most 15% | 1.36% (1.613 over 118.786 mW of standard cells, TT, both levels flat with extracted parasitics); idle is the top's clock tree (1.153 mW, 71.5%), the tiles' trees do not switch in idle; both windows' SAIFs show 7,679 toggles of `clk` | e5ac815 views (repair stage with the last swaps), own `power-ratio`, [second-rebuild](runs/second-rebuild.rst); its self-test last ran on the ee3981f views (passed) |
-| Power on the workload (TT) | | tile 10.164 mW; top 146.8 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.36% (9.54 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.5346e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); e5ac815 sign-off (repair stage with the last swaps), [second-rebuild](runs/second-rebuild.rst) |
-| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | e5ac815 views (repair stage with the last swaps), own `scan-shift` |
-| Control outputs after reset | never unknown | known in every sample | e5ac815 views (repair stage with the last swaps), own `xstate` |
+| SLVT share | at most 32% of cells | 0.17% of 268,118 cells over all levels (top 0.52%, tile 0%) | own checks on the fifth build's views at 027f3f7 (`vt-share`) |
+| Idle power over full load | at most 15% | 1.42% (1.697 over 119.356 mW of standard cells, TT, both levels flat with extracted parasitics), pass | own checks on the fifth build's views at 027f3f7 (`power-ratio`); its self-test last ran on the ee3981f views (passed) |
+| Power on the workload (TT) | | tile 10.164 mW; top 147.3 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.31% (9.19 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.6813e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | own checks on the fifth build's views at 027f3f7 (`scan-shift`) |
+| Control outputs after reset | never unknown | known in every sample | own checks on the fifth build's views at 027f3f7 (`xstate`) |
 
 The open items are listed in `signoff/pending`.
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean
-checkout that ends with both levels signed off, and no build of the current
-RTL has reached the top's sign-off yet. The release bars last passed on
-e5ac815's databases (`signoff run --release` at 3988566: `SIGNOFF PASS
-kickapoo_rti: 30 passed`; at b4f6a11: `SIGNOFF PASS rti_tile: 28
-passed`), with the RTL before 7636735.
+checkout that ends with both levels signed off. The current RTL's top
+reached sign-off in the fifth build and is open on clock slew. The release
+bars last passed on e5ac815's databases (`signoff run --release` at
+3988566: `SIGNOFF PASS kickapoo_rti: 30 passed`; at b4f6a11: `SIGNOFF PASS
+rti_tile: 28 passed`), with the RTL before 7636735.
 
 Open, with the best figure and its cause (`signoff/pending`):
 
 - The top's register clock pins over the 60 ps clock slew limit at TT:
-  13 of 11,195, up to 66.3 ps, on the fourth rebuild's views.
-- Hold at FF on the fourth rebuild's top: -1.5 ps on one scan path, from
-  a flop's output straight into the next flop's scan input.
+  4 of 11,195, up to 63.1 ps, on the fifth build's top, in func and shift.
+  Their slew comes from long wires, which read nearly the same at SS as at
+  TT, so the repair stage's earlier limit of 70 ps at SS passed them; the
+  stage now holds 60 ps at SS, not yet judged on a routed build.
 - The own `flat-sta` check: setup at SS in func on the enables of the
-  cluster intake's leaf clock gates from `ray_valid` (-12.6 ps on the third
-  rebuild's views). The cause lies in the RTL: `ray_valid` feeds the
-  intake's clock enable directly.
-- The own `clock-tree` check: skew 100.2 ps at SS against 100 ps on the
-  third rebuild's views; the balance stage now runs in the flow.
+  cluster intake's leaf clock gates from `ray_valid` (-14.7 ps, 44
+  endpoints, on the fifth build's views). The cause lies in the RTL:
+  `ray_valid` feeds the intake's clock enable directly.
+- The own `clock-tree` check: skew 101.2 ps at SS against 100 ps on the
+  fifth build's views, where the balance stage's estimate read 95.0 ps
+  (the tile flops came out 6.2 ps later in flat timing than it estimates).
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
 
@@ -121,7 +122,7 @@ default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), most of it the top's placement |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), and 23 min 42 s at 027f3f7 beside sign-off runs, most of it the top's placement |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
