@@ -287,6 +287,19 @@ threads and could not be run again in this session.
 What was not kept
 -----------------
 
+A tighter window in the repair and balance stages (93 ps at SS in place of
+96, to keep 7 ps of the 100 ps limit for the 6.2 ps by which the own
+clock-tree check read the tiles' flops later than their estimate) was run
+the same way up to the repair stage's routing (10 threads, 07:43 to
+07:54). It clocked 44 leaves later instead of 11, and 519 scan inputs got a
+delay buffer instead of 448; 1,029 clock nets kept their wires instead of
+1,159, and the stage's own window came out at 98.8 ps (460.2 to 559.0 ps)
+against 95.8 with 96. It was not kept. Tiles 0 and 4, whose clock pins the
+top's tree reaches at 85 to 87 ps of slew at TT, clock their flops up to
+293.1 ps after the pin against 281.4 to 288.0 ps in the other tiles; that
+slew, from the tree stage's tile H-tree, is the cause to look at.
+
+
 A repair on the routed database itself, with buffers for the last hold
 misses and slow clock pins and only their nets routed again, was tried on
 a copy of the tile's routed database with the margins raised so that 27
