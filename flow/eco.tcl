@@ -181,9 +181,29 @@ set skew [clock_window $stage_name]
 # ps at SS and 63.1 ps at TT, and a frame merge flop 61.8 and 60.0 ps, which
 # the earlier limit of 70 ps at SS passed; 5 of 11,058 register clock pins
 # were over 60 ps at SS, these four among them.
+# A register far from its clock driver is buffered whatever its slew reads
+# here: signal nets routed again beside a kept clock wire add coupling. On
+# the top built with the limit of 60 ps alone (from the fifth clean
+# rebuild's 5_route.odb), cluster_read_bank, 106 um from its tree buffer on
+# a kept wire, read 54.4 ps at SS here and 83.4 ps at SS (77.4 ps at TT) on
+# the routed result, its net's wire capacitance up from 18.3 to 23.9 fF.
+# The next farthest registers that no rule buffered stood 66 um away.
 set clock_slew_limit 60.0
+set clock_distance_limit 64.0
+proc driver_distance {iterm} {
+  set net [$iterm getNet]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [$other getAvgXY] found dx dy
+      return [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    }
+  }
+  return 0.0
+}
 proc slow_clock_pins {} {
-  global clock_slew_limit level
+  global clock_slew_limit clock_distance_limit level
   set slow {}
   if {$level ne "kickapoo_rti"} {
     return $slow
@@ -191,8 +211,10 @@ proc slow_clock_pins {} {
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![flop $inst]} continue
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-      lappend slow [sta::sta_to_db_pin $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin slew_max] > $clock_slew_limit ||
+        [driver_distance $iterm] > $clock_distance_limit} {
+      lappend slow $iterm
     }
   }
   return $slow
@@ -568,6 +590,7 @@ if {$level eq "kickapoo_rti"} {
 # sign-off, each of which had read under 70 ps at SS here. So every pin of
 # such a net over 50 ps at SS moves to a buffer with them.
 set near_slew_limit 50.0
+set moved_clock_flops {}
 set groups {}
 foreach iterm [slow_clock_pins] {
   dict set groups [[$iterm getNet] getName] {}
@@ -617,11 +640,12 @@ dict for {net_name iterms} $groups {
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $out
+      dict set moved_clock_flops [[$iterm getInst] getName] 1
     }
     incr slew_buffers
   }
-  note [format "5_eco: %d clock pins on %s over %.0f ps at ss, with those over %.0f ps, get %d buffers" \
-    [llength $iterms] $net_name $clock_slew_limit $near_slew_limit [llength $clusters]]
+  note [format "5_eco: %d clock pins on %s over %.0f ps at ss or %.0f um from their driver, with those over %.0f ps, get %d buffers" \
+    [llength $iterms] $net_name $clock_slew_limit $clock_distance_limit $near_slew_limit [llength $clusters]]
 }
 note "5_eco: $slew_buffers buffers for clock slew"
 if {$slew_buffers} {
@@ -707,16 +731,18 @@ note "5_eco: $skewed leaves clocked later"
 # misses and changed no cell, and sign-off then found 8 pins over the 320
 # ps slew limit at SS, each the output of a placement repeater (BUFx2 to
 # BUFx4) of the tiles' load data on its routed wire, worst place10264/Y at
-# 340.2 ps. Here every buffer or inverter whose output is over 300 ps at SS
+# 340.2 ps. Here every buffer or inverter whose output is over 280 ps at SS
 # on the extracted wires is swapped for the next but one size up, at the
-# same Vt, ahead of hold repair.
+# same Vt, ahead of hold repair. With 300 ps, the top built with the clock
+# slew limit of 60 ps alone had place10073/Y at 325.2 ps in sign-off, which
+# had read under 300 ps here before the signal nets were routed again.
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set upsized {}
 foreach inst [$block getInsts] {
   if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size kind vt]} continue
   set pin [sta::find_pin [$inst getName]/Y]
-  if {$pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin slew_max] <= 300.0} continue
+  if {$pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin slew_max] <= 280.0} continue
   set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
   set index [lsearch $sizes $size]
   set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
@@ -731,7 +757,7 @@ dict for {name item} $upsized {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $item 1]]
 }
 sta::delays_invalid
-note "5_eco: [dict size $upsized] buffers and inverters over 300 ps of slew at ss upsized"
+note "5_eco: [dict size $upsized] buffers and inverters over 280 ps of slew at ss upsized"
 dict for {name item} $upsized {
   note [format "5_eco: %s %s to %s (%.1f ps)" $name {*}$item]
 }
@@ -755,13 +781,19 @@ repair_timing -setup -setup_margin 3 -repair_tns 100
 # feeder_reset_n/SI, read -1.5 ps at FF after this repair's 5 ps in hand.
 # Every SI pin under 10 ps of hold here gets an RVT BUFx2 beside it, since a
 # shift path has a whole shift cycle for setup.
+# A flop moved onto a new clock slew buffer above gets 25 ps: its clock
+# comes from a net that has no wire yet. On the top built with the limit of
+# 60 ps alone, u_merge.bank_cluster_id[499], moved so, read -4.8 ps of hold
+# at FF on its SI pin after routing, which had read over 10 ps here.
 set scan_hold_margin 10.0
+set moved_scan_hold_margin 25.0
 set scan_buffers 0
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
   set slack [get_property [sta::find_pin [$inst getName]/SI] slack_min]
-  if {$slack eq "" || $slack >= $scan_hold_margin} continue
+  set margin [expr {[dict exists $moved_clock_flops [$inst getName]] ? $moved_scan_hold_margin : $scan_hold_margin}]
+  if {$slack eq "" || $slack >= $margin} continue
   lassign [$si getAvgXY] found x y
   set name scan_hold_$scan_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
@@ -774,7 +806,8 @@ foreach inst [$block getInsts] {
   $si connect $net
   incr scan_buffers
 }
-note [format "5_eco: %d scan inputs under %.0f ps of hold get a delay buffer" $scan_buffers $scan_hold_margin]
+note [format "5_eco: %d scan inputs under %.0f ps of hold (%.0f ps on flops moved to a clock slew buffer) get a delay buffer" \
+  $scan_buffers $scan_hold_margin $moved_scan_hold_margin]
 
 # Legalize the new, resized and moved cells alone
 # Every cell that keeps its place and outline, unchanged or swapped to
