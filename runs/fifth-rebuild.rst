@@ -279,10 +279,75 @@ again::
    5_eco_placed: clk at flops 463.2 to 559.0 ps at ss, skew 95.8 ps
 
 The two nets of this build's slow pins now get buffers (4 of the 7,
-against 3 buffers on the other three nets with the limit of 70 ps). Whether
-the routed result keeps every pin under 60 ps at TT is for the next routed
-build to show: the repair stage's routing takes about 85 minutes at 12
-threads and could not be run again in this session.
+against 3 buffers on the other three nets with the limit of 70 ps).
+
+The limit of 60 ps, routed
+--------------------------
+
+``THREADS=12 make signoff`` in the build clone at f9a281d ran the repair
+stage again from the same ``5_route.odb`` (09:20 to 11:24 UTC). Its
+placement repair matched the trial above. Detailed routing took 105
+minutes (23,189 markers after the first pass, 2,290 after the second, 0
+after the stubborn-tile passes; peak 35.2 GB)::
+
+   5_eco_after: WNS -37.7 ps at ss
+   5_eco_after: worst hold 13.4 ps at ss
+   5_eco_after: worst hold -8.7 ps at ff
+   5_eco_after: clk at flops 464.1 to 558.4 ps at ss, skew 94.3 ps
+   5_eco: 76 clock gates at a faster Vt broke hold or skew, swapped back
+   5_eco: 15 cells swapped to another Vt (10 slower for hold, 1 more swapped back)
+   5_eco_last_after: worst hold -4.8 ps at ff
+   5_balance: 76 clock gates one Vt faster for their enables
+   5_balance: 17 clock drivers of short input paths one Vt slower, held-input figure -28.0 to -22.4 ps
+   5_balance_after: WNS -2.4 ps at ss
+   5_balance_after: worst hold -4.8 ps at ff
+   6_final: WNS -3.0 ps, worst hold 9.9 ps at ss
+   6_final: WNS 83.0 ps, worst hold -4.8 ps at ff
+
+(The stage's WNS counts the inputs 20 ps tighter than the SDC; the balance
+and finishing stages count the SDC's budgets.) Sign-off from the project's
+checkout on this build, with the lock, ``--only timing`` and ``--only
+clocks``, each in a folder of its own::
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst place10073/Y 0.3252 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.002103 ns, ray_valid to u_intake_gate.u_cell_leaf_12/ENA; 14 of 24989 endpoints miss
+                      hold/func/FF: -0.004758 ns, u_hit_writer.hit_data[35]$_SDFFCE_PN0P_/QN to u_merge.bank_cluster_id[499]$_DFFE_PP_/SI
+                      hold/shift/FF: the same path
+   OPEN  clocks       slew/func/TT: 77.44 ps (at most 60), cluster_read_bank$_DFF_P_/CLK; 1 of 11195 pins over
+                      slew/shift/TT: the same pin
+
+The four pins that the limit aimed at passed: the core reset
+synchronizer's flops and ``u_merge.bank_triangle[253]`` read under 48 ps
+at TT in a session with TT alone. The new misses came from the routing
+that follows the repair:
+
+- ``cluster_read_bank`` hangs on the upper tree net
+  ``clknet_3_6_0_clk_regs``, 106 um from its driver. The net kept its
+  wire (the same 3,571 ohm in both extractions), but its wire capacitance
+  rose from 18.3 to 23.9 fF once the signal nets beside it were routed
+  again, and the pin went from 54.4 ps at SS on the stage's extraction of
+  the first routing to 83.4 ps at SS and 77.4 ps at TT.
+- ``u_merge.bank_cluster_id[499]`` was moved to one of the new clock slew
+  buffers on ``clknet_1_0__leaf__016526_``. Its clock came 61 ps after
+  the launching flop's at FF, and its SI pin, which had more than 10 ps of
+  hold before routing, read -4.8 ps after. Its two hold buffers were
+  already RVT, and the launching flop's setup to the hit data output left
+  no room for a slower Vt.
+- ``place10073/Y`` read under 300 ps at SS before routing, so the stage
+  did not upsize it.
+- Setup read -2.1 ps on the same leaf-gate enables that read +0.006 ps
+  in the build of 70 ps, after the last swaps had found no clock gate to
+  swap.
+
+The stage at bd4d915 adds a rule for each: a register clock pin more than
+64 um from its driver gets a buffer whatever its slew (on the first
+routing's extraction every register clock pin farther than 61 um already
+got a buffer from the slew rules, ``cluster_read_bank`` excepted; the
+farthest that none took, ``u_intake.u_ray_intake.slot[2]`` at 60.9 um,
+read 48.2 ps at TT after routing),
+scan inputs of flops moved to a clock slew buffer keep 25 ps of hold
+instead of 10, and buffers and inverters over 280 ps at SS are upsized
+instead of over 300.
 
 What was not kept
 -----------------
