@@ -630,32 +630,30 @@ Open items
 The sign-off's list of open items is ``signoff/pending``. For integration
 these are the ones that matter.
 
-- The top is signed off (SIGNOFF PASS at e5ac815) on attempt 20's tree
-  routed and repaired by the repair stage, whose last step was run by hand
-  on the stage's earlier routed result; one ``make signoff`` run from an
-  empty folder has not yet rebuilt it. In ``equiv``, 9 setup-lane
-  ``bias_carry`` compare points rest on 20,000 random cycles rather than a
-  proof.
-- Setup passes at SS (+7.0 ps), hold at SS, TT and FF (+11.5, +7.2, +1.6
-  ps), the port skew (30.9 ps) and the clock-pin slew at TT (54.5 ps).
-  Flat timing reads the same hold and +4.9 ps of setup, whose input
+- The top was last signed off (SIGNOFF PASS at e5ac815) with the RTL
+  before 7636735, on attempt 20's tree routed and repaired by the repair
+  stage. In ``equiv``, 9 setup-lane ``bias_carry`` compare points rest on
+  20,000 random cycles rather than a proof.
+- There, setup passed at SS (+7.0 ps), hold at SS, TT and FF (+11.5, +7.2,
+  +1.6 ps), the port skew (30.9 ps) and the clock-pin slew at TT (54.5
+  ps). Flat timing read the same hold and +4.9 ps of setup, whose input
   budgets there count from a mean clock that takes in the tiles' flops
   (see Clocks).
-- On the e5ac815 views, 6 of the 160 repeaters by the tiles stood more
-  than 20 um from their tile pins, since the vertex SRAMs stood in front of
-  the pins of tiles 0 and 4. The floorplan now moves the spine's SRAM pairs
-  4.32 um inward (88de64b), and makes the M8 straps supply pins beside the
-  M9 ones (4dd4689). A third build from an empty folder with both changes
-  met the repeater distance on its final databases (farthest 13.4 um) and
-  had its supply pins on M8 and M9; the tile passed sign-off there, and the
-  top failed it only on clock slew (18 register clock pins at up to
-  71.2 ps against 60 ps at TT), with setup +5.3 ps at SS and hold +1.4 ps
-  at FF (record Third clean rebuild). Its own flat timing missed setup by
-  12.6 ps on the enables of the cluster intake's leaf clock gates from
-  ``ray_valid``, which the input budget in flat timing counts from a later
-  reference than sign-off's. A fourth build with the fix for the clock
-  slew is running (record Fourth clean rebuild). The figures in these notes
-  are those of e5ac815 until a build of the current flow is signed off.
+- The current RTL (7636735, the cluster intake's header fix) is not signed
+  off at the top. Its build from an empty folder, with the repair stage of
+  bd4d915 run again on the routed database, passes every sign-off check
+  but the register clock-pin slew at TT: 2 pins read 65.4 and 65.0 ps
+  against 60 ps. There setup is +0.6 ps at SS, hold +7.9, +8.9 and +3.1 ps
+  at SS, TT and FF, and the port skew 39.3 ps (record Fifth clean
+  rebuild). Its flat timing misses setup by 13.3 ps on the enables of the
+  cluster intake's leaf clock gates from ``ray_valid``, which the input
+  budget in flat timing counts from a later reference than sign-off's. The
+  tile is signed off on its views. The figures in these notes are those of
+  e5ac815 until a top of the current RTL is signed off.
+- The repeaters by the tiles stand at most 13.4 um from their tile pins on
+  the current build, since the spine's SRAM pairs moved 4.32 um inward
+  (88de64b); the supply pins are on M8 beside M9 (4dd4689). On the e5ac815
+  views, 6 of the 160 stood more than 20 um away.
 - The top's DRC run covered 154 of the die's 770 windows, with no judged
   marker.
 - The SRAMs have typical-only timing views and no layout, so their timing is

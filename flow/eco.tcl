@@ -187,7 +187,8 @@ set skew [clock_window $stage_name]
 # rebuild's 5_route.odb), cluster_read_bank, 106 um from its tree buffer on
 # a kept wire, read 54.4 ps at SS here and 83.4 ps at SS (77.4 ps at TT) on
 # the routed result, its net's wire capacitance up from 18.3 to 23.9 fF.
-# The next farthest registers that no rule buffered stood 66 um away.
+# Every other register clock pin farther than 61 um from its driver got a
+# buffer from the slew rules there.
 set clock_slew_limit 60.0
 set clock_distance_limit 64.0
 proc driver_distance {iterm} {

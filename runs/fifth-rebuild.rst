@@ -408,3 +408,86 @@ tried on the tile to avoid the incremental global routes: the read-back
 parasitics put hold 9 ps worse at SS than the estimate they came from
 (-3.8 against +5.5 ps), and the top's hold repair on global routes took
 minutes in this build, so it was not pursued.
+
+The repair stage of bd4d915, routed
+-----------------------------------
+
+``THREADS=12 make`` in the build clone at bd4d915 ran the repair stage
+again from the same ``5_route.odb`` (11:49 to 13:25 UTC; detailed routing
+78 minutes, peak 35.5 GB), then the balance and finishing stages, the GDS
+and the three views::
+
+   5_eco: 1 clock pins on clknet_3_6_0_clk_regs over 60 ps at ss or 64 um from their driver, with those over 50 ps, get 1 buffers
+   5_eco: 8 buffers for clock slew
+   5_eco: 89 buffers and inverters over 280 ps of slew at ss upsized
+   5_eco: 470 scan inputs under 10 ps of hold (25 ps on flops moved to a clock slew buffer) get a delay buffer
+   5_eco: 1107 clock nets keep their wires
+   5_eco: 650 new or resized cells; 89213 signal nets freed for routing, all but the clock nets kept
+   5_eco: 0 DRC violations after detailed routing
+   5_eco_after: WNS -33.7 ps at ss
+   5_eco_after: worst hold -1.8 ps at ff
+   5_eco: 77 clock gates swapped to a faster Vt for their enables' setup
+   5_eco_last_after: WNS -23.9 ps at ss
+   5_eco_last_after: worst hold 3.1 ps at ff
+   5_balance: 17 clock drivers of short input paths one Vt slower, held-input figure -23.9 to -18.4 ps
+   5_balance_after: WNS 1.6 ps at ss
+   5_balance_after: clk at flops 465.5 to 558.6 ps at ss, skew 93.2 ps
+   6_final: WNS 1.0 ps, worst hold 7.9 ps at ss
+   6_final: WNS 82.9 ps, worst hold 2.4 ps at ff
+
+Sign-off from the project's checkout at 95156e1, with the lock, after the
+tile's (``SIGNOFF PASS rti_tile: 27 passed`` at f9a281d on the unchanged
+tile views)::
+
+   OPEN  clocks       14 of 16 items passed, 840 s
+         fail slew/func/TT: 65.413 ps (at most 60), intake_reset_n$_DFF_P_/CLK; 2 of 11195 pins over
+         fail slew/shift/TT: 65.413 ps (at most 60), intake_reset_n$_DFF_P_/CLK; 2 of 11195 pins over
+   SIGNOFF OPEN kickapoo_rti (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes: setup +0.61 ps at SS, +62.1 at TT, +82.9 at FF;
+hold +7.9, +8.9 and +3.1 ps in func and shift; port skew 39.3 ps; data
+slew within 320 ps; power 147.4 mW; IR drop 1.31% (9.19 mV); 6.6798e+05
+um of wire; DRC, LVS and the gate-level bench (24 of 24) pass.
+
+The pins that the earlier attempts missed pass: ``cluster_read_bank`` now
+has a buffer of its own, and the reset synchronizer's flops and the frame
+merge flops read under 48 ps at TT. The two pins over the limit,
+``intake_reset_n`` (65.4 ps) and ``setup_reset_n`` (65.0 ps), stay on
+``clknet_3_6_0_clk_regs``, 47 and 43 um from its driver. They read 49.6
+and 49.0 ps at TT on the build of 60 ps alone, where the net kept its
+wire, and under 48 ps at SS on the first routing's extraction, so no rule
+took them. Once ``cluster_read_bank`` left the net for its buffer, the
+net's pins changed and it was routed again with the signal nets, and the
+two came out 16 ps slower. The same had happened on the fourth build
+(``clknet_2_3__leaf_intake_clk_regs``), which is why pins over 50 ps on a
+net that loses pins go with them; these two were under 50.
+
+Four attempts on this routed database have now missed the clock slew
+limit, each on pins that the one before had passed: 70 ps at SS (4 pins
+up to 63.1 ps), the stage on the routed database (stopped, not
+converging), 60 ps at SS (1 pin at 77.4 ps, with hold, setup and data
+slew misses) and 60 ps with the 64 um rule (these 2 pins). The stage judges
+clock slew on the wires of the first routing, before every signal net is
+routed again beside the kept clock wires; what limits it is that reading,
+not the limit's value. The row in ``signoff/pending`` carries this
+build's figures.
+
+Own checks at 95156e1 on this build (``make -k own-checks STA_THREADS=2
+POWER_THREADS=2``)::
+
+   PASS floorplan-final (top and tile; 160 repeaters, farthest 13.4 um from their tile pins)
+   PASS scan-shift: rti_tile 4 chains of 393 to 394 flops, 1575/1575 covered; kickapoo_rti 9 chains of 137 to 2958 flops, 23795/23795 covered
+   PASS xstate: rti_tile cand_valid known in all 500 samples; kickapoo_rti clu_ready, ray_ready, hit_valid, ring_out_valid known in all 1617 samples
+   FAIL flat-sta: setup slack -13.3 ps at ss func (limit 0)
+   PASS clock-tree: ss insertion 564.9 ps, skew 99.4 ps, tile pin 271.8 ps; tt insertion 436.7 ps, skew 90.1 ps, tile pin 222.9 ps; ff insertion 363.1 ps, skew 82.6 ps, tile pin 195.1 ps
+   PASS vt-share: SLVT 0.18% of 268142 cells over all levels (limit 32%), top 0.53%, tile 0.00%
+   PASS power-ratio: idle 1.707 mW / full load 119.365 mW = 1.43% (limit 15%), 100.00% of pins annotated
+
+The flat setup miss is on the same 46 leaf-gate enables from ``ray_valid``
+(TNS -360.2 ps); flat hold is +7.9, +8.9 and +3.1 ps. The clock-tree skew
+now passes (99.4 ps against 100), so its pending row was removed.
+
+The comment on the 64 um rule in ``flow/eco.tcl`` was corrected after this
+build (the farthest pins that no rule took stood 61 um away, not 66); the
+script's code is unchanged, and a new ``make`` runs the stage again only
+because its text changed.

@@ -351,6 +351,26 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11959.2
+   * - `fifth-rebuild`_
+     - 7121c13
+     - ``kickapoo_rti``
+     - repair stage again, clock slew limit 60 ps at SS (sign-off --only timing, clocks: FAIL; not kept)
+     - -2.1
+     - -9.1
+     - -4.8 (FF)
+     - 0
+     - 
+     - 
+   * - `fifth-rebuild`_
+     - bd4d915
+     - ``kickapoo_rti``
+     - repair stage again, 64 um rule (OPEN: clock slew, 2 pins up to 65.4 ps at TT)
+     - +0.61
+     - 
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 11962
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,

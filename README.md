@@ -7,10 +7,11 @@ that projects clusters into each ray group's frame, sets up triangles, feeds
 rays, keeps each ray's closest hit and writes hit records. It is built for
 ASAP7 at 1.06 GHz (943 ps) at the SS corner, with six SRAM macros.
 
-<img src="runs/kickapoo_rti_final_7636735.png" alt="kickapoo_rti final: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
+<img src="runs/kickapoo_rti_final_bd4d915.png" alt="kickapoo_rti final: eight tiles in two columns, SRAMs and top logic in the spine" width="260">
 
-The picture is the current RTL's final top (`6_final.odb` of the fifth
-build from an empty folder at 7636735, drawn with `flow/picture.tcl` and
+The picture is the current RTL's final top (`6_final.odb` built at
+bd4d915: the fifth build from an empty folder at 7636735, its repair stage
+run again from the same routed database; drawn with `flow/picture.tcl` and
 `flow/picture.py`; cells named by their unit are coloured, the rest grey;
 see [fifth-rebuild](runs/fifth-rebuild.rst)). The last top that was signed
 off, e5ac815's, is drawn in
@@ -27,17 +28,19 @@ off, e5ac815's, is drawn in
   7636735: the cluster intake took a header that cut the last cluster of the
   only waiting group while no other group waited, so that a core reset then
   lost it and the block stopped answering (see RTL freeze). The fifth build
-  from an empty folder reached sign-off: `SIGNOFF OPEN kickapoo_rti (not
-  signed off): 28 passed; open: clocks`, lock compared, at 027f3f7. Four
-  register clock pins read up to 63.1 ps against the 60 ps clock slew limit
-  at TT, in func and shift mode; everything else passes, hold at every corner
-  included ([fifth-rebuild](runs/fifth-rebuild.rst)). Since then the repair
-  stage holds register clock pins to 60 ps at SS instead of 70, which no
-  routed build has judged yet.
+  from an empty folder, with the repair stage of bd4d915 run again on its
+  routed database, reached sign-off: `SIGNOFF OPEN kickapoo_rti (not signed
+  off): 28 passed; open: clocks`, lock compared, at 95156e1. Two register
+  clock pins read 65.4 and 65.0 ps against the 60 ps clock slew limit at
+  TT, in func and shift mode; everything else passes
+  ([fifth-rebuild](runs/fifth-rebuild.rst)). Four repair attempts on that
+  routed database have missed the clock slew limit, each on other pins; the
+  best other result, with the earlier repair stage at 027f3f7, had four pins
+  up to 63.1 ps.
 - The last top that was signed off is e5ac815's, with the RTL before
   7636735 and an earlier floorplan (`SIGNOFF PASS kickapoo_rti: 29 passed`,
   [second-rebuild](runs/second-rebuild.rst)). The top figures in the table
-  below are the fifth build's, at the current RTL.
+  below are those of the build at bd4d915, at the current RTL.
 
 The open items are listed in `signoff/pending`, with the best figure and
 cause of each.
@@ -47,30 +50,30 @@ cause of each.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists and 24 of 24 on the top's | bb2e805, `signoff run --only design,bench,coverage,mutants`; the tile's and the top's sign-off at 027f3f7 (fifth build), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists and 24 of 24 on the top's | bb2e805, `signoff run --only design,bench,coverage,mutants`; the tile's sign-off at f9a281d and the top's at 95156e1 on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | bb2e805, `signoff run --only mutants`, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | bb2e805, `signoff run --only coverage`, [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805 and again at cffa959 on the same views, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
-| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN at the current RTL (28 checks pass, lock compared; clocks open: 4 of 11,195 register clock pins up to 63.1 ps against 60 ps at TT); PASS (29 checks) at e5ac815, with the RTL before 7636735 | 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst) |
-| Setup slack at SS | not negative | tile +98.0 ps; top +0.006 ps; flat -14.7 ps (own `flat-sta`, open: 44 endpoints, the enables of the cluster intake's leaf clock gates from `ray_valid`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); own checks on the fifth build's views at 027f3f7 |
-| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +10.1 ps (SS), +9.4 ps (TT), +2.6 ps (FF) in func and shift; flat +10.1, +9.4, +4.7 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst); own checks on the fifth build's views at 027f3f7 (`flat-sta`) |
-| Clock insertion delay, block pin to any flop | at most 595 ps | 564.5 ps at SS (flat, routed, tile flops included), 436.3 ps TT, 362.8 ps FF | own checks on the fifth build's views at 027f3f7 (`clock-tree`), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Clock skew across the hierarchy | at most 100 ps | 101.2 ps at SS, open (463.2 ps at a setup flop to 564.5 ps inside tile 4; the balance stage's estimate was 95.0 ps), 91.6 ps TT, 84.1 ps FF; port skew 39.5 ps against 47.15 ps in sign-off, pass; clock-pin slew 63.1 ps against 60 ps at TT in sign-off, open | own checks on the fifth build's views at 027f3f7 (`clock-tree`); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 233.3 to 271.4 ps at SS / 281.4 to 293.1 ps and 28.6 ps inside each tile (flat) | own checks on the fifth build's views at 027f3f7 (`clock-tree`) |
-| Total cells | about 234,000 | 244,336 at synthesis; 268,118 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); own checks on the fifth build's views at 027f3f7 (`vt-share`) |
-| Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,710 (sign-off's count; 72,193 without buffers and ties), pass | 027f3f7 sign-off on the fifth build (7636735); 7636735 synthesis, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805 and again at cffa959 and f9a281d on the same views, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
+| Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN at the current RTL (28 checks pass, lock compared; clocks open: 2 of 11,195 register clock pins, 65.4 and 65.0 ps against 60 ps at TT); PASS (29 checks) at e5ac815, with the RTL before 7636735 | 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst) |
+| Setup slack at SS | not negative | tile +98.0 ps; top +0.61 ps; flat -13.3 ps (own `flat-sta`, open: 46 endpoints, the enables of the cluster intake's leaf clock gates from `ray_valid`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); own checks at 95156e1 on the build at bd4d915 |
+| Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +7.9 ps (SS), +8.9 ps (TT), +3.1 ps (FF) in func and shift; flat +7.9, +8.9, +3.1 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); own checks at 95156e1 on the build at bd4d915 (`flat-sta`) |
+| Clock insertion delay, block pin to any flop | at most 595 ps | 564.9 ps at SS (flat, routed, tile flops included), 436.7 ps TT, 363.1 ps FF | own checks at 95156e1 on the build at bd4d915 (`clock-tree`), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Clock skew across the hierarchy | at most 100 ps | 99.4 ps at SS, pass (465.5 ps at a setup flop to 564.9 ps inside tile 4; the balance stage's estimate was 93.2 ps), 90.1 ps TT, 82.6 ps FF; port skew 39.3 ps against 47.15 ps in sign-off, pass; clock-pin slew 65.4 ps against 60 ps at TT in sign-off, open | own checks at 95156e1 on the build at bd4d915 (`clock-tree`); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Clock, port to tile pin / inside the tile | at most 336 ps (plan's clock section) / 330 ps, 35 ps skew | 233.7 to 271.8 ps at SS / 281.5 to 293.1 ps and 28.6 ps inside each tile (flat) | own checks at 95156e1 on the build at bd4d915 (`clock-tree`) |
+| Total cells | about 234,000 | 244,336 at synthesis; 268,142 placed over all levels (fill and taps aside) | 59b0e50, [synthesis-first](runs/synthesis-first.rst); own checks at 95156e1 on the build at bd4d915 (`vt-share`) |
+| Top's synthesized cells | at most 144,000 (the corrected estimate of 72,000, twice) | 75,710 (sign-off's count; 72,193 without buffers and ties), pass | 95156e1 sign-off on the build at bd4d915; 7636735 synthesis, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Starting utilization, tile / top | 58% / 46% | 57.8% / 45.4%, open (one 0.27 um row step of the frozen tile height moves the top by about half a point) | 84a6edd, floorplan reports; plan's floorplan section |
-| Plain channels between tiles | at most 10 um | none over 10 um; 0 of 160 tile repeaters more than 20 um from their tile pins (farthest 13.4 um), pass | own checks on the fifth build's views at 027f3f7 (`floorplan-final`), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at 027f3f7 (fifth build): 72,569 um2, pass |
+| Plain channels between tiles | at most 10 um | none over 10 um; 0 of 160 tile repeaters more than 20 um from their tile pins (farthest 13.4 um), pass | own checks at 95156e1 on the build at bd4d915 (`floorplan-final`), [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Die area, tile / top | at most 4,852 / 72,570 um2 | 4,851.6 / 72,569.4 um2 | de9cfea, [tile-rebuild](runs/tile-rebuild.rst) (sign-off figure); 84a6edd, top floorplan report (212.976 x 340.740 um); sign-off's goal on the top at 95156e1 (build at bd4d915): 72,569 um2, pass |
 | Outline | 1.6:1, long side north-south | 212.976 x 340.740 um (1.600:1), frozen | 4cb4767, [top-place](runs/top-place.rst) |
-| SLVT share | at most 32% of cells | 0.17% of 268,118 cells over all levels (top 0.52%, tile 0%) | own checks on the fifth build's views at 027f3f7 (`vt-share`) |
-| Idle power over full load | at most 15% | 1.42% (1.697 over 119.356 mW of standard cells, TT, both levels flat with extracted parasitics), pass | own checks on the fifth build's views at 027f3f7 (`power-ratio`); its self-test last ran on the ee3981f views (passed) |
-| Power on the workload (TT) | | tile 10.164 mW; top 147.3 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.31% (9.19 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.6813e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 027f3f7 sign-off on the fifth build (7636735), [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | own checks on the fifth build's views at 027f3f7 (`scan-shift`) |
-| Control outputs after reset | never unknown | known in every sample | own checks on the fifth build's views at 027f3f7 (`xstate`) |
+| SLVT share | at most 32% of cells | 0.18% of 268,142 cells over all levels (top 0.53%, tile 0%) | own checks at 95156e1 on the build at bd4d915 (`vt-share`) |
+| Idle power over full load | at most 15% | 1.43% (1.707 over 119.365 mW of standard cells, TT, both levels flat with extracted parasitics), pass | own checks at 95156e1 on the build at bd4d915 (`power-ratio`); its self-test last ran on the ee3981f views (passed) |
+| Power on the workload (TT) | | tile 10.164 mW; top 147.4 mW with the tiles | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Static IR drop | 1% tile, 2% top | tile 0.376%; top 1.31% (9.19 mV) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| DRC, LVS | no marker | pass and pass at both levels (0 router violations; top 6.6798e+05 um of wire in sign-off, SRAMs as black boxes) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Scan chains, shifted | every flop on one chain | 23,795 of 23,795 over 9 top chains, 1,575 over 4 in the tile | own checks at 95156e1 on the build at bd4d915 (`scan-shift`) |
+| Control outputs after reset | never unknown | known in every sample | own checks at 95156e1 on the build at bd4d915 (`xstate`) |
 
 The open items are listed in `signoff/pending`.
 
@@ -78,7 +81,7 @@ The open items are listed in `signoff/pending`.
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean
 checkout that ends with both levels signed off. The current RTL's top
-reached sign-off in the fifth build and is open on clock slew. The release
+reaches sign-off and is open on clock slew. The release
 bars last passed on e5ac815's databases (`signoff run --release` at
 3988566: `SIGNOFF PASS kickapoo_rti: 30 passed`; at b4f6a11: `SIGNOFF PASS
 rti_tile: 28 passed`), with the RTL before 7636735.
@@ -86,18 +89,16 @@ rti_tile: 28 passed`), with the RTL before 7636735.
 Open, with the best figure and its cause (`signoff/pending`):
 
 - The top's register clock pins over the 60 ps clock slew limit at TT:
-  4 of 11,195, up to 63.1 ps, on the fifth build's top, in func and shift.
-  Their slew comes from long wires, which read nearly the same at SS as at
-  TT, so the repair stage's earlier limit of 70 ps at SS passed them; the
-  stage now holds 60 ps at SS, not yet judged on a routed build.
+  2 of 11,195 on the build at bd4d915, 65.4 and 65.0 ps, in func and
+  shift; four pins up to 63.1 ps with the repair stage before it. The slew
+  of a register far from its driver on an upper net of the tree comes from
+  the wire and from the signal nets that the repair stage routes beside it
+  after it has judged the slew. Four repair attempts on the same routed
+  database have each missed on other pins.
 - The own `flat-sta` check: setup at SS in func on the enables of the
-  cluster intake's leaf clock gates from `ray_valid` (-14.7 ps, 44
-  endpoints, on the fifth build's views). The cause lies in the RTL:
+  cluster intake's leaf clock gates from `ray_valid` (-13.3 ps, 46
+  endpoints, on the build at bd4d915). The cause lies in the RTL:
   `ray_valid` feeds the intake's clock enable directly.
-- The own `clock-tree` check: skew 101.2 ps at SS against 100 ps on the
-  fifth build's views, where the balance stage's estimate read 95.0 ps
-  (the flops of tiles 0 and 4, whose clock pins see 85 to 87 ps of slew at
-  TT, came out 6.2 ps later in flat timing than it estimates).
 - Starting utilization of the top 45.4% against 46%, set by the frozen
   outline's row step.
 
@@ -123,7 +124,7 @@ default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 23 min 42 s at 027f3f7 beside sign-off runs and 17 min 33 s at 7121c13 beside a repair-stage trial, most of it the top's placement |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 14 min 26 s at f9a281d with nothing else running, and 21 min 5 s at 95156e1 on 3 threads beside the repair stage's routing, most of it the top's placement |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
