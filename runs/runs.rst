@@ -358,7 +358,7 @@ the stage's own report in ``build/<level>/reports``.
      - -2.1
      - -9.1
      - -4.8 (FF)
-     - 0
+     - 
      - 
      - 
    * - `fifth-rebuild`_
