@@ -35,7 +35,7 @@ off, e5ac815's, is drawn in
   TT, in func and shift mode; everything else passes
   ([fifth-rebuild](runs/fifth-rebuild.rst)). Four repair attempts on that
   routed database have missed the clock slew limit, each on other pins; the
-  best other result, with the earlier repair stage at 027f3f7, had four pins
+  best other result, with the earlier repair stage (sign-off at 027f3f7), had four pins
   up to 63.1 ps.
 - The last top that was signed off is e5ac815's, with the RTL before
   7636735 and an earlier floorplan (`SIGNOFF PASS kickapoo_rti: 29 passed`,
