@@ -1349,11 +1349,16 @@ def mixed_groups(run, count, shadows=True):
 
 
 def reset_core(r, bias):
+    """Two core resets. The first cuts group 3 and its first cluster in the
+    middle. The second comes after the five groups of the next segment, an
+    odd number, so that it finds the hit writer on its second bank: a writer
+    that kept that bank through the reset would wait on the wrong bank and
+    send the three groups after it out of order."""
     run = Run("reset_core", r)
     run.bias = bias
     before, before_clusters = mixed_groups(run, 6)
     run.add_segment(before, before_clusters, bias)
-    between, between_clusters = mixed_groups(run, 4)
+    between, between_clusters = mixed_groups(run, 5)
     run.add_segment(between, between_clusters, 0)
     after, after_clusters = mixed_groups(run, 3)
     run.add_segment(after, after_clusters, 0)
