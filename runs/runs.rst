@@ -371,6 +371,16 @@ the stage's own report in ``build/<level>/reports``.
      - 0
      - 0
      - 11962
+   * - `bench-reset-bank`_
+     - 7da92f8
+     - ``kickapoo_rti``
+     - bench (a core reset on the hit writer's second bank)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,
@@ -428,3 +438,4 @@ squares.
 .. _third-rebuild: third-rebuild.rst
 .. _fourth-rebuild: fourth-rebuild.rst
 .. _fifth-rebuild: fifth-rebuild.rst
+.. _bench-reset-bank: bench-reset-bank.rst

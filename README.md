@@ -50,10 +50,10 @@ cause of each.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `mismatch` run with the cut cluster header); gate level 24 of 24 on the tile's netlists and 24 of 24 on the top's | bb2e805, `signoff run --only design,bench,coverage,mutants`; the tile's sign-off at f9a281d and the top's at 95156e1 on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches) | bb2e805, `signoff run --only mutants`, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `reset_core` run with a core reset on the hit writer's second bank); gate level 24 of 24 on the top's netlists with the earlier `reset_core` vectors, not run with the new ones | 7da92f8, `signoff run --only lock,design,bench,coverage,mutants`, [bench-reset-bank](runs/bench-reset-bank.rst); the top's sign-off at 95156e1 on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches); the hit writer's lost bank reset, outside the draw, is caught by `reset_core` | 7da92f8, `signoff run --only mutants`, [bench-reset-bank](runs/bench-reset-bank.rst) |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | bb2e805, `signoff run --only coverage`, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | 7da92f8, `signoff run --only coverage`, [bench-reset-bank](runs/bench-reset-bank.rst) |
 | Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805 and again at cffa959 and f9a281d on the same views, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN at the current RTL (28 checks pass, lock compared; clocks open: 2 of 11,195 register clock pins, 65.4 and 65.0 ps against 60 ps at TT); PASS (29 checks) at e5ac815, with the RTL before 7636735 | 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top +0.61 ps; flat -13.3 ps (own `flat-sta`, open: 46 endpoints, the enables of the cluster intake's leaf clock gates from `ray_valid`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); own checks at 95156e1 on the build at bd4d915 |
