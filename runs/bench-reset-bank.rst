@@ -65,6 +65,18 @@ Sign-off's draw does not hold this mutant, so its figures are as before;
 the survivor is still a tile root gate's test enable held at 1, which the
 idle clock-gate unit test catches.
 
+The tile, built from an empty folder at 7839223 (``THREADS=8 make`` of its
+final views; its figures equal those of every earlier build: WNS 98.0 ps,
+hold +5.8 ps at FF, nothing to repair), and signed off there with
+``signoff run signoff/rti_tile.toml --record``, lock compared::
+
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed      (27 of 30; control 17 of 20)
+   SIGNOFF PASS rti_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are unchanged.
+
 Not run: the gate-level runs of the top (sign-off's ``gatesim`` on the
 top's synthesis and final netlists) with the new ``reset_core`` vectors.
 They need the top's final database, which was not built at this commit;

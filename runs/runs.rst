@@ -381,6 +381,16 @@ the stage's own report in ``build/<level>/reports``.
      - 
      - 
      - 
+   * - `bench-reset-bank`_
+     - 7839223
+     - ``rti_tile``
+     - to sign-off, from an empty folder (PASS, figures as before)
+     - +98.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 
 
 Hold, global-route overflow and DRC are not measured before the clock tree
 and routing. For the routed runs, hold is the worst of sign-off's corners,

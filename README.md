@@ -19,11 +19,11 @@ off, e5ac815's, is drawn in
 
 ## Status
 
-- `rti_tile` is signed off at the current RTL: `SIGNOFF PASS rti_tile: 27
-  passed`, lock compared, at bb2e805 on the views of the fifth build from an
-  empty folder ([fifth-rebuild](runs/fifth-rebuild.rst)). Its RTL has not
-  changed since it was first signed off, and its figures are those of every
-  earlier build.
+- `rti_tile` is signed off at the current RTL and bench: `SIGNOFF PASS
+  rti_tile: 27 passed`, lock compared, at 7839223 on views built from an
+  empty folder at that commit ([bench-reset-bank](runs/bench-reset-bank.rst)).
+  Its RTL has not changed since it was first signed off, and its figures are
+  those of every earlier build.
 - `kickapoo_rti` is not signed off at the current RTL. The RTL changed at
   7636735: the cluster intake took a header that cut the last cluster of the
   only waiting group while no other group waited, so that a core reset then
@@ -50,11 +50,11 @@ cause of each.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Throughput, cycles per 32-ray, 64-triangle pair | at most 256 | 256 | da606fc, [tile-signoff](runs/tile-signoff.rst) (bench `+test=workload`) |
-| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `reset_core` run with a core reset on the hit writer's second bank); gate level 24 of 24 on the top's netlists with the earlier `reset_core` vectors, not run with the new ones | 7da92f8, `signoff run --only lock,design,bench,coverage,mutants`, [bench-reset-bank](runs/bench-reset-bank.rst); the top's sign-off at 95156e1 on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
+| Bench runs on the RTL and on the netlists | all pass | RTL 12 of 12 (the `reset_core` run with a core reset on the hit writer's second bank); gate level 24 of 24 on the tile's netlists; 24 of 24 on the top's with the earlier `reset_core` vectors, not run with the new ones | 7da92f8, `signoff run --only lock,design,bench,coverage,mutants`; the tile's sign-off at 7839223, [bench-reset-bank](runs/bench-reset-bank.rst); the top's sign-off at 95156e1 on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: a tile root gate's test enable stuck at 1, which the idle clock-gate unit test catches); the hit writer's lost bank reset, outside the draw, is caught by `reset_core` | 7da92f8, `signoff run --only mutants`, [bench-reset-bank](runs/bench-reset-bank.rst) |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 7839223 sign-off, [bench-reset-bank](runs/bench-reset-bank.rst); bb2e805 sign-off, [fifth-rebuild](runs/fifth-rebuild.rst); the same at 46542c0, [clean-rebuild](runs/clean-rebuild.rst) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.647% of branches | 7da92f8, `signoff run --only coverage`, [bench-reset-bank](runs/bench-reset-bank.rst) |
-| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared) | bb2e805 and again at cffa959 and f9a281d on the same views, [fifth-rebuild](runs/fifth-rebuild.rst) (views built from an empty folder at 7636735); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
+| Sign-off, `rti_tile` | SIGNOFF PASS | PASS (27 checks, lock compared; gate level 24 of 24 with the new `reset_core` vectors) | 7839223 on views built from an empty folder at that commit, [bench-reset-bank](runs/bench-reset-bank.rst); bb2e805, cffa959 and f9a281d on the fifth build's views, [fifth-rebuild](runs/fifth-rebuild.rst); the same figures at 46542c0, [clean-rebuild](runs/clean-rebuild.rst), and at 8d242f8, [second-rebuild](runs/second-rebuild.rst) |
 | Sign-off, `kickapoo_rti` | SIGNOFF PASS | OPEN at the current RTL (28 checks pass, lock compared; clocks open: 2 of 11,195 register clock pins, 65.4 and 65.0 ps against 60 ps at TT); PASS (29 checks) at e5ac815, with the RTL before 7636735 | 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); e5ac815 sign-off, [second-rebuild](runs/second-rebuild.rst) |
 | Setup slack at SS | not negative | tile +98.0 ps; top +0.61 ps; flat -13.3 ps (own `flat-sta`, open: 46 endpoints, the enables of the cluster intake's leaf clock gates from `ray_valid`; its budgets count from a mean that includes the tiles' flops) | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); own checks at 95156e1 on the build at bd4d915 |
 | Hold slack at SS, TT and FF | not negative | tile +5.8 ps (FF); top +7.9 ps (SS), +8.9 ps (TT), +3.1 ps (FF) in func and shift; flat +7.9, +8.9, +3.1 ps | 46542c0, [clean-rebuild](runs/clean-rebuild.rst); 95156e1 sign-off on the build at bd4d915, [fifth-rebuild](runs/fifth-rebuild.rst); own checks at 95156e1 on the build at bd4d915 (`flat-sta`) |
@@ -124,7 +124,7 @@ default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 14 min 26 s at f9a281d with nothing else running, 21 min 5 s at 95156e1 on 3 threads beside the repair stage's routing, and 16 min 45 s at 639da6c on 4 threads with nothing else running, most of it the top's placement |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 14 min 26 s at f9a281d with nothing else running, 21 min 5 s at 95156e1 on 3 threads beside the repair stage's routing, 16 min 45 s at 639da6c and 18 min 47 s at 032608b on 4 threads with nothing else running, and 17 min 46 s at 7839223 on 4 threads beside the tile's build, most of it the top's placement |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
