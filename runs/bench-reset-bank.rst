@@ -52,8 +52,9 @@ lost reset at a time, old vectors then new:
      - ``mismatch`` and ``reset_core`` fail
      - ``mismatch`` and ``reset_core`` fail
 
-On the RTL at 7da92f8, ``signoff run signoff/kickapoo_rti.toml --only
-lock,design,bench,coverage,mutants``::
+On the working tree that was then committed as 7da92f8, ``signoff run
+signoff/kickapoo_rti.toml --only lock,design,bench,coverage,mutants`` (the
+same checks passed again in CI at 7839223 and 9eeba78)::
 
    PASS  lock         2 of 2 items passed
    PASS  design       14 of 14 items passed

@@ -1353,7 +1353,7 @@ def reset_core(r, bias):
     middle. The second comes after the five groups of the next segment, an
     odd number, so that it finds the hit writer on its second bank: a writer
     that kept that bank through the reset would wait on the wrong bank and
-    send the three groups after it out of order."""
+    send the first two groups after it in the wrong order."""
     run = Run("reset_core", r)
     run.bias = bias
     before, before_clusters = mixed_groups(run, 6)

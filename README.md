@@ -124,7 +124,7 @@ default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 14 min 26 s at f9a281d with nothing else running, 21 min 5 s at 95156e1 on 3 threads beside the repair stage's routing, 16 min 45 s at 639da6c and 18 min 47 s at 032608b on 4 threads with nothing else running, and 17 min 46 s at 7839223 on 4 threads beside the tile's build, most of it the top's placement |
+| `make -j2 test` | The CI checks: unit tests of the tile, setup (16 and 48 rays) and ring, and the idle clock-gate test (the unit gates and tile root gates stay off while the block idles, and each forced test enable fails it); `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the tile; the tile through placement, and the top through its floorplan and placement (with their guards against unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies) on LEF and timing views written from the placed tile into `build/ci/`; `signoff run --early` at both levels (the top on its synthesis netlist); the floorplan and scan check on both placed levels, and its self-test, which must see a copy of the placed top with an SRAM moved, a tile turned, a north pin on the south edge and two chains merged fail exactly those items; the self-tests of the own timing checks. It took 20 min 41 s on 4 threads from an empty build folder at 54fb6d9 (`.ci/run` in a clean clone with an empty HOME), 14 min 26 s at f9a281d with nothing else running, 21 min 5 s at 95156e1 on 3 threads beside the repair stage's routing, 16 min 45 s at 639da6c and 18 min 47 s at 032608b on 4 threads with nothing else running, 17 min 46 s at 7839223 on 4 threads beside the tile's build, and 19 min 57 s at 9eeba78 on 4 threads with nothing else running, most of it the top's placement |
 | `make` | Both levels to GDS, with the hand-off views in `build/<level>/`: `6_final.gds`, `6_final.v`, `6_final.spef`, `6_final.def`, `6_final.odb`, the LEF and Liberty at SS, TT and FF (`<level>.lef`, `<level>_<corner>.lib`); the constraints are `constraints/<level>.sdc` |
 | `make handoff` | Collects the hand-off views of both levels in `build/handoff/<level>/` with `MANIFEST.tsv` (level, kind, corner or mode, commit, dirty tree and SHA-256 of each file) and `README.txt`: GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, one SPEF for every corner (ASAP7 has one set of extraction rules), and the `func` and `shift` constraints resolved from the final database so that they read without the repository. It stops on a missing or empty view, on an abstract pin off its edge or layer, and on constraints that OpenSTA cannot read back on their own. `make handoff-selftest` must see the checks fail on broken abstracts and an empty netlist; `HANDOFF_LEVELS=rti_tile` limits either to the tile |
 | `make -k signoff` | `make`, then `signoff run --record` on `rti_tile` and on `kickapoo_rti`, then every own check |
